@@ -1,0 +1,228 @@
+Kafue-CORR specification
+========================
+
+Kafue-CORR is the warped local correlation unit of the optical-flow and stereo
+NPU. At each pyramid level it upsamples the previous level's coarse flow,
+warps the second feature map by it, and correlates every pixel of the first
+feature map against a 7x7 window of the warped map. The 49 costs of a pixel
+are quantized to INT8 and leave on the east edge as seven 64-bit beats. The
+block is ``kafue_corr``, one flat partition in ASAP7 with 18 SRAM macros, at
+943 ps on ``clk``. The NPU instantiates the same layout twice.
+
+The ports, streams, registers and reset behaviour are given in the interface
+document (Interface, all sections). This document defines what is computed,
+the order and pacing of work, and the implementation plan.
+
+Arithmetic
+----------
+
+All shifts of signed values are arithmetic, so a right shift rounds towards
+minus infinity.
+
+Flow upsampling
+~~~~~~~~~~~~~~~
+
+For warped pixel ``(u, w)`` the coarse taps and weights along x are
+``(i - 1, 1)`` and ``(i, 3)`` when ``u = 2i``, and ``(i, 3)`` and ``(i + 1, 1)``
+when ``u = 2i + 1``, with each tap clamped into ``0`` to ``Wc - 1``. The y taps
+are formed the same way from ``w`` and clamped into ``0`` to ``Hc - 1``. For
+each component
+
+``S = sum over the four taps of (x weight) * (y weight) * flow``
+
+``f = (S + 4) >> 3``
+
+so ``f`` is the bilinear value in fine pixels (doubled) with five fractional
+bits. On the coarsest level ``f = 0`` for both components.
+
+Sample position and clamp
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The position is formed with four fractional bits:
+
+``d = (f >> 1) + (f[0] & round_enable)``
+
+where ``round_enable`` is 0 in the A stepping, which truncates the fifth bit.
+The displacement ``d`` is clamped into ``-384`` to ``383`` for x and ``-128``
+to ``127`` for y (in sixteenths), so that both bilinear taps stay within 24
+columns and 8 rows of the pixel. The sample position is then
+``(16 u + dx, 16 w + dy)``, its integer part ``(x0, y0)`` and its fractional
+part ``(ax, ay)`` in sixteenths. The taps are ``x0`` and ``x0 + 1`` clamped
+into ``0`` to ``W - 1``, and ``y0`` and ``y0 + 1`` clamped into ``0`` to
+``H - 1``.
+
+Interpolation
+~~~~~~~~~~~~~
+
+For each of the 16 channels, with ``p00`` at ``(x0, y0)``, ``p10`` at
+``(x0 + 1, y0)``, ``p01`` at ``(x0, y0 + 1)`` and ``p11`` at
+``(x0 + 1, y0 + 1)`` (all signed INT8):
+
+``v = ((16 - ax) p00 + ax p10) (16 - ay) + ((16 - ax) p01 + ax p11) ay``
+
+``warped = (v + 128) >> 8``
+
+which always lies in the INT8 range. A warped pixel whose ``(u, w)`` lies
+outside the frame is 0 in every channel.
+
+Correlation and quantizer
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For output pixel ``(x, y)``, first-map pixel ``F`` and warped pixels ``P``:
+
+``cost(dx, dy) = sum over c of F[c] * P(x + dx, y + dy)[c]``
+
+for ``dx`` and ``dy`` from -3 to 3. The sum is exact in 20 bits. Each cost is
+quantized with the level's ``SCALE`` (0 to 255) and ``SHIFT`` (0 to 31):
+
+``q = saturate((cost * SCALE + r) >> SHIFT)``
+
+with ``r = 2^(SHIFT - 1)`` when ``SHIFT`` is above 0 and ``r = 0`` otherwise,
+and saturation into ``-128`` to ``127``.
+
+Strips and sample order
+-----------------------
+
+Strip ``s`` warps the columns ``58s - 3`` to ``58s + Ws + 2``, which are
+``Js = Ws + 6`` samples a row, 64 for a full strip. Sample ``j`` of a row is
+at ``u = 58s - 3 + j``. The warp takes the samples of a strip in raster order,
+rows 0 to ``H - 1``, and the strips in order. Its tile cache holds the fill
+columns ``58s - 27`` to ``58s + 84``, so cache column ``k`` is the fill beat
+``k`` of a row and sample ``j`` sits at cache column ``j + 24``.
+
+The fill prefix of sample ``(j, w)`` is the fill beats 0 to
+``min(112 H - 1, D(j, w))`` with ``D(j, w) = 112 (w + 8) + 48 + ceil(7 j / 4)``.
+It covers the sample's whole reach (row ``w + 8`` up to cache column
+``j + 48``), and it grows by 1.75 beats a sample, so that the prefix of the
+last sample of a row also holds the first 48 beats of fill row ``w + 9``. Its
+coarse-flow prefix is beats 0 to
+``33 * min((w + 1) >> 1, Hc - 1) + ((u + 1) >> 1) - (29s - 2)``. A sample
+outside the frame depends on nothing. These prefixes depend on no data, so
+the window dependencies in the interface document follow from them.
+
+Pacing
+------
+
+The unit holds back input so that no window completes long before the lanes
+can take it. Every window ``p`` has one paced beat:
+
+* the fill beat ``c(p)`` when ``c(p) > c(p - 1)``, taking ``c(p - 1) = -1``
+  for the first pixel of a strip;
+* otherwise the first-map beat of ``p``. This happens where the reach is
+  clamped by the right or bottom edge of the frame, and several windows share
+  their last fill beat.
+
+A paced beat is taken only when both of these hold:
+
+* the lanes will be free for ``p`` within 14 cycles (at 8 multipliers a lane,
+  pixel ``p - 1`` has started, or ``p`` is the first pixel of the level);
+* the warp has issued every sample before the last sample of ``p``, or the
+  next sample that it has to issue waits for that same paced beat.
+
+Every other beat is taken as soon as there is room for it. The first map runs
+ahead into the delay line, and the coarse flow and the fill beats between paced
+beats fill their buffers. Warped samples that complete no window are issued as
+soon as their inputs are in and the line buffer has room.
+
+Room
+~~~~
+
+Rows are counted across strips (global row ``sH + w``) for the buffers that
+are rings.
+
+============================  ===============================================================
+buffer                        a beat or sample may enter when
+============================  ===============================================================
+tile cache (18 rows)          fill row ``F`` when the newest sample to have read the cache is
+                              in global row ``F - 9`` or later
+coarse flow rows (3 rows)     coarse row ``R`` when it is no more than two rows below the
+                              lowest coarse row read by the next sample to be upsampled
+line buffer (8 rows)          a sample of global row ``G`` when the lanes are on global row
+                              ``G - 4`` or later
+first-map delay line          first-map pixel ``p`` when fewer than 128 pixels are waiting
+============================  ===============================================================
+
+Latency
+~~~~~~~
+
+A pixel starts in the lanes when the previous pixel has run its 14 cycles, its
+first-map pixel is in the delay line, and its last sample has been issued at
+least one cycle earlier. The warp pipeline is no more than 11 cycles from issue
+to line-buffer write, and the lanes read the newest column (``dx = +3``) in
+the last two cycles of a pixel, so the last sample is always written in time.
+The first cost beat leaves no more than 14 cycles after the start.
+
+In the worst case the paced beat is taken 14 cycles before the lanes are free,
+so the pixel starts no more than 14 cycles after it, and its first beat leaves
+no more than 28 cycles after it, against the bound of 36. Where the paced beat
+is a fill beat that the next samples share, up to six samples issue behind it
+at two cycles each, which still starts the pixel within 14 cycles.
+
+Throughput
+~~~~~~~~~~
+
+With every stream at full rate, pixel ``p`` starts 14 cycles after ``p - 1``
+everywhere but at a strip change. At a row end the seven samples at the start
+of row ``y + 4`` need 12 fill beats, which are in before the paced beat of the
+first pixel of row ``y + 1`` because the prefix of the last sample of row
+``y + 3`` already holds the head of fill row ``y + 12``.
+
+Units
+-----
+
+==================  ==============================================================
+unit                function
+==================  ==============================================================
+``stream_in``       boundary register and two-entry skid buffer for a stream
+``flow_rows``       coarse flow ring of three rows in the 64x64 register file
+``flow_upsample``   2x bilinear upsampling and doubling, two cycles
+``warp_addr``       coordinate add, clamp, ring arithmetic, clamped-coordinate
+                    register, bank select and row offset to the macros
+``tile_cache``      eight 256x128 macros, fill writes, warp reads, bank read mux
+``warp_interp``     bilinear interpolation, eight channels a cycle
+``line_buffer``     eight 128x64 register files, one warped row each
+``fm_delay``        first-map delay line in the 256x64 macro, operand register
+``rotator``         line-buffer bank to lane rotation, zero rows outside the frame
+``corr_lane``       ``LANE_MULTS`` multipliers, adder tree and accumulator
+``quantizer``       seven scale, round and saturate paths and the beat packer
+``corr_sched``      strip, row and pixel sequencing, pacing, lane start
+``axil_regs``       AXI4-Lite slave, registers and interrupt
+==================  ==============================================================
+
+Memories
+~~~~~~~~
+
+The tile cache has four banks by (cache column parity, global fill row
+parity), each two macros deep. A bank holds nine rows of 56 cache columns,
+504 words, and the word address is the row slot times 56 plus the cache column
+divided by two. Global fill row ``F`` has ring position ``F mod 18``, parity
+``F mod 2`` and row slot ``(F mod 18) >> 1``. The four taps of a sample always
+fall in four different banks. A warp read takes priority over a fill write on a
+macro, and a fill write may use the other macro of the bank in the same cycle.
+
+The line buffer holds global row ``G`` in bank ``G mod 8``, at word
+``2 j + h`` for sample ``j`` and channel half ``h``. Rows outside the frame are
+never written, and the rotator gives zeros for them.
+
+The delay line is a ring of 128 first-map pixels, two words each. The coarse
+flow ring holds three coarse rows of 33 vectors, two vectors a word.
+
+Respin provisions
+~~~~~~~~~~~~~~~~~
+
+The fifth fractional bit of the upsampled flow is kept up to the coordinate
+adders, whose carry-in is that bit ANDed with ``round_enable``. In the A
+stepping ``round_enable`` is the output of a kept tie-low cell, so the
+respin moves one tie input per axis and changes no gate on the path. The
+clamp comparators' outputs exist in the A stepping, and bit 1 of
+``IRQ_STATUS`` is kept free for the clamp flag.
+
+Clocks and resets
+-----------------
+
+``axil_clk`` is ``clk`` divided by two in the NPU clock controller and is
+phase-aligned with it at the ports, so both are timed together and no path
+between them needs a synchronizer. A start request crosses from the register
+domain as a pulse of one ``axil_clk`` cycle, which the core takes on its first
+cycle. Events from the core (level done, busy, core in reset) are held for
+at least two ``clk`` cycles so that an ``axil_clk`` edge always sees them.
