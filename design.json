@@ -15,7 +15,19 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=starve_first",
+      "+test=starve_fill",
+      "+test=starve_flow",
+      "+test=clamp",
+      "+test=edges",
+      "+test=coarsest",
+      "+test=core_reset",
+      "+test=axil_reset",
+      "+test=registers",
+      "+test=small"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/kafue_model.py",

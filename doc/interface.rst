@@ -153,14 +153,17 @@ of reset, and ``WIDTH`` and ``HEIGHT`` are both in the range 8 to 2048, where
 the values are those of the same write for ``CTRL`` and those already held for
 ``FRAME``. ``COARSEST``, ``WIDTH``, ``HEIGHT``, ``SCALE`` and ``SHIFT`` are
 captured by the core at the start, so later writes affect only the next level.
-``STATUS.BUSY`` reads 1 from the first read that is accepted after the start
-write's response until the last cost beat of the level has left.
+``STATUS.BUSY`` reads 1 from the edge that accepts the start write until the
+``axil_clk`` edge that follows the end of the level.
 
 A start that is refused (core busy, core in reset, or a frame size out of
-range) sets ``IRQ_STATUS.START_ERROR`` and changes nothing else.
+range) sets ``IRQ_STATUS.START_ERROR`` and changes nothing else, so the
+``COARSEST`` bit of the same write is not stored either.
 
-When the last cost beat of a level leaves, ``IRQ_STATUS.DONE`` is set and
-``BUSY`` falls. ``irq`` is 1 while any bit of ``IRQ_STATUS`` is 1 together
+A level ends when its last cost beat has left and every beat of its input
+streams has been taken, placeholders and beats that complete no window
+included. ``IRQ_STATUS.DONE`` is then set and ``BUSY`` falls. Input beats of the
+next level are never taken before its start. ``irq`` is 1 while any bit of ``IRQ_STATUS`` is 1 together
 with the same bit of ``IRQ_ENABLE``. It follows a change of either register
 by one ``axil_clk`` cycle.
 
@@ -186,7 +189,12 @@ domain, and that copy resets the logic one cycle after the pin. The ready and
 valid outputs of each domain (``fm_ready``, ``sm_ready``, ``cf_ready`` and
 ``cost_valid`` on ``clk``, the AXI4-Lite ready and valid outputs and ``irq``
 on ``axil_clk``) are cleared by the pin itself on the first edge at which it is
-0, and stay 0 until the first edge after the registered copy is released.
+0, and stay 0 until the first edge after the registered copy is released. A
+transfer can therefore still complete on that first edge, because the outputs
+were 1 before it, and none completes on any later edge of the reset. A beat
+taken on that edge is lost with the rest of the core's state. A register write
+completed on that edge is lost with the rest of the register file, and it never
+starts a level.
 
 ============================  =============================================================
 event                         outcome
@@ -200,7 +208,8 @@ event                         outcome
 ``axil_rst_n`` low alone      every register returns to its reset value, an access in
                               progress is dropped without a response. A level in progress
                               continues with its captured settings and sets ``DONE`` when
-                              it ends.
+                              it ends, unless it ends while ``axil_rst_n`` is still low.
+                              ``STATUS.BUSY`` reads 1 while that level runs.
 both                          both of the above.
 ============================  =============================================================
 

@@ -106,18 +106,21 @@ Pacing
 The unit holds back input so that no window completes long before the lanes
 can take it. Every window ``p`` has one paced beat:
 
-* the fill beat ``c(p)`` when ``c(p) > c(p - 1)``, taking ``c(p - 1) = -1``
-  for the first pixel of a strip;
+* the fill beat ``c(p)`` when ``c(p) > c(p - 1)`` (taking ``c(p - 1) = -1``
+  for the first pixel of a strip) and ``D(jl, wl) < 112 H``, so that no
+  earlier sample needs that beat;
 * otherwise the first-map beat of ``p``. This happens where the reach is
-  clamped by the right or bottom edge of the frame, and several windows share
-  their last fill beat.
+  clamped by the right or bottom edge of the frame, so that several windows
+  share their last fill beat, and where ``D(jl, wl)`` runs past the end of the
+  strip's fill, so that the strip's last fill beat ends the prefix of many
+  samples. On a frame of 10 rows or fewer the whole strip is paced by the
+  first map.
 
 A paced beat is taken only when both of these hold:
 
 * the lanes will be free for ``p`` within 14 cycles (at 8 multipliers a lane,
   pixel ``p - 1`` has started, or ``p`` is the first pixel of the level);
-* the warp has issued every sample before the last sample of ``p``, or the
-  next sample that it has to issue waits for that same paced beat.
+* the warp has issued every sample before the last sample of ``p``.
 
 Every other beat is taken as soon as there is room for it. The first map runs
 ahead into the delay line, and the coarse flow and the fill beats between paced
@@ -146,17 +149,20 @@ Latency
 ~~~~~~~
 
 A pixel starts in the lanes when the previous pixel has run its 14 cycles, its
-first-map pixel is in the delay line, and its last sample has been issued at
-least one cycle earlier. The warp pipeline is no more than 11 cycles from issue
+first-map pixel is in the delay line, and the last sample of its window (column
+``x + 3`` of row ``wl``, counting a sample outside the frame too) has been issued
+at least one cycle earlier. The warp pipeline is no more than 11 cycles from issue
 to line-buffer write, and the lanes read the newest column (``dx = +3``) in
 the last two cycles of a pixel, so the last sample is always written in time.
 The first cost beat leaves no more than 14 cycles after the start.
 
 In the worst case the paced beat is taken 14 cycles before the lanes are free,
 so the pixel starts no more than 14 cycles after it, and its first beat leaves
-no more than 28 cycles after it, against the bound of 36. Where the paced beat
-is a fill beat that the next samples share, up to six samples issue behind it
-at two cycles each, which still starts the pixel within 14 cycles.
+no more than 28 cycles after it, against the bound of 36. A fill beat that
+earlier samples also need is never a paced beat, because holding it would
+leave those samples waiting for it, and taking it early would let a window
+complete with up to 200 samples still to warp (the first pixel of a level of 9
+rows, for example).
 
 Throughput
 ~~~~~~~~~~

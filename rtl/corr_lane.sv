@@ -1,0 +1,98 @@
+module corr_lane #(
+  parameter int LANE_MULTS = 8
+) (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        scan_en,
+  input  logic        in_valid,
+  input  logic        in_first,
+  input  logic        in_last,
+  input  logic [63:0] warped,
+  input  logic [63:0] first_map,
+  output logic        cost_valid,
+  output logic [19:0] cost
+);
+
+  logic [LANE_MULTS*8-1:0] warped_slice;
+  logic [LANE_MULTS*8-1:0] first_slice;
+
+  // channel slice
+  if (LANE_MULTS == 8) begin : g_whole
+    assign warped_slice = warped;
+    assign first_slice = first_map;
+  end else begin : g_split
+    logic upper;
+    logic use_upper;
+
+    // a cost starts on the lower slice of half 0 and alternates from there
+    assign use_upper = ~in_first & upper;
+    assign warped_slice = use_upper ? warped[63:32] : warped[31:0];
+    assign first_slice = use_upper ? first_map[63:32] : first_map[31:0];
+
+    always_ff @(posedge clk)
+      if (in_valid)
+        upper <= ~use_upper;
+  end
+
+  // multipliers
+  logic                  product_clk;
+  logic                  product_valid;
+  logic                  product_first;
+  logic                  product_last;
+  logic [LANE_MULTS-1:0][15:0] product;
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      product_valid <= 1'b0;
+    else
+      product_valid <= in_valid;
+  end
+
+  always_ff @(posedge product_clk) begin
+    product_first <= in_first;
+    product_last <= in_last;
+    for (int i = 0; i < LANE_MULTS; i++)
+      product[i] <= $signed(warped_slice[8*i +: 8]) * $signed(first_slice[8*i +: 8]);
+  end
+
+  // adder tree and accumulator
+  logic signed [19:0] sum;
+  logic signed [15:0] term [LANE_MULTS];
+  logic [19:0]        base;
+  logic               sum_clk;
+
+  always_comb begin
+    sum = '0;
+    for (int i = 0; i < LANE_MULTS; i++) begin
+      term[i] = product[i];
+      sum = sum + 20'(term[i]);
+    end
+  end
+
+  assign base = product_first ? 20'd0 : cost;
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (product_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      cost_valid <= 1'b0;
+    else
+      cost_valid <= product_valid & product_last;
+  end
+
+  always_ff @(posedge sum_clk)
+    cost <= base + 20'(sum);
+
+endmodule
