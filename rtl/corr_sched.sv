@@ -12,6 +12,7 @@ module corr_sched #(
   input  logic [7:0]  quant_scale,
   input  logic [4:0]  quant_shift,
   input  logic        level_end_beat,
+  input  logic        inputs_done,
   output logic        level_start,
   output logic        cfg_coarsest,
   output logic [11:0] cfg_width,
@@ -65,6 +66,8 @@ module corr_sched #(
   logic pulse_seen;
   logic start_edge;
   logic done_first;
+  logic beats_done;
+  logic level_end;
 
   assign start_edge = start_pulse & ~pulse_seen;
 
@@ -89,13 +92,23 @@ module corr_sched #(
       core_done <= 1'b0;
     end else begin
       level_start <= start_edge;
-      done_first <= level_end_beat;
-      core_done <= level_end_beat | done_first;
+      done_first <= level_end;
+      core_done <= level_end | done_first;
       if (start_edge)
         core_busy <= 1'b1;
-      else if (level_end_beat)
+      else if (level_end)
         core_busy <= 1'b0;
     end
+  end
+
+  // the level ends with its last cost beat, or later once the last input beat is taken
+  assign level_end = (level_end_beat | beats_done) & inputs_done;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || start_edge || level_end)
+      beats_done <= 1'b0;
+    else if (level_end_beat)
+      beats_done <= 1'b1;
   end
 
   // next pixel for the lanes

@@ -120,8 +120,8 @@ module flow_rows (
     .read_data     (read_data)
   );
 
-  // tap selection at the read register, the left tap of a split pair being the upper vector of the
-  // word read before
+  // taps are picked ahead of the read register. The left tap of a split pair is the upper vector of
+  // the word read before, which is kept for that.
   logic [4:0] last_word;
   logic       split_taps;
   logic       new_word;

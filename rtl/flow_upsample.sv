@@ -33,7 +33,7 @@ module flow_upsample (
     end
   end
 
-  // tap weights: an odd sample column puts 3 on the right tap, an odd sample row puts 3 on the top row
+  // sample parities
   logic column_odd;
   logic row_odd;
 

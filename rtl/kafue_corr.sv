@@ -119,6 +119,7 @@ module kafue_corr (
   logic [10:0] issue_row;
   logic [5:0]  issue_column;
   logic        issue_end;
+  logic        inputs_done;
   logic [22:0] pace_count;
   logic [16:0] lane_row;
   logic [23:0] fm_accepted;
@@ -154,6 +155,7 @@ module kafue_corr (
     .quant_scale     (quant_scale),
     .quant_shift     (quant_shift),
     .level_end_beat  (level_end_beat),
+    .inputs_done     (inputs_done),
     .level_start     (level_start),
     .cfg_coarsest    (cfg_coarsest),
     .cfg_width       (cfg_width),
@@ -257,7 +259,8 @@ module kafue_corr (
     .issue_strip  (issue_strip),
     .issue_row    (issue_row),
     .issue_column (issue_column),
-    .issue_end    (issue_end)
+    .issue_end    (issue_end),
+    .inputs_done  (inputs_done)
   );
 
   // line buffer and rotation

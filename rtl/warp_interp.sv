@@ -45,16 +45,16 @@ module warp_interp (
   end
 
   // sample fields for both halves
-  logic signed [5:0] left_weight;
-  logic signed [5:0] right_weight;
-  logic [3:0]        sample_weight_y;
-  logic [5:0]        sample_column;
-  logic [2:0]        sample_bank;
+  logic [4:0] left_weight;
+  logic [3:0] right_weight;
+  logic [3:0] sample_weight_y;
+  logic [5:0] sample_column;
+  logic [2:0] sample_bank;
 
   always_ff @(posedge clk) begin
     if (data_valid) begin
-      left_weight <= 6'sd16 - $signed({2'd0, weight_x});
-      right_weight <= $signed({2'd0, weight_x});
+      left_weight <= 5'd16 - {1'b0, weight_x};
+      right_weight <= weight_x;
       sample_weight_y <= weight_y;
       sample_column <= read_column;
       sample_bank <= read_bank;
@@ -67,10 +67,10 @@ module warp_interp (
 
   always_comb begin
     for (int channel = 0; channel < 8; channel++) begin
-      top[channel] = 12'($signed(top_left[8 * channel +: 8]) * left_weight
-                       + $signed(top_right[8 * channel +: 8]) * right_weight);
-      bottom[channel] = 12'($signed(bottom_left[8 * channel +: 8]) * left_weight
-                          + $signed(bottom_right[8 * channel +: 8]) * right_weight);
+      top[channel] = 12'($signed(top_left[8 * channel +: 8]) * $signed({1'b0, left_weight})
+                       + $signed(top_right[8 * channel +: 8]) * $signed({1'b0, right_weight}));
+      bottom[channel] = 12'($signed(bottom_left[8 * channel +: 8]) * $signed({1'b0, left_weight})
+                          + $signed(bottom_right[8 * channel +: 8]) * $signed({1'b0, right_weight}));
     end
   end
 
@@ -78,8 +78,8 @@ module warp_interp (
   logic signed [11:0] top_register [8];
   logic signed [11:0] bottom_register [8];
   logic               horizontal_half;
-  logic signed [5:0]  top_weight;
-  logic signed [5:0]  bottom_weight;
+  logic [4:0]         top_weight;
+  logic [3:0]         bottom_weight;
   logic [5:0]         horizontal_column;
   logic [2:0]         horizontal_bank;
 
@@ -96,8 +96,8 @@ module warp_interp (
       bottom_register[channel] <= bottom[channel];
     end
     horizontal_half <= tap_half;
-    top_weight <= 6'sd16 - $signed({2'd0, sample_weight_y});
-    bottom_weight <= $signed({2'd0, sample_weight_y});
+    top_weight <= 5'd16 - {1'b0, sample_weight_y};
+    bottom_weight <= sample_weight_y;
     horizontal_column <= sample_column;
     horizontal_bank <= sample_bank;
   end
@@ -108,7 +108,8 @@ module warp_interp (
   always_comb begin
     for (int channel = 0; channel < 8; channel++) begin
       logic signed [15:0] value;
-      value = 16'(top_register[channel] * top_weight + bottom_register[channel] * bottom_weight + 16'sd128);
+      value = 16'(top_register[channel] * $signed({1'b0, top_weight})
+                + bottom_register[channel] * $signed({1'b0, bottom_weight}) + 16'sd128);
       warped[8 * channel +: 8] = 8'(value >>> 8);
     end
   end

@@ -34,7 +34,8 @@ module warp_path (
   output logic [5:0]   issue_strip,
   output logic [10:0]  issue_row,
   output logic [5:0]   issue_column,
-  output logic         issue_end
+  output logic         issue_end,
+  output logic         inputs_done
 );
 
   // streams
@@ -87,7 +88,6 @@ module warp_path (
   logic        cache_row_done;
   logic        issue_next;
   logic        issue;
-  logic [5:0]  sample_column;
   logic        sample_in_frame;
   logic        sample_first_strip;
   logic        sample_row_start;
@@ -117,10 +117,10 @@ module warp_path (
     .issue_next         (issue_next),
     .issue              (issue),
     .issue_end          (issue_end),
-    .issue_column       (issue_column),
+    .inputs_done        (inputs_done),
     .sample_strip       (issue_strip),
     .sample_row         (issue_row),
-    .sample_column      (sample_column),
+    .sample_column      (issue_column),
     .sample_in_frame    (sample_in_frame),
     .sample_first_strip (sample_first_strip),
     .sample_row_start   (sample_row_start),
@@ -155,7 +155,7 @@ module warp_path (
     .issue              (issue),
     .sample_in_frame    (sample_in_frame),
     .sample_first_strip (sample_first_strip),
-    .sample_pair        (sample_column[5:1]),
+    .sample_pair        (issue_column[5:1]),
     .sample_flow_limit  (sample_flow_limit),
     .sample_top_slot    (sample_top_slot),
     .sample_bottom_slot (sample_bottom_slot),
@@ -171,7 +171,7 @@ module warp_path (
     .scan_en           (scan_en),
     .cfg_coarsest      (cfg_coarsest),
     .issue             (issue),
-    .sample_column_odd (sample_column[0]),
+    .sample_column_odd (issue_column[0]),
     .sample_row_odd    (issue_row[0]),
     .top_left          (top_left_flow),
     .top_right         (top_right_flow),
@@ -206,7 +206,7 @@ module warp_path (
     .sample_in_frame    (sample_in_frame),
     .sample_first_strip (sample_first_strip),
     .sample_row_start   (sample_row_start),
-    .sample_column      (sample_column),
+    .sample_column      (issue_column),
     .sample_bank        (sample_bank),
     .sample_ring        (sample_ring),
     .sample_rows_above  (sample_rows_above),

@@ -19,7 +19,7 @@ module warp_seq (
   output logic        issue_next,
   output logic        issue,
   output logic        issue_end,
-  output logic [5:0]  issue_column,
+  output logic        inputs_done,
 
   // next sample to issue
   output logic [5:0]  sample_strip,
@@ -79,8 +79,11 @@ module warp_seq (
   logic [5:0]  frame_last_column;
   logic        last_strip;
   logic [16:0] global_row;
+  logic [17:0] room_row;
   logic [10:0] rows_left;
   logic [23:0] strip_end;
+  logic [23:0] end_less_one;
+  logic [23:0] end_less_row;
   logic [23:0] fill_row;
   logic [23:0] fill_need;
   logic [23:0] flow_row;
@@ -143,20 +146,23 @@ module warp_seq (
     end
   end
 
-  // fill prefix of the sample, min(112 H - 1, D(j, w)) from the strip start
+  // fill prefix of the sample, min(112 H - 1, D(j, w)) from the strip start. The clamp is found by
+  // equality and by compares against registered copies of the strip end, away from the adders.
   logic [23:0] fill_step;
+  logic        fill_at_end;
 
   assign fill_step = fill_need + (sample_column[1:0] == 2'd3 ? 24'd1 : 24'd2);
+  assign fill_at_end = fill_need == strip_end || (sample_column[1:0] != 2'd3 && fill_need == end_less_one);
   assign fill_row_next = strip_end_reached ? strip_end + 24'd945 : fill_row + 24'd112;
   assign strip_end_next = strip_end + {6'd0, strip_fill};
 
   always_comb begin
     if (!row_end) begin
-      fill_need_next = fill_step > strip_end ? strip_end : fill_step;
+      fill_need_next = fill_at_end ? strip_end : fill_step;
     end else if (!strip_end_reached) begin
-      fill_need_next = fill_row_next > strip_end ? strip_end : fill_row_next;
+      fill_need_next = fill_row >= end_less_row ? strip_end : fill_row_next;
     end else begin
-      fill_need_next = fill_row_next > strip_end_next ? strip_end_next : fill_row_next;
+      fill_need_next = cfg_height == 12'd8 ? strip_end_next : fill_row_next;
     end
   end
 
@@ -166,10 +172,13 @@ module warp_seq (
       sample_row <= '0;
       sample_column <= '0;
       global_row <= '0;
+      room_row <= -18'sd4;
       sample_ring <= '0;
       sample_rows_above <= '0;
       rows_left <= cfg_height[10:0] - 11'd1;
       strip_end <= {6'd0, level_strip_fill} - 24'd1;
+      end_less_one <= {6'd0, level_strip_fill} - 24'd2;
+      end_less_row <= {6'd0, level_strip_fill} - 24'd112;
       fill_row <= 24'd944;
       fill_need <= {6'd0, level_strip_fill} > 24'd944 ? 24'd944 : {6'd0, level_strip_fill} - 24'd1;
       sample_top_slot <= '0;
@@ -184,6 +193,7 @@ module warp_seq (
     end else if (issue && !(strip_end_reached && last_strip)) begin
       sample_column <= '0;
       global_row <= global_row + 17'd1;
+      room_row <= room_row + 18'd1;
       sample_ring <= ring_next;
       fill_row <= fill_row_next;
       fill_need <= fill_need_next;
@@ -193,6 +203,8 @@ module warp_seq (
         sample_rows_above <= '0;
         rows_left <= cfg_height[10:0] - 11'd1;
         strip_end <= strip_end_next;
+        end_less_one <= strip_end_next - 24'd1;
+        end_less_row <= strip_end_next - 24'd111;
       end else begin
         sample_row <= row_next;
         sample_rows_above <= sample_rows_above == 4'd8 ? 4'd8 : sample_rows_above + 4'd1;
@@ -214,29 +226,13 @@ module warp_seq (
     end
   end
 
-  // a pixel at the right edge also reads the zero samples after the last sample in the frame, and
-  // these are not in its dependencies, so the column shown to the lanes stops at the last sample in
-  // the frame until the rest of the row has been issued
-  always_ff @(posedge clk) begin
-    if (level_start) begin
-      issue_column <= '0;
-    end else if (issue && !row_end) begin
-      if (sample_column < frame_last_column) begin
-        issue_column <= sample_column + 6'd1;
-      end
-    end else if (issue && !(strip_end_reached && last_strip)) begin
-      issue_column <= '0;
-    end
-  end
-
-  // issue decision, one cycle ahead of the issue
-  logic [17:0] lane_reach;
+  // issue decision, one cycle ahead of the issue. The line buffer has room for global row G when the
+  // lanes are on G - 4 or later, kept as G - 4 so that no add sits in front of the compare.
   logic        room;
   logic        fill_ready;
   logic        flow_ready;
 
-  assign lane_reach = {1'b0, lane_row} + 18'd4;
-  assign room = {1'b0, global_row} <= lane_reach;
+  assign room = $signed(room_row) <= $signed({1'b0, lane_row});
   assign fill_ready = fill_accepted > fill_need;
   assign flow_ready = cfg_coarsest || flow_accepted > flow_need;
   assign issue_next = running && !issue && room && (!sample_in_frame || (fill_ready && flow_ready));
@@ -286,9 +282,7 @@ module warp_seq (
   logic [23:0] walk_base;
   logic [23:0] paced_beat;
   logic        issue_reached;
-  logic        issue_waits;
   logic        pace_open;
-  logic [23:0] pace_limit;
 
   window_walk u_walk (
     .clk            (clk),
@@ -312,7 +306,8 @@ module warp_seq (
     .paced_by_fm    (walk_paced_by_fm)
   );
 
-  // the paced beat is registered, so it lags the walk by a cycle after every step
+  // the paced beat is registered and lags the walk by a cycle after every step. A stale value belongs
+  // to an earlier pixel, so it only holds the limit lower, and the walk does not step on it.
   logic        walk_stepped;
   logic [23:0] paced_after;
 
@@ -339,14 +334,13 @@ module warp_seq (
     end
   end
 
-  // a stale paced beat belongs to an earlier pixel and only holds the limit lower
   assign issue_reached = {sample_strip, sample_row, sample_column} >= {walk_strip, walk_last_row, walk_last_column};
-  assign issue_waits = sample_in_frame && fill_need == paced_beat;
-  assign pace_open = pace_count >= walk_index && (issue_end || issue_reached || issue_waits);
-  assign pace_limit = walk_paced_by_fm || pace_open ? paced_after : paced_beat;
+  assign pace_open = pace_count >= walk_index && (issue_end || issue_reached);
 
-  // limits
+  // limits, both pacing candidates compared ahead of the pacing decision
   logic [23:0] fill_room;
+  logic [23:0] beat_cap;
+  logic [23:0] after_cap;
   logic [23:0] fill_cap;
   logic [23:0] flow_cap;
 
@@ -358,7 +352,9 @@ module warp_seq (
     end
   end
 
-  assign fill_cap = walk_valid && pace_limit < fill_room ? pace_limit : fill_room;
+  assign beat_cap = walk_valid && paced_beat < fill_room ? paced_beat : fill_room;
+  assign after_cap = walk_valid && paced_after < fill_room ? paced_after : fill_room;
+  assign fill_cap = walk_paced_by_fm || pace_open ? after_cap : beat_cap;
   assign flow_cap = !issue_end && flow_room < flow_total ? flow_room : flow_total;
 
   // nothing is taken before the first level
@@ -381,5 +377,9 @@ module warp_seq (
       flow_limit <= cfg_coarsest ? 24'd0 : flow_cap;
     end
   end
+
+  // every fill and coarse-flow beat of the level taken, placeholders included
+  always_ff @(posedge clk)
+    inputs_done <= fill_accepted == fill_total && (cfg_coarsest || flow_accepted == flow_total);
 
 endmodule
