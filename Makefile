@@ -31,7 +31,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 SETUP = flow/setup.tcl constraints/kafue_corr_func.sdc
 
-.PHONY: synth floorplan place report early check-floorplan clean
+.PHONY: synth floorplan place report early check-floorplan check-flow xcheck ci clean
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb $(BUILD)/reports/2_floorplan_cells.txt
@@ -86,6 +86,24 @@ early: $(BUILD)/3_place.odb
 
 check-floorplan: $(BUILD)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
+
+check-flow: $(BUILD)/3_place.odb
+	scripts/check_flow.sh
+
+xcheck:
+	scripts/xcheck.sh
+
+# continuous integration: the bench on the RTL with its mutants, then the flow
+# through placement with its own checks and the early sign-off run
+SIGNOFF_CORES ?= 8
+
+ci:
+	signoff run signoff/kafue_corr.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_function
+	$(MAKE) xcheck
+	$(MAKE) place
+	$(MAKE) check-flow
+	$(MAKE) check-floorplan
+	signoff run signoff/kafue_corr.toml --early $(BUILD)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/ci_early
 
 clean:
 	rm -rf $(BUILD)

@@ -86,9 +86,12 @@ pixels of the coarse level.
 Cost beats
 ----------
 
-Each output pixel leaves as seven consecutive beats on ``cost_valid``, one per
-window column. Beat ``j`` (0 to 6) carries ``dx = j - 3``. The beats of one
-pixel are on consecutive cycles, and pixels leave in stream order.
+Each output pixel leaves as seven beats on ``cost_valid``, one per window
+column. Beat ``j`` (0 to 6) carries ``dx = j - 3``. The beats of one pixel leave
+in order, one every four cycles (one every ``16 / LANE_MULTS`` cycles), as the
+lanes finish each column, and pixels
+leave in stream order without overlapping. The receiver must not rely on the
+spacing of the beats, only on their order and the beat index in byte 7.
 
 ==========  ==================================================================
 bits        contents
@@ -121,7 +124,7 @@ rising edge at which the last of these beats is taken. This holds for any
 pattern of valid on the input streams.
 
 With every input stream offered at full rate, one pixel (one vector of 49
-costs) leaves every 14 cycles in the interior rows of a strip.
+costs) leaves every 28 cycles in the interior rows of a strip.
 
 Register map
 ------------

@@ -118,8 +118,9 @@ can take it. Every window ``p`` has one paced beat:
 
 A paced beat is taken only when both of these hold:
 
-* the lanes will be free for ``p`` within 14 cycles (at 8 multipliers a lane,
-  pixel ``p - 1`` has started, or ``p`` is the first pixel of the level);
+* the lanes will be free for ``p`` within 14 cycles (with a pixel time of 28
+  cycles, pixel ``p - 1`` started at least 14 cycles earlier, or ``p`` is the
+  first pixel of the level);
 * the warp has issued every sample before the last sample of ``p``.
 
 Every other beat is taken as soon as there is room for it. The first map runs
@@ -148,13 +149,14 @@ first-map delay line          first-map pixel ``p`` when fewer than 128 pixels a
 Latency
 ~~~~~~~
 
-A pixel starts in the lanes when the previous pixel has run its 14 cycles, its
+A pixel starts in the lanes when the previous pixel has run its 28 cycles, its
 first-map pixel is in the delay line, and the last sample of its window (column
 ``x + 3`` of row ``wl``, counting a sample outside the frame too) has been issued
 at least one cycle earlier. The warp pipeline is no more than 11 cycles from issue
 to line-buffer write, and the lanes read the newest column (``dx = +3``) in
-the last two cycles of a pixel, so the last sample is always written in time.
-The first cost beat leaves no more than 14 cycles after the start.
+the last four cycles of a pixel, so the last sample is always written in time.
+Each column's beat leaves as soon as the column is done, and the first cost beat
+leaves no more than 14 cycles after the start.
 
 In the worst case the paced beat is taken 14 cycles before the lanes are free,
 so the pixel starts no more than 14 cycles after it, and its first beat leaves
@@ -167,11 +169,39 @@ rows, for example).
 Throughput
 ~~~~~~~~~~
 
-With every stream at full rate, pixel ``p`` starts 14 cycles after ``p - 1``
-everywhere but at a strip change. At a row end the seven samples at the start
+With every stream at full rate, pixel ``p`` starts 28 cycles after ``p - 1``
+everywhere but at a strip change and in strips of four columns or fewer, where
+the 112 fill beats of a row serve so few pixels that the fill stream sets the
+rate. At a row end the seven samples at the start
 of row ``y + 4`` need 12 fill beats, which are in before the paced beat of the
 first pixel of row ``y + 1`` because the prefix of the last sample of row
 ``y + 3`` already holds the head of fill row ``y + 12``.
+
+Lane width
+~~~~~~~~~~
+
+The lanes have ``LANE_MULTS`` multipliers each, so a cost takes ``16 / M``
+cycles and a pixel ``7 * 16 / M``. The plan put ``M`` at 8 for one pixel every
+14 cycles, with 4 to 16 acceptable once synthesis gave the size, the aim being
+the placed cell count nearest 48,000. The first synthesis of the whole RTL
+(slow corner, every Vt, the speed mapping of the flow) gave:
+
+==============  ==================  ==========================  ===============
+``LANE_MULTS``  synthesised cells   lanes (seven)               cycles a pixel
+==============  ==================  ==========================  ===============
+8               89,891              32,200                      14
+4               76,865              18,235                      28
+==============  ==================  ==========================  ===============
+
+``LANE_MULTS`` is therefore 4. The count is still well above the plan at either
+setting, because the quantizer (13,100 cells) and the interpolator (13,200
+cells) came out three to five times their estimates, and about 10,000 repair
+buffers come on top in placement. At 4 the seven costs of a column arrive only
+every four cycles, so the quantizer now shares two paths over those cycles,
+which took it to about 3,000 cells. At 16 a lane would need more than one
+line-buffer word a cycle and a register window of its own, which this design
+does not have. The throughput follows the lane width, one pixel every 28
+cycles.
 
 Units
 -----
@@ -190,7 +220,8 @@ unit                function
 ``fm_delay``        first-map delay line in the 256x64 macro, operand register
 ``rotator``         line-buffer bank to lane rotation, zero rows outside the frame
 ``corr_lane``       ``LANE_MULTS`` multipliers, adder tree and accumulator
-``quantizer``       seven scale, round and saturate paths and the beat packer
+``quantizer``       scale, round and saturate paths shared over a column's
+                    cycles (two at ``M = 4``), and the beat packer
 ``corr_sched``      strip, row and pixel sequencing, pacing, lane start
 ``axil_regs``       AXI4-Lite slave, registers and interrupt
 ==================  ==============================================================

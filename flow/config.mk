@@ -6,6 +6,10 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 export SDC_FILE       = $(PROJECT_ROOT)/constraints/kafue_corr_func.sdc
 
+# Yosys's own parser rejects size casts in a return statement, which the RTL
+# uses, so the SystemVerilog goes through slang.
+export SYNTH_HDL_FRONTEND = slang
+
 # macros
 MACROS = fakeram_256x128 fakeregfile_128x64 fakeram_256x64 fakeregfile_64x64
 export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)

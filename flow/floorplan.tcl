@@ -18,11 +18,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# outline
-# The core holds the cells, scan flops included, and the macros at 48%,
-# 2.2 times as wide as tall. The height is a multiple of 2.16 um and the
-# width of 0.432 um, so that rows, sites and the M4 and M5 tracks all line
-# up with the core edges.
+# Outline at 48% of cells and macros, 2.2 times as wide as high. Height and
+# width are rounded to 2.16 um and 0.432 um, on which rows, sites and the M4
+# and M5 tracks all meet.
 set utilisation 0.48
 set aspect_ratio 2.2
 set margin 2.16
@@ -117,11 +115,13 @@ foreach name [macros_of fakeregfile_64x64] {
   place_fixed $name 0 [expr {$tile_height + 2.16}] MY
 }
 
-# halos and taps
+# Halos go into the database, as set_macro_halo keeps them in the macro
+# placer only. The rows are cut by the same margin.
 set halo 1.08
+set halo_dbu [expr {round($halo * $dbu)}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set_macro_halo -macro_name [$inst getName] -halo [list $halo $halo]
+    odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
   }
 }
 tapcell -distance 25 \
@@ -130,19 +130,22 @@ tapcell -distance 25 \
   -halo_width_x $halo \
   -halo_width_y $halo
 
-# The pin channels keep half their room for wires and hold buffers.
+# The global placer keeps logic out of the pin channels, which leaves them
+# to the wires and to the buffers that repair and hold fixing put at the
+# macro pins. A partial blockage would not serve, as the detailed placer
+# treats it as a full one.
 set index 0
 foreach name [macros_of fakeram_256x128] {
   if {$index % 2 == 0} {
     set x [expr {$margin + $tile_start + ($index / 2) * $pair_width + $tile_width + $halo}]
     create_blockage -region [list $x $margin [expr {$x + $tile_channel - 2 * $halo}] \
-      [expr {$margin + $tile_height}]] -max_density 50
+      [expr {$margin + $tile_height}]] -soft
   }
   incr index
 }
 set x [expr {$margin + $line_start + $line_width + $halo}]
 create_blockage -region [list $x $margin [expr {$x + $line_channel - 2 * $halo}] \
-  [expr {$margin + 4 * $line_height}]] -max_density 50
+  [expr {$margin + 4 * $line_height}]] -soft
 
 # pins
 proc ports_matching {patterns} {
@@ -194,7 +197,7 @@ place_edge_pins [ports_matching fm_*] west [expr {2 * $third}] $core_height
 place_edge_pins [ports_matching cf_*] west $third [expr {2 * $third}]
 place_edge_pins [ports_matching sm_*] west 0 $third
 place_edge_pins [ports_matching cost_*] east [expr {$core_height / 4}] [expr {3 * $core_height / 4}]
-place_edge_pins [ports_matching {s_axil_* irq}] north [expr {0.3 * $core_width}] [expr {0.6 * $core_width}]
+place_edge_pins [ports_matching {s_axil_* irq}] north [expr {0.35 * $core_width}] [expr {0.65 * $core_width}]
 place_edge_pins [ports_matching {scan_in* scan_en rst_n clk axil_clk axil_rst_n scan_out*}] south \
   [expr {$line_end + 4.32}] [expr {$core_width - 4.32}]
 

@@ -2,6 +2,10 @@ source [file join [file dirname [info script]] setup.tcl]
 
 load_stage 3_1_place_gp.odb
 
+# Port buffering and electrical repair pass over nets held by case analysis,
+# and scan_en still needs its buffer tree to every scan flop.
+unset_case_analysis [get_ports scan_en]
+
 # spare cells, once they are planned
 if {$::env(SPARE_CELLS_TCL) ne ""} {
   source $::env(SPARE_CELLS_TCL)
@@ -9,10 +13,8 @@ if {$::env(SPARE_CELLS_TCL) ne ""} {
 
 source $flow_dir/scan_stitch.tcl
 
-# A buffer at every port. buffer_ports leaves out scan_en, which is under
-# case analysis, so it gets its own.
+# a buffer at every port
 buffer_ports
-insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_en_buffer
 
 # electrical repair
 estimate_parasitics -placement

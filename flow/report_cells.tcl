@@ -9,8 +9,12 @@ set dbu [$block getDbUnitsPerMicron]
 set counts {}
 set areas {}
 set flops {}
+set flavours {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour] && ![string match TAPCELL* [$master getName]]} {
+    dict incr flavours $flavour
+  }
   set parts [split [$inst getName] /]
   if {[llength $parts] == 1} {
     set unit top
@@ -26,8 +30,11 @@ foreach inst [$block getInsts] {
     set unit taps
   }
   dict incr counts $unit
-  dict set areas $unit [expr {[dict exists $areas $unit] ? [dict get $areas $unit] : 0.0}]
-  dict set areas $unit [expr {[dict get $areas $unit] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {![dict exists $areas $unit]} {
+    dict set areas $unit 0.0
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  dict set areas $unit [expr {[dict get $areas $unit] + $area}]
   if {[string match SDFH* [$master getName]]} {
     dict incr flops $unit
   }
@@ -44,4 +51,11 @@ foreach unit [lsort [dict keys $counts]] {
   set total_area [expr {$total_area + [dict get $areas $unit]}]
 }
 puts $out [format "%-36s %8d %8s %10.1f" total $total_cells "" $total_area]
+
+# threshold flavours of the standard cells without the taps
+set standard [tcl::mathop::+ {*}[dict values $flavours]]
+foreach {flavour name} {L LVT R RVT SL SLVT} {
+  set count [expr {[dict exists $flavours $flavour] ? [dict get $flavours $flavour] : 0}]
+  puts $out [format "%-36s %8d %7.1f%%" $name $count [expr {100.0 * $count / $standard}]]
+}
 close $out

@@ -1,13 +1,11 @@
-# Every flop becomes its scan twin. scan_replace crashes on ASAP7 and
-# swapMaster refuses masters with more pins, so each flop is rebuilt under
-# its own name. SI is looped to the flop's own QN until the chains are
-# stitched after global placement, so it adds no wire.
-
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set replaced 0
 
+# scan_replace crashes on ASAP7 and swapMaster refuses a master with more
+# pins, so each flop is rebuilt under its own name. SI is looped to the
+# flop's own QN until the chains are stitched, which adds no wire.
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(L|R|SL)$} $master_name -> drive vt]} {
@@ -29,7 +27,7 @@ foreach inst [$block getInsts] {
   incr replaced
 }
 
-# every other flop would stay out of the chains
+# any other flop would stay out of the chains
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isSequential] && ![regexp {^(SDFH|ICG)} [$master getName]] && ![$master isBlock]} {

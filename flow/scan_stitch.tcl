@@ -1,9 +1,3 @@
-# Chains 0 to 14 share the flops on clk, in slabs of equal count from west
-# to east. Chain 15 holds every flop on axil_clk, so no chain mixes clocks.
-# Each chain runs through its flops in bands 4.32 um high from south to
-# north, east and west in turn. SDFH has only QN, so every flop passes its
-# data inverted to the next one. The port buffers come later.
-
 set block [ord::get_db_block]
 set clk_chains 15
 set band_height 4320
@@ -24,6 +18,7 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# bands 4.32 um high from south to north, run east and west in turn
 proc serpentine {flops} {
   global band_height
   set keyed {}
@@ -40,6 +35,7 @@ proc serpentine {flops} {
   return $ordered
 }
 
+# SDFH has only QN, so each flop shifts in the inverse of its predecessor.
 proc stitch {chain flops} {
   set block [ord::get_db_block]
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -75,6 +71,8 @@ if {[llength $clk_flops] + [llength $axil_flops] != $scan_flops} {
   utl::error FLW 120 "[llength $clk_flops] flops on clk and [llength $axil_flops] on axil_clk, but $scan_flops scan flops"
 }
 
+# 15 chains of equal length on clk from west to east, and chain 15 for
+# every flop on axil_clk
 set by_x {}
 foreach flop $clk_flops {
   lappend by_x [list [lindex [centre $flop] 0] $flop]

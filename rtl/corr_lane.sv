@@ -1,5 +1,5 @@
 module corr_lane #(
-  parameter int LANE_MULTS = 8
+  parameter int LANE_MULTS = 4
 ) (
   input  logic        clk,
   input  logic        reset_n,

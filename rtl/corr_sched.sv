@@ -1,5 +1,5 @@
 module corr_sched #(
-  parameter int LANE_MULTS = 8
+  parameter int LANE_MULTS = 4
 ) (
   input  logic        clk,
   input  logic        reset_n,
@@ -50,7 +50,6 @@ module corr_sched #(
   output logic        lane_valid,
   output logic        lane_first,
   output logic        lane_last,
-  output logic        beat_start,
   output logic        beat_strip_end,
   output logic        beat_level_end
 );
@@ -192,7 +191,7 @@ module corr_sched #(
   end
 
   // word 0 is read in every cycle that may precede a start and is used only if
-  // the start comes, so the first beat leaves 14 cycles after the start.
+  // the start comes, so the lanes begin two cycles after the start.
   logic       word_next;
   logic [6:0] lane_address;
 
@@ -230,7 +229,6 @@ module corr_sched #(
   end
 
   assign rotate_load = start_delayed;
-  assign beat_start = running & (phase == PHASE_LAST);
 
   // pixel registers taken at the start
   logic [16:0] row_base;
@@ -264,6 +262,7 @@ module corr_sched #(
         if (walk_strip_last)
           row_base <= row_base + {5'd0, cfg_height};
       end
+      // a pixel counts for pacing from 14 cycles before the lanes are free of it
       if (PACE_PHASE == 0 ? lane_start : running && phase == 5'(PACE_PHASE - 1))
         pace_count <= pace_count + 23'd1;
     end

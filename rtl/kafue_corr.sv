@@ -50,7 +50,7 @@ module kafue_corr (
   output logic [15:0]  scan_out
 );
 
-  localparam int LANE_MULTS = 8;
+  localparam int LANE_MULTS = 4;
 
   // core reset, stretched to two cycles towards the register clock
   logic core_reset_n;
@@ -137,7 +137,6 @@ module kafue_corr (
   logic        lane_valid;
   logic        lane_first;
   logic        lane_last;
-  logic        beat_start;
   logic        beat_strip_end;
   logic        beat_level_end;
 
@@ -185,7 +184,6 @@ module kafue_corr (
     .lane_valid      (lane_valid),
     .lane_first      (lane_first),
     .lane_last       (lane_last),
-    .beat_start      (beat_start),
     .beat_strip_end  (beat_strip_end),
     .beat_level_end  (beat_level_end)
   );
@@ -323,7 +321,6 @@ module kafue_corr (
     .shift          (cfg_shift),
     .in_valid       (&cost_ready),
     .in_cost        (cost),
-    .beat_start     (beat_start),
     .beat_strip_end (beat_strip_end),
     .beat_level_end (beat_level_end),
     .cost_valid     (cost_valid),

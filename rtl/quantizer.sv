@@ -1,5 +1,5 @@
 module quantizer #(
-  parameter int LANE_MULTS = 8
+  parameter int LANE_MULTS = 4
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -9,165 +9,167 @@ module quantizer #(
   input  logic [4:0]       shift,
   input  logic             in_valid,
   input  logic [6:0][19:0] in_cost,
-  input  logic             beat_start,
   input  logic             beat_strip_end,
   input  logic             beat_level_end,
   output logic             cost_valid,
   output logic [63:0]      cost_data
 );
 
-  // costs 0 to 5 of a pixel wait in slots until their beat, cost 6 goes straight out
-  localparam int SLOTS = (LANE_MULTS == 8) ? 3 : 5;
+  // the seven rows of a column share PATHS paths over ROUNDS cycles, the time
+  // the lanes take for a column. Path k takes row PATHS * r + k in round r, and
+  // the spare slot above row 6 is dropped.
+  localparam int ROUNDS = 16 / LANE_MULTS;
+  localparam int PATHS = (7 + ROUNDS - 1) / ROUNDS;
+  localparam int WAITING = 7 - PATHS;
 
-  // scale, one partial product per nibble of SCALE
-  logic                    part_valid;
-  logic                    part_clk;
-  logic [6:0][23:0]        part_low;
-  logic [6:0][23:0]        part_high;
+  // column timing
+  logic [ROUNDS+1:1] column_pipe;
+  logic              round_active;
+  logic              part_active;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      column_pipe <= '0;
+    else
+      column_pipe <= {column_pipe[ROUNDS:1], in_valid};
+  end
+
+  assign round_active = in_valid | (|column_pipe[ROUNDS-1:1]);
+  assign part_active = |column_pipe[ROUNDS:1];
+
+  // the first round comes straight from the lanes, the other rows wait here
+  logic                     queue_clk;
+  logic [WAITING-1:0][19:0] queue;
+
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (round_active),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    if (in_valid)
+      queue <= in_cost[6:PATHS];
+    else
+      queue <= queue >> (20 * PATHS);
+  end
+
+  // paths
+  logic                  part_clk;
+  logic                  shifted_clk;
+  logic [PATHS-1:0][7:0] quantized;
 
   clock_gate u_part_gate (
     .clk         (clk),
-    .enable      (in_valid),
+    .enable      (round_active),
     .test_enable (scan_en),
     .gated_clk   (part_clk)
   );
 
-  always_ff @(posedge clk) begin
-    if (!reset_n)
-      part_valid <= 1'b0;
-    else
-      part_valid <= in_valid;
-  end
-
-  always_ff @(posedge part_clk)
-    for (int k = 0; k < 7; k++) begin
-      part_low[k] <= $signed(in_cost[k]) * $signed({1'b0, scale[3:0]});
-      part_high[k] <= $signed(in_cost[k]) * $signed({1'b0, scale[7:4]});
-    end
-
-  // sum and shift, keeping one fraction bit for the rounding
-  logic                    shifted_valid;
-  logic                    shifted_clk;
-  logic [6:0][27:0]        shifted;
-  logic signed [27:0]      scaled [7];
-
-  always_comb
-    for (int k = 0; k < 7; k++)
-      scaled[k] = 28'($signed(part_low[k])) + {24'($signed(part_high[k])), 4'd0};
-
   clock_gate u_shifted_gate (
     .clk         (clk),
-    .enable      (part_valid),
+    .enable      (part_active),
     .test_enable (scan_en),
     .gated_clk   (shifted_clk)
   );
 
-  always_ff @(posedge clk) begin
-    if (!reset_n)
-      shifted_valid <= 1'b0;
-    else
-      shifted_valid <= part_valid;
-  end
+  for (genvar k = 0; k < PATHS; k++) begin : g_path
+    logic [19:0] operand;
 
-  always_ff @(posedge shifted_clk)
-    for (int k = 0; k < 7; k++)
-      shifted[k] <= $signed({scaled[k][26:0], 1'b0}) >>> shift;
+    if (k < WAITING) begin : g_queued
+      assign operand = in_valid ? in_cost[k] : queue[k];
+    end else begin : g_direct
+      assign operand = in_cost[k];
+    end
 
-  // round and saturate
-  logic [27:0]      rounded [7];
-  logic [6:0][7:0]  quantized;
+    // scale, one partial product per nibble of SCALE
+    logic [22:0] part_low;
+    logic [22:0] part_high;
 
-  always_comb
-    for (int k = 0; k < 7; k++) begin
-      rounded[k] = shifted[k] + {27'd0, shift != 5'd0};
-      if (rounded[k][27:8] == {20{rounded[k][27]}})
-        quantized[k] = rounded[k][8:1];
+    always_ff @(posedge part_clk) begin
+      part_low <= $signed(operand) * $signed({1'b0, scale[3:0]});
+      part_high <= $signed(operand) * $signed({1'b0, scale[7:4]});
+    end
+
+    // sum and shift, keeping one fraction bit for the rounding
+    logic [26:0] scaled;
+    logic [27:0] shifted;
+
+    assign scaled = 27'($signed(part_low)) + {part_high, 4'd0};
+
+    always_ff @(posedge shifted_clk)
+      shifted <= $signed({scaled, 1'b0}) >>> shift;
+
+    // round and saturate. The fraction bit is 0 when SHIFT is 0, so adding it
+    // rounds only when there is a shift.
+    logic [26:0] rounded;
+
+    assign rounded = shifted[27:1] + {26'd0, shifted[0]};
+
+    always_comb begin
+      if (rounded[26:7] == {20{rounded[26]}})
+        quantized[k] = rounded[7:0];
       else
-        quantized[k] = rounded[k][27] ? 8'h80 : 8'h7f;
-    end
-
-  // slots
-  localparam int SLOT_BITS = $clog2(SLOTS);
-  localparam logic [SLOT_BITS-1:0] SLOT_LAST = SLOT_BITS'(SLOTS - 1);
-
-  logic [2:0]              cost_index;
-  logic [SLOT_BITS-1:0]    write_slot;
-  logic [SLOTS-1:0][55:0]  slot;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      cost_index <= '0;
-      write_slot <= '0;
-    end else if (shifted_valid) begin
-      cost_index <= (cost_index == 3'd6) ? 3'd0 : cost_index + 3'd1;
-      write_slot <= (cost_index == 3'd6 || write_slot == SLOT_LAST) ? '0 : write_slot + 1'b1;
+        quantized[k] = rounded[26] ? 8'h80 : 8'h7f;
     end
   end
 
-  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    logic        slot_clk;
-    logic [55:0] held;
+  // beat bytes, one register group per round
+  for (genvar r = 0; r < ROUNDS; r++) begin : g_group
+    localparam int FIRST = PATHS * r;
+    localparam int COUNT = (7 - FIRST < PATHS) ? 7 - FIRST : PATHS;
 
-    clock_gate u_slot_gate (
+    logic                  group_clk;
+    logic [COUNT-1:0][7:0] held;
+
+    clock_gate u_group_gate (
       .clk         (clk),
-      .enable      (shifted_valid && cost_index != 3'd6 && write_slot == SLOT_BITS'(s)),
+      .enable      (column_pipe[r + 2]),
       .test_enable (scan_en),
-      .gated_clk   (slot_clk)
+      .gated_clk   (group_clk)
     );
 
-    always_ff @(posedge slot_clk)
-      held <= quantized;
+    always_ff @(posedge group_clk)
+      held <= quantized[COUNT-1:0];
 
-    assign slot[s] = held;
+    assign cost_data[8 * FIRST +: 8 * COUNT] = held;
   end
 
-  // beat packer
-  logic                 beat_busy;
-  logic [2:0]           beat;
-  logic [SLOT_BITS-1:0] read_slot;
-  logic                 data_clk;
+  // beat index and framing, with the last group
+  logic       beat_done;
+  logic [2:0] column;
+  logic [2:0] beat_index;
+  logic       strip_end;
+  logic       level_end;
+
+  assign beat_done = column_pipe[ROUNDS + 1];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      column <= '0;
+    else if (beat_done)
+      column <= (column == 3'd6) ? 3'd0 : column + 3'd1;
+  end
+
+  // the flags are taken at the first beat, before the next start replaces them
+  always_ff @(posedge clk) begin
+    if (beat_done) begin
+      beat_index <= column;
+      if (column == 3'd0) begin
+        strip_end <= beat_strip_end;
+        level_end <= beat_level_end;
+      end
+    end
+  end
+
+  assign cost_data[63:56] = {3'd0, level_end, strip_end, beat_index};
 
   always_ff @(posedge clk) begin
     if (!rst_n || !reset_n)
       cost_valid <= 1'b0;
     else
-      cost_valid <= beat_start | beat_busy;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n)
-      beat_busy <= 1'b0;
-    else if (beat_start)
-      beat_busy <= 1'b1;
-    else if (beat == 3'd6)
-      beat_busy <= 1'b0;
-  end
-
-  always_ff @(posedge clk) begin
-    if (beat_start) begin
-      beat <= 3'd1;
-      read_slot <= SLOT_BITS'(1);
-    end else if (beat_busy) begin
-      beat <= beat + 3'd1;
-      read_slot <= (read_slot == SLOT_LAST) ? '0 : read_slot + 1'b1;
-    end
-  end
-
-  clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (beat_start | beat_busy),
-    .test_enable (scan_en),
-    .gated_clk   (data_clk)
-  );
-
-  always_ff @(posedge data_clk) begin
-    if (beat_start) begin
-      cost_data[63:56] <= {3'd0, beat_level_end, beat_strip_end, 3'd0};
-      cost_data[55:0] <= slot[0];
-    end else begin
-      cost_data[58:56] <= beat;
-      cost_data[55:0] <= (beat == 3'd6) ? quantized : slot[read_slot];
-    end
+      cost_valid <= beat_done;
   end
 
 endmodule

@@ -27,7 +27,7 @@ proc check {name body} {
 proc finish {} {
   global failures
   if {$failures} {
-    puts "$failures checks failed"
+    puts "failed checks: $failures"
     exit 1
   }
   puts "all checks passed"
@@ -35,7 +35,8 @@ proc finish {} {
 }
 
 proc microns {value} {
-  return [expr {$value / 1000.0}]
+  global dbu
+  return [expr {double($value) / $dbu}]
 }
 
 foreach odb [list $floorplan_odb $placed_odb] {
@@ -49,6 +50,7 @@ if {[catch {read_db $placed_odb} message]} {
   finish
 }
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
@@ -151,7 +153,7 @@ check tile_cache {
 check line_buffer {
   set lines [macros_of fakeregfile_128x64]
   set problems {}
-  set columns [lsort -integer -unique [lmap inst $lines {[[$inst getBBox] xMin]}]]
+  set columns [lsort -integer -unique [lmap inst $lines {[$inst getBBox] xMin}]]
   if {[llength $lines] != 8 || [llength $columns] != 2} {
     lappend problems "[llength $lines] macros in [llength $columns] columns"
   } else {
@@ -177,7 +179,7 @@ check delay_line {
   set box [$inst getBBox]
   report [expr {[$box yMax] == [$core yMax] && [$box xMin] > ([$core xMin] + [$core xMax]) / 2
                 && [$inst getOrient] eq "R0"}] delay_line \
-    "[$inst getOrient] at x [microns [$box xMin]] um, top at [microns [$box yMax]] um (core top [microns [$core yMax]])"
+    "[$inst getOrient] at x [microns [expr {[$box xMin] - [$core xMin]}]] um, [microns [expr {[$core yMax] - [$box yMax]}]] um below the north edge"
 }
 
 check coarse_flow {
@@ -185,7 +187,7 @@ check coarse_flow {
   set box [$inst getBBox]
   set tile_top [[[lindex [macros_of fakeram_256x128] 0] getBBox] yMax]
   report [expr {[$box xMin] == [$core xMin] && [$box yMin] > $tile_top && [$inst getOrient] eq "MY"}] coarse_flow \
-    "[$inst getOrient] at x [microns [$box xMin]] um, y [microns [$box yMin]] um (tile cache top [microns $tile_top])"
+    "[$inst getOrient] at x [microns [expr {[$box xMin] - [$core xMin]}]] um, [microns [expr {[$box yMin] - $tile_top}]] um above the tile cache"
 }
 
 # pins
