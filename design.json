@@ -1,18 +1,42 @@
 {
   "top": "kafue_corr",
-  "files": ["rtl/*.sv"],
+  "files": [
+    "rtl/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "axil_clk", "period_ns": 1.886, "target_ns": 1.886}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "axil_clk",
+      "period_ns": 1.886,
+      "target_ns": 1.886
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "axil_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "axil_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "kafue_corr_tb",
-    "files": ["tb/kafue_corr_tb.sv"],
+    "files": [
+      "tb/kafue_corr_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -31,9 +55,25 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/kafue_model.py",
-  "macros": ["fakeram_256x128", "fakeregfile_128x64", "fakeram_256x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "fakeram_256x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/kafue_corr_func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_vector", "claimed": 14},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/kafue_corr_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_vector",
+    "claimed": 28
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -156,8 +156,8 @@ of reset, and ``WIDTH`` and ``HEIGHT`` are both in the range 8 to 2048, where
 the values are those of the same write for ``CTRL`` and those already held for
 ``FRAME``. ``COARSEST``, ``WIDTH``, ``HEIGHT``, ``SCALE`` and ``SHIFT`` are
 captured by the core at the start, so later writes affect only the next level.
-``STATUS.BUSY`` reads 1 from the edge that accepts the start write until the
-``axil_clk`` edge that follows the end of the level.
+``STATUS.BUSY`` reads 1 from the edge that accepts the start write until
+``DONE`` is set.
 
 A start that is refused (core busy, core in reset, or a frame size out of
 range) sets ``IRQ_STATUS.START_ERROR`` and changes nothing else, so the
@@ -165,8 +165,10 @@ range) sets ``IRQ_STATUS.START_ERROR`` and changes nothing else, so the
 
 A level ends when its last cost beat has left and every beat of its input
 streams has been taken, placeholders and beats that complete no window
-included. ``IRQ_STATUS.DONE`` is then set and ``BUSY`` falls. Input beats of the
-next level are never taken before its start. ``irq`` is 1 while any bit of ``IRQ_STATUS`` is 1 together
+included. ``IRQ_STATUS.DONE`` is then set and ``BUSY`` falls on the
+``axil_clk`` edge that follows the last cost beat, or, where an input beat is
+the last event of the level, on the first or second ``axil_clk`` edge after
+that beat. Input beats of the next level are never taken before its start. ``irq`` is 1 while any bit of ``IRQ_STATUS`` is 1 together
 with the same bit of ``IRQ_ENABLE``. It follows a change of either register
 by one ``axil_clk`` cycle.
 
