@@ -198,7 +198,10 @@ place_edge_pins [ports_matching cf_*] west $third [expr {2 * $third}]
 place_edge_pins [ports_matching sm_*] west 0 $third
 place_edge_pins [ports_matching cost_*] east [expr {$core_height / 4}] [expr {3 * $core_height / 4}]
 place_edge_pins [ports_matching {s_axil_* irq}] north [expr {0.35 * $core_width}] [expr {0.65 * $core_width}]
-place_edge_pins [ports_matching {scan_in* scan_en rst_n clk axil_clk axil_rst_n scan_out*}] south \
+# The core reset clears the stream ready registers on the west edge and the
+# cost valid register on the east edge straight from the pin, within its
+# 470 ps budget, so it goes first, nearest the west edge.
+place_edge_pins [ports_matching {rst_n clk axil_clk axil_rst_n scan_en scan_in* scan_out*}] south \
   [expr {$line_end + 4.32}] [expr {$core_width - 4.32}]
 
 # one tie cell for each constant input

@@ -8,30 +8,30 @@ module corr_lane #(
   input  logic        in_first,
   input  logic        in_last,
   input  logic [63:0] warped,
-  input  logic [63:0] first_map,
+  input  logic [LANE_MULTS*8-1:0] first_map,
   output logic        cost_valid,
   output logic [19:0] cost
 );
 
   logic [LANE_MULTS*8-1:0] warped_slice;
-  logic [LANE_MULTS*8-1:0] first_slice;
 
-  // channel slice
+  // channel slice of the warped word, the first map arrives sliced
   if (LANE_MULTS == 8) begin : g_whole
     assign warped_slice = warped;
-    assign first_slice = first_map;
   end else begin : g_split
     logic upper;
-    logic use_upper;
 
-    // a cost starts on the lower slice of half 0 and alternates from there
-    assign use_upper = ~in_first & upper;
-    assign warped_slice = use_upper ? warped[63:32] : warped[31:0];
-    assign first_slice = use_upper ? first_map[63:32] : first_map[31:0];
+    // Every cost takes an even number of steps, so the select simply toggles and
+    // each cost starts on the lower slice. Held in a flop of its own, it is one
+    // gate from the multipliers.
+    always_ff @(posedge clk) begin
+      if (!reset_n)
+        upper <= 1'b0;
+      else if (in_valid)
+        upper <= ~upper;
+    end
 
-    always_ff @(posedge clk)
-      if (in_valid)
-        upper <= ~use_upper;
+    assign warped_slice = upper ? warped[63:32] : warped[31:0];
   end
 
   // multipliers
@@ -59,7 +59,7 @@ module corr_lane #(
     product_first <= in_first;
     product_last <= in_last;
     for (int i = 0; i < LANE_MULTS; i++)
-      product[i] <= $signed(warped_slice[8*i +: 8]) * $signed(first_slice[8*i +: 8]);
+      product[i] <= $signed(warped_slice[8*i +: 8]) * $signed(first_map[8*i +: 8]);
   end
 
   // adder tree and accumulator

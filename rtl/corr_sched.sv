@@ -1,5 +1,6 @@
 module corr_sched #(
-  parameter int LANE_MULTS = 4
+  parameter int LANE_MULTS = 4,
+  localparam int SLICE_BITS = (LANE_MULTS == 8) ? 1 : 2
 ) (
   input  logic        clk,
   input  logic        reset_n,
@@ -37,7 +38,8 @@ module corr_sched #(
   output logic        fm_hold,
   output logic        fm_read_first,
   output logic        fm_read_second,
-  output logic        fm_half,
+  output logic        fm_load,
+  output logic [SLICE_BITS-1:0] fm_slice,
 
   // line buffer and rotator
   output logic        lb_read,
@@ -190,42 +192,45 @@ module corr_sched #(
       phase <= phase + 5'd1;
   end
 
-  // word 0 is read in every cycle that may precede a start and is used only if
-  // the start comes, so the lanes begin two cycles after the start.
+  // line-buffer reads, word 0 on the start and one word every WORD_CYCLES cycles
+  // after it. A start never falls in a running cycle.
   logic       word_next;
   logic [6:0] lane_address;
 
-  // at four multipliers a word serves two cycles, and the start cycle is never a read
-  assign word_next = (WORD_CYCLES == 1) | (~lane_start & phase[0]);
-  assign lb_read = prime | ((lane_start | (running & phase != PHASE_LAST)) & word_next);
-  assign lb_read_address = prime ? {walk_column, 1'b0} : lane_address + 7'd1;
+  assign word_next = (WORD_CYCLES == 1) | ~phase[0];
+  assign lb_read = lane_start | (running & word_next);
+  assign lb_read_address = lane_start ? {walk_column, 1'b0} : lane_address + 7'd1;
 
   always_ff @(posedge clk)
     if (lb_read)
       lane_address <= lb_read_address;
 
-  // lane controls, two cycles behind the macro read
-  logic       read_active;
-  logic [4:0] read_phase;
-  logic       start_delayed;
+  // Lane controls, three cycles behind the read (macro, then rotator registers).
+  // The first-map slice of a step is selected one cycle ahead of it.
+  logic                  read_active;
+  logic [SLICE_BITS-1:0] read_phase;
+  logic                  start_delayed;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       read_active <= 1'b0;
+      fm_load <= 1'b0;
       lane_valid <= 1'b0;
       start_delayed <= 1'b0;
     end else begin
       read_active <= lane_start | running;
-      lane_valid <= read_active;
+      fm_load <= read_active;
+      lane_valid <= fm_load;
       start_delayed <= lane_start;
     end
   end
 
+  // a cost takes one step for each slice
   always_ff @(posedge clk) begin
-    read_phase <= lane_start ? 5'd0 : phase;
-    lane_first <= read_phase % 5'(COST_CYCLES) == 5'd0;
-    lane_last <= read_phase % 5'(COST_CYCLES) == 5'(COST_CYCLES - 1);
-    fm_half <= read_phase[WORD_CYCLES - 1];
+    read_phase <= lane_start ? '0 : phase[SLICE_BITS-1:0];
+    fm_slice <= read_phase;
+    lane_first <= fm_slice == '0;
+    lane_last <= fm_slice == '1;
   end
 
   assign rotate_load = start_delayed;

@@ -99,12 +99,9 @@ module flow_rows (
     end
   end
 
+  // loaded on every cycle, as only a read uses it, which keeps the issue decision off this path
   always_ff @(posedge clk) begin
-    if (issue_next) begin
-      read_address <= top_address;
-    end else if (issue) begin
-      read_address <= bottom_address;
-    end
+    read_address <= issue ? bottom_address : top_address;
   end
 
   logic [63:0] read_data;

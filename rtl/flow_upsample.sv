@@ -69,7 +69,8 @@ module flow_upsample (
   logic signed [17:0] top_sum_x;
   logic signed [17:0] top_sum_y;
   logic               sum_column_odd;
-  logic               sum_row_odd;
+  logic               x_row_odd;
+  logic               y_row_odd;
 
   clock_gate u_top_gate (
     .clk         (clk),
@@ -82,15 +83,24 @@ module flow_upsample (
     top_sum_x <= row_sum(top_left[15:0], top_right[15:0], column_odd);
     top_sum_y <= row_sum(top_left[31:16], top_right[31:16], column_odd);
     sum_column_odd <= column_odd;
-    sum_row_odd <= row_odd;
   end
+
+  // The row parity gates about 70 bits of each vertical sum, so each component has a copy of its
+  // own. The keep stops synthesis from merging the copies.
+  (* keep *)
+  always_ff @(posedge top_clk)
+    x_row_odd <= row_odd;
+
+  (* keep *)
+  always_ff @(posedge top_clk)
+    y_row_odd <= row_odd;
 
   // bottom row and vertical sum
   logic signed [19:0] sum_x;
   logic signed [19:0] sum_y;
 
-  assign sum_x = column_sum(top_sum_x, bottom_left[15:0], bottom_right[15:0], sum_column_odd, sum_row_odd);
-  assign sum_y = column_sum(top_sum_y, bottom_left[31:16], bottom_right[31:16], sum_column_odd, sum_row_odd);
+  assign sum_x = column_sum(top_sum_x, bottom_left[15:0], bottom_right[15:0], sum_column_odd, x_row_odd);
+  assign sum_y = column_sum(top_sum_y, bottom_left[31:16], bottom_right[31:16], sum_column_odd, y_row_odd);
 
   logic flow_clk;
 

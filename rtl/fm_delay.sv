@@ -1,4 +1,7 @@
-module fm_delay (
+module fm_delay #(
+  parameter int LANE_MULTS = 4,
+  localparam int SLICE_BITS = (LANE_MULTS == 8) ? 1 : 2
+) (
   input  logic         clk,
   input  logic         reset_n,
   input  logic         scan_en,
@@ -10,8 +13,9 @@ module fm_delay (
   input  logic         read_first,
   input  logic         read_second,
   output logic         pixel_waiting,
-  input  logic         operand_half,
-  output logic [63:0]  operand
+  input  logic         operand_load,
+  input  logic [SLICE_BITS-1:0] operand_slice,
+  output logic [6:0][LANE_MULTS*8-1:0] operand
 );
 
   // ring of 128 pixels, two words each
@@ -124,6 +128,31 @@ module fm_delay (
   always_ff @(posedge high_clk)
     operand_high <= ram_read_data;
 
-  assign operand = operand_half ? operand_high : operand_low;
+  // lane operands, a slice of the pixel for every step
+  logic [127:0]            pixel;
+  logic [LANE_MULTS*8-1:0] slice;
+  logic                    operand_clk;
+
+  assign pixel = {operand_high, operand_low};
+  assign slice = pixel[LANE_MULTS * 8 * operand_slice +: LANE_MULTS * 8];
+
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (operand_load),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  // One copy for each lane, so that every multiplier starts from a register
+  // placed next to it. The keep stops synthesis from merging the copies.
+  for (genvar k = 0; k < 7; k++) begin : g_copy
+    logic [LANE_MULTS*8-1:0] copy;
+
+    (* keep *)
+    always_ff @(posedge operand_clk)
+      copy <= slice;
+
+    assign operand[k] = copy;
+  end
 
 endmodule

@@ -51,6 +51,7 @@ module kafue_corr (
 );
 
   localparam int LANE_MULTS = 4;
+  localparam int SLICE_BITS = (LANE_MULTS == 8) ? 1 : 2;
 
   // core reset, stretched to two cycles towards the register clock
   logic core_reset_n;
@@ -128,7 +129,8 @@ module kafue_corr (
   logic        fm_hold;
   logic        fm_read_first;
   logic        fm_read_second;
-  logic        fm_half;
+  logic        fm_load;
+  logic [SLICE_BITS-1:0] fm_slice;
   logic        lb_read;
   logic [6:0]  lb_read_address;
   logic        rotate_load;
@@ -175,7 +177,8 @@ module kafue_corr (
     .fm_hold         (fm_hold),
     .fm_read_first   (fm_read_first),
     .fm_read_second  (fm_read_second),
-    .fm_half         (fm_half),
+    .fm_load         (fm_load),
+    .fm_slice        (fm_slice),
     .lb_read         (lb_read),
     .lb_read_address (lb_read_address),
     .rotate_load     (rotate_load),
@@ -192,7 +195,7 @@ module kafue_corr (
   logic         fm_beat_valid;
   logic         fm_beat_ready;
   logic [127:0] fm_beat_data;
-  logic [63:0]  operand;
+  logic [6:0][LANE_MULTS*8-1:0] operand;
 
   stream_in #(
     .WIDTH (128)
@@ -211,7 +214,9 @@ module kafue_corr (
     .out_data    (fm_beat_data)
   );
 
-  fm_delay u_fm_delay (
+  fm_delay #(
+    .LANE_MULTS (LANE_MULTS)
+  ) u_fm_delay (
     .clk           (clk),
     .reset_n       (core_reset_n),
     .scan_en       (scan_en),
@@ -223,7 +228,8 @@ module kafue_corr (
     .read_first    (fm_read_first),
     .read_second   (fm_read_second),
     .pixel_waiting (fm_waiting),
-    .operand_half  (fm_half),
+    .operand_load  (fm_load),
+    .operand_slice (fm_slice),
     .operand       (operand)
   );
 
@@ -262,6 +268,7 @@ module kafue_corr (
   );
 
   // line buffer and rotation
+  logic             bank_valid;
   logic [7:0][63:0] bank_data;
   logic [6:0][63:0] lane_data;
 
@@ -275,17 +282,19 @@ module kafue_corr (
     .write_data    (lb_data),
     .read          (lb_read),
     .read_address  (lb_read_address),
+    .read_valid    (bank_valid),
     .read_data     (bank_data)
   );
 
   rotator u_rotator (
-    .clk       (clk),
-    .scan_en   (scan_en),
-    .load      (rotate_load),
-    .base_bank (rotate_base),
-    .row_valid (rotate_rows),
-    .bank_data (bank_data),
-    .lane_data (lane_data)
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .load       (rotate_load),
+    .base_bank  (rotate_base),
+    .row_valid  (rotate_rows),
+    .bank_valid (bank_valid),
+    .bank_data  (bank_data),
+    .lane_data  (lane_data)
   );
 
   // lanes, one per window row
@@ -303,7 +312,7 @@ module kafue_corr (
       .in_first   (lane_first),
       .in_last    (lane_last),
       .warped     (lane_data[k]),
-      .first_map  (operand),
+      .first_map  (operand[k]),
       .cost_valid (cost_ready[k]),
       .cost       (cost[k])
     );

@@ -8,6 +8,7 @@ module line_buffer (
   input  logic [63:0]      write_data,
   input  logic             read,
   input  logic [6:0]       read_address,
+  output logic             read_valid,
   output logic [7:0][63:0] read_data
 );
 
@@ -36,18 +37,18 @@ module line_buffer (
     write_data_q <= write_data;
   end
 
-  // read port registers, one address for every bank
+  // Read port registers, one address for every bank. The data registers are
+  // the rotator's, so that the bank select sits ahead of them.
   logic       read_q;
   logic [6:0] read_address_q;
-  logic       read_done;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       read_q <= 1'b0;
-      read_done <= 1'b0;
+      read_valid <= 1'b0;
     end else begin
       read_q <= read;
-      read_done <= read_q;
+      read_valid <= read_q;
     end
   end
 
@@ -56,9 +57,6 @@ module line_buffer (
       read_address_q <= read_address;
 
   // banks
-  logic [7:0][63:0] bank_data;
-  logic             data_clk;
-
   for (genvar b = 0; b < 8; b++) begin : g_bank
     line_ram u_ram (
       .clk           (clk),
@@ -67,18 +65,8 @@ module line_buffer (
       .write_data    (write_data_q),
       .read          (read_q),
       .read_address  (read_address_q),
-      .read_data     (bank_data[b])
+      .read_data     (read_data[b])
     );
   end
-
-  clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (read_done),
-    .test_enable (scan_en),
-    .gated_clk   (data_clk)
-  );
-
-  always_ff @(posedge data_clk)
-    read_data <= bank_data;
 
 endmodule

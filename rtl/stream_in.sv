@@ -23,6 +23,8 @@ module stream_in #(
   logic             skid_valid_next;
   logic             below_limit;
   logic             next_below_limit;
+  (* keep *)
+  logic             ready_next;
 
   assign take = in_valid & in_ready;
   assign pop = out_valid & out_ready;
@@ -48,9 +50,12 @@ module stream_in #(
   assign next_below_limit = accepted + 24'd1 < limit;
 
   // the limit of the previous level still applies on the start cycle, so ready is held low there
-  always_ff @(posedge clk) begin
-    in_ready <= rst_n & reset_n & ~level_start & ~skid_valid_next & (take ? next_below_limit : below_limit);
-  end
+  assign ready_next = reset_n & ~level_start & ~skid_valid_next & (take ? next_below_limit : below_limit);
+
+  // The pin arrives late from the south edge, so it meets a single gate at the
+  // flop. The keep on ready_next stops synthesis from moving it deeper.
+  always_ff @(posedge clk)
+    in_ready <= rst_n & ready_next;
 
   // data
   always_ff @(posedge clk) begin

@@ -21,8 +21,7 @@ module tile_cache (
   input  logic         top_odd,
   input  logic         bottom_odd,
 
-  // taps in sample order, one channel half at a time
-  input  logic         tap_half,
+  // taps in sample order, channels 0 to 7 and then 8 to 15
   output logic [63:0]  top_left,
   output logic [63:0]  top_right,
   output logic [63:0]  bottom_left,
@@ -94,56 +93,109 @@ module tile_cache (
     );
   end
 
-  // macro select of each bank's read
-  logic [3:0] read_taken;
-  logic [3:0] read_upper;
-  logic       taps_load;
+  // Bank words, each with a macro select of its own. Unread banks load zero, so a sample outside
+  // the frame gets zero taps, which interpolate to the zero word it must write.
+  logic       bank_load;
+  logic [3:0] lower_taken;
+  logic [3:0] upper_taken;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      read_taken <= '0;
-      taps_load <= 1'b0;
+      bank_load <= 1'b0;
     end else begin
-      read_taken <= read_request;
-      taps_load <= read_valid;
+      bank_load <= read_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 4; bank++) begin
-      read_upper[bank] <= read_address[bank][8];
+      lower_taken[bank] <= read_request[bank] && !read_address[bank][8];
+      upper_taken[bank] <= read_request[bank] && read_address[bank][8];
     end
   end
 
-  // read register in tap order, the bank mux placed ahead of it. A sample outside the frame reads
-  // nothing and loads zero taps, which interpolate to the zero word it must write.
-  logic [127:0] bank_data [4];
-  logic         tap_clk;
-  logic [127:0] tap_word [4];
+  logic         bank_clk;
+  logic [127:0] bank_word [4];
+
+  clock_gate u_bank_gate (
+    .clk         (clk),
+    .enable      (bank_load),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk)
+  );
+
+  always_ff @(posedge bank_clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_word[bank] <= ({128{lower_taken[bank]}} & macro_data[2 * bank])
+                       | ({128{upper_taken[bank]}} & macro_data[2 * bank + 1]);
+    end
+  end
+
+  // bank to tap, the low channel half first and the high half in the next cycle
+  logic low_load;
+  logic high_load;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      low_load <= 1'b0;
+      high_load <= 1'b0;
+    end else begin
+      low_load <= bank_load;
+      high_load <= low_load;
+    end
+  end
+
+  // One-hot bank selects for each tap and half, so that no select reaches more than 64 mux bits.
+  // The row and column parities still hold this sample in the cycle after the read.
+  logic       tap_row_odd [4];
+  logic       tap_column_odd [4];
+  logic [3:0] low_select [4];
+  logic [3:0] high_select [4];
+
+  assign tap_row_odd = '{top_odd, top_odd, bottom_odd, bottom_odd};
+  assign tap_column_odd = '{left_odd, right_odd, left_odd, right_odd};
+
+  always_ff @(posedge clk) begin
+    for (int tap = 0; tap < 4; tap++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        low_select[tap][bank] <= bank_load && {tap_row_odd[tap], tap_column_odd[tap]} == 2'(bank);
+      end
+      high_select[tap] <= low_select[tap];
+    end
+  end
+
+  logic [63:0] tap_next [4];
 
   always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      bank_data[bank] = {128{read_taken[bank]}} & (read_upper[bank] ? macro_data[2 * bank + 1] : macro_data[2 * bank]);
+    for (int tap = 0; tap < 4; tap++) begin
+      tap_next[tap] = '0;
+      for (int bank = 0; bank < 4; bank++) begin
+        tap_next[tap] = tap_next[tap]
+                      | ({64{low_select[tap][bank]}} & bank_word[bank][63:0])
+                      | ({64{high_select[tap][bank]}} & bank_word[bank][127:64]);
+      end
     end
   end
+
+  logic        tap_clk;
+  logic [63:0] tap_word [4];
 
   clock_gate u_tap_gate (
     .clk         (clk),
-    .enable      (taps_load),
+    .enable      (low_load || high_load),
     .test_enable (scan_en),
     .gated_clk   (tap_clk)
   );
 
   always_ff @(posedge tap_clk) begin
-    tap_word[0] <= bank_data[{top_odd, left_odd}];
-    tap_word[1] <= bank_data[{top_odd, right_odd}];
-    tap_word[2] <= bank_data[{bottom_odd, left_odd}];
-    tap_word[3] <= bank_data[{bottom_odd, right_odd}];
+    for (int tap = 0; tap < 4; tap++) begin
+      tap_word[tap] <= tap_next[tap];
+    end
   end
 
-  assign top_left = tap_half ? tap_word[0][127:64] : tap_word[0][63:0];
-  assign top_right = tap_half ? tap_word[1][127:64] : tap_word[1][63:0];
-  assign bottom_left = tap_half ? tap_word[2][127:64] : tap_word[2][63:0];
-  assign bottom_right = tap_half ? tap_word[3][127:64] : tap_word[3][63:0];
+  assign top_left = tap_word[0];
+  assign top_right = tap_word[1];
+  assign bottom_left = tap_word[2];
+  assign bottom_right = tap_word[3];
 
 endmodule

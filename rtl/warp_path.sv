@@ -232,7 +232,6 @@ module warp_path (
     .cache_row_done     (cache_row_done)
   );
 
-  logic        tap_half;
   logic [63:0] top_left_tap;
   logic [63:0] top_right_tap;
   logic [63:0] bottom_left_tap;
@@ -256,7 +255,6 @@ module warp_path (
     .right_odd        (right_odd),
     .top_odd          (top_odd),
     .bottom_odd       (bottom_odd),
-    .tap_half         (tap_half),
     .top_left         (top_left_tap),
     .top_right        (top_right_tap),
     .bottom_left      (bottom_left_tap),
@@ -272,7 +270,6 @@ module warp_path (
     .weight_y      (weight_y),
     .read_column   (read_column),
     .read_bank     (read_bank),
-    .tap_half      (tap_half),
     .top_left      (top_left_tap),
     .top_right     (top_right_tap),
     .bottom_left   (bottom_left_tap),

@@ -1,0 +1,65 @@
+# Kafue-CORR
+
+Kafue-CORR is the warped local correlation unit of an optical-flow and stereo
+NPU. At each pyramid level it upsamples the coarse flow, warps the second
+feature map by it through a tile cache, and correlates every first-map pixel
+against a 7x7 window of the warped map in seven dot-product lanes. The 49 costs
+of a pixel leave as INT8 on the east edge. The block is `kafue_corr`, one flat
+partition in ASAP7 with 18 SRAM macros, clocked at 943 ps.
+
+![placed layout](doc/layout.png)
+
+The picture is the placed database of the run named under Results, drawn by
+`flow/picture.tcl`.
+
+## Status
+
+The design is **not signed off**. It is placed on its designed floorplan;
+clock tree, routing, GDS and the full sign-off run have not been done yet.
+
+| item | state |
+| --- | --- |
+| specification, interface, review table | written (`doc/`) |
+| reference model and testbench | bench passes all 11 runs on the RTL; mutants meet both bars |
+| RTL | complete, `LANE_MULTS = 4`; not frozen |
+| synthesis, floorplan, grid, scan, placement | scripted and run |
+| clock tree, routing, GDS, spare cells | open |
+| full `signoff run` | not run; only lock, design, bench, mutants and the early run |
+| metal-only respin | open |
+
+Open items with figures stand in `signoff/pending`.
+
+## Results
+
+FIGURES_TABLE
+
+## Building and testing
+
+Required tools, all found on `PATH`: the project's sign-off command
+`signoff` (only its SIGNOFF PASS counts as sign-off), OpenROAD with OpenSTA,
+OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator 5,
+Icarus Verilog, KLayout and Python 3 with NumPy.
+
+| command | does |
+| --- | --- |
+| `make ci` | the test command: lock, design, bench and mutants, the four-state check, synthesis through placement, the flow and floorplan checks, and the early sign-off run |
+| `make synth`, `make floorplan`, `make place` | the flow stages, each saving a database under `build/kafue_corr/` |
+| `make early` | `signoff run --early` on the placed database |
+| `make check-floorplan`, `make check-flow`, `make xcheck` | the project's own checks |
+
+`.ci/run` installs what is missing and runs `make ci`. A full run from a clean
+checkout takes about an hour on four threads.
+
+## Layout of the repository
+
+| folder | contents |
+| --- | --- |
+| `rtl/` | SystemVerilog, one module per file, SRAMs and clock gates behind wrappers |
+| `tb/` | the self-checking testbench and the macro and cell simulation models |
+| `model/` | the bit-exact reference model and the generator of `tests/cases/` |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | ORFS synthesis settings and the OpenROAD stages |
+| `scripts/` | the floorplan, flow and four-state checks |
+| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `doc/` | specification, interface, design review |
+| `runs/` | the run table and a record of each run that decided something |
