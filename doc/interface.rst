@@ -9,46 +9,46 @@ the boundary and every output is driven by a register.
 Ports
 -----
 
-=================  =====  =====  ========  ==========================================
-port               dir    width  clock     function
-=================  =====  =====  ========  ==========================================
-``clk``            in     1                core clock, 943 ps
-``rst_n``          in     1      clk       core reset, synchronous, active low
-``axil_clk``       in     1                register clock, ``clk`` divided by two
-``axil_rst_n``     in     1      axil_clk  register reset, synchronous, active low
-``fm_valid``       in     1      clk       first-map beat offered
-``fm_ready``       out    1      clk       first-map beat taken
-``fm_data``        in     128    clk       first-map pixel, channel ``c`` in bits ``8c+7:8c``
-``sm_valid``       in     1      clk       second-map fill beat offered
-``sm_ready``       out    1      clk       second-map fill beat taken
-``sm_data``        in     128    clk       second-map pixel, channel ``c`` in bits ``8c+7:8c``
-``cf_valid``       in     1      clk       coarse-flow beat offered
-``cf_ready``       out    1      clk       coarse-flow beat taken
-``cf_data``        in     32     clk       coarse flow, x in 15:0 and y in 31:16
-``cost_valid``     out    1      clk       cost beat valid
-``cost_data``      out    64     clk       cost beat
-``s_axil_awvalid`` in     1      axil_clk  write address valid
-``s_axil_awready`` out    1      axil_clk  write address ready
-``s_axil_awaddr``  in     12     axil_clk  write byte address
-``s_axil_wvalid``  in     1      axil_clk  write data valid
-``s_axil_wready``  out    1      axil_clk  write data ready
-``s_axil_wdata``   in     32     axil_clk  write data
-``s_axil_wstrb``   in     4      axil_clk  write byte strobes
-``s_axil_bvalid``  out    1      axil_clk  write response valid
-``s_axil_bready``  in     1      axil_clk  write response ready
-``s_axil_bresp``   out    2      axil_clk  write response, always OKAY
-``s_axil_arvalid`` in     1      axil_clk  read address valid
-``s_axil_arready`` out    1      axil_clk  read address ready
-``s_axil_araddr``  in     12     axil_clk  read byte address
-``s_axil_rvalid``  out    1      axil_clk  read data valid
-``s_axil_rready``  in     1      axil_clk  read data ready
-``s_axil_rdata``   out    32     axil_clk  read data
-``s_axil_rresp``   out    2      axil_clk  read response, always OKAY
-``irq``            out    1      axil_clk  interrupt, active high, level
-``scan_en``        in     1                scan shift enable, 0 in functional mode
-``scan_in``        in     16               scan chain inputs
-``scan_out``       out    16               scan chain outputs, 0 before scan insertion
-=================  =====  =====  ========  ==========================================
+======================  =====  =====  ========  ==================================================
+port                    dir    width  clock     function
+======================  =====  =====  ========  ==================================================
+``clk``                 in     1                core clock, 943 ps
+``rst_n``               in     1      clk       core reset, synchronous, active low
+``axil_clk``            in     1                register clock, ``clk`` divided by two
+``axil_rst_n``          in     1      axil_clk  register reset, synchronous, active low
+``fm_valid``            in     1      clk       first-map beat offered
+``fm_ready``            out    1      clk       first-map beat taken
+``fm_data``             in     128    clk       first-map pixel, channel ``c`` in bits ``8c+7:8c``
+``sm_valid``            in     1      clk       second-map fill beat offered
+``sm_ready``            out    1      clk       second-map fill beat taken
+``sm_data``             in     128    clk       second-map pixel, channel ``c`` in bits ``8c+7:8c``
+``cf_valid``            in     1      clk       coarse-flow beat offered
+``cf_ready``            out    1      clk       coarse-flow beat taken
+``cf_data``             in     32     clk       coarse flow, x in 15:0 and y in 31:16
+``cost_valid``          out    1      clk       cost beat valid
+``cost_data``           out    64     clk       cost beat
+``s_axil_awvalid``      in     1      axil_clk  write address valid
+``s_axil_awready``      out    1      axil_clk  write address ready
+``s_axil_awaddr``       in     12     axil_clk  write byte address
+``s_axil_wvalid``       in     1      axil_clk  write data valid
+``s_axil_wready``       out    1      axil_clk  write data ready
+``s_axil_wdata``        in     32     axil_clk  write data
+``s_axil_wstrb``        in     4      axil_clk  write byte strobes
+``s_axil_bvalid``       out    1      axil_clk  write response valid
+``s_axil_bready``       in     1      axil_clk  write response ready
+``s_axil_bresp``        out    2      axil_clk  write response, always OKAY
+``s_axil_arvalid``      in     1      axil_clk  read address valid
+``s_axil_arready``      out    1      axil_clk  read address ready
+``s_axil_araddr``       in     12     axil_clk  read byte address
+``s_axil_rvalid``       out    1      axil_clk  read data valid
+``s_axil_rready``       in     1      axil_clk  read data ready
+``s_axil_rdata``        out    32     axil_clk  read data
+``s_axil_rresp``        out    2      axil_clk  read response, always OKAY
+``irq``                 out    1      axil_clk  interrupt, active high, level
+``scan_en``             in     1                scan shift enable, 0 in functional mode
+``scan_in``             in     16               scan chain inputs
+``scan_out``            out    16               scan chain outputs, 0 before scan insertion
+======================  =====  =====  ========  ==================================================
 
 A transfer on a valid/ready port takes place on a rising edge of ``clk`` at
 which both signals are 1. Valid may be raised without waiting for ready, and
@@ -93,15 +93,15 @@ lanes finish each column, and pixels
 leave in stream order without overlapping. The receiver must not rely on the
 spacing of the beats, only on their order and the beat index in byte 7.
 
-==========  ==================================================================
-bits        contents
-==========  ==================================================================
-``8i+7:8i`` for ``i`` from 0 to 6, the INT8 cost of ``dx = j - 3``, ``dy = i - 3``
-58:56       ``j``, the beat index
-59          1 on the beats of the last pixel of a strip
-60          1 on the beats of the last pixel of the level
-63:61       0
-==========  ==================================================================
+=============  ==================================================================
+bits           contents
+=============  ==================================================================
+``8i+7:8i``    for ``i`` from 0 to 6, the INT8 cost of ``dx = j - 3``, ``dy = i - 3``
+58:56          ``j``, the beat index
+59             1 on the beats of the last pixel of a strip
+60             1 on the beats of the last pixel of the level
+63:61          0
+=============  ==================================================================
 
 Dependencies and latency
 ------------------------

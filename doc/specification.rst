@@ -152,7 +152,7 @@ Latency
 A pixel starts in the lanes when the previous pixel has run its 28 cycles, its
 first-map pixel is in the delay line, and the last sample of its window (column
 ``x + 3`` of row ``wl``, counting a sample outside the frame too) has been issued
-at least one cycle earlier. The warp pipeline is no more than 11 cycles from issue
+at least one cycle earlier. The warp pipeline is no more than 12 cycles from issue
 to line-buffer write, and the lanes read the newest column (``dx = +3``) in
 the last four cycles of a pixel, so the last sample is always written in time.
 Each column's beat leaves as soon as the column is done, and the first cost beat
@@ -198,7 +198,9 @@ setting, because the quantizer (13,100 cells) and the interpolator (13,200
 cells) came out three to five times their estimates, and about 10,000 repair
 buffers come on top in placement. At 4 the seven costs of a column arrive only
 every four cycles, so the quantizer now shares two paths over those cycles,
-which took it to about 3,000 cells. At 16 a lane would need more than one
+which took it to about 3,000 cells, and the interpolator now uses the exact
+difference form ``16 p00 + ax (p10 - p00)`` of each sum, which took it to
+about 4,400. At 16 a lane would need more than one
 line-buffer word a cycle and a register window of its own, which this design
 does not have. The throughput follows the lane width, one pixel every 28
 cycles.
@@ -214,7 +216,8 @@ unit                function
 ``flow_upsample``   2x bilinear upsampling and doubling, two cycles
 ``warp_addr``       coordinate add, clamp, ring arithmetic, clamped-coordinate
                     register, bank select and row offset to the macros
-``tile_cache``      eight 256x128 macros, fill writes, warp reads, bank read mux
+``tile_cache``      eight 256x128 macros, fill writes, warp reads, bank word
+                    registers and the bank-to-tap reorder
 ``warp_interp``     bilinear interpolation, eight channels a cycle
 ``line_buffer``     eight 128x64 register files, one warped row each
 ``fm_delay``        first-map delay line in the 256x64 macro, operand register
@@ -253,6 +256,45 @@ stepping ``round_enable`` is the output of a kept tie-low cell, so the
 respin moves one tie input per axis and changes no gate on the path. The
 clamp comparators' outputs exist in the A stepping, and bit 1 of
 ``IRQ_STATUS`` is kept free for the clamp flag.
+
+Sizes and margins
+-----------------
+
+=============================  ===========================================  ===============
+quantity                       derivation                                   use
+=============================  ===========================================  ===============
+warped columns of a strip      58 output columns and 3 on each side         64 samples
+tile-cache columns             64 warped columns and 24 on each side        112, 56 a bank
+tile-cache words a bank        9 row slots of 56 columns                    504 of 512
+tile-cache rows                17 in reach (``w - 8`` to ``w + 8``) and 1   18
+                               for the fill to run ahead
+coarse columns of a strip      taps of columns ``58s - 3`` to ``58s + 60``  33, 17 words
+coarse-flow words              3 rows of 17                                 51 of 64
+line-buffer words a bank       64 samples of two words                      128 of 128
+line-buffer banks              7 window rows and 1 being written            8
+delay-line pixels              two strip rows of 58 ahead of the lanes      116 of 128
+latency                        14 to the start, 13 to the first beat        27 of 36
+=============================  ===========================================  ===============
+
+Floorplan
+---------
+
+The core is 343.44 by 155.52 um (2.21 to 1, long side west to east), sized for
+48% utilisation of the synthesised cells with their scan flops and the macros.
+The eight tile-cache macros (84 um tall) stand in one row against the south
+edge from x = 15.5 um, in pairs whose pin edges face a shared channel, with
+``warp_addr`` and the interpolator in the band above them. The line-buffer
+macros stand in two columns of four east of the tile cache, their pin edges
+facing a channel between them, and the correlation region (rotator, lanes and
+quantizer) takes the east part of the core next to the cost pins. The
+delay-line macro sits against the north edge east of the line buffer, and the
+coarse-flow macro against the west edge above the tile cache. The first-map,
+coarse-flow and fill pins run from north to south on the west edge, the cost
+pins on the east edge, the register slave and interrupt in the middle of the
+north edge, and the clocks, resets and scan pins on the south edge east of the
+tile cache, ``rst_n`` first. Signals route on M1 to M7, and the grid carries
+``VDD`` and ``VSS`` on M8 and M9 with the block's pins on M9. The flow's
+scripts give the exact figures.
 
 Clocks and resets
 -----------------

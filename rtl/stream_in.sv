@@ -52,8 +52,8 @@ module stream_in #(
   // the limit of the previous level still applies on the start cycle, so ready is held low there
   assign ready_next = reset_n & ~level_start & ~skid_valid_next & (take ? next_below_limit : below_limit);
 
-  // The pin arrives late from the south edge, so it meets a single gate at the
-  // flop. The keep on ready_next stops synthesis from moving it deeper.
+  // The pin arrives late from the south edge, so it is ANDed in last. The keep
+  // on ready_next holds the rest of the cone together through synthesis.
   always_ff @(posedge clk)
     in_ready <= rst_n & ready_next;
 

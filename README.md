@@ -31,7 +31,27 @@ Open items with figures stand in `signoff/pending`.
 
 ## Results
 
-FIGURES_TABLE
+Figures come from the runs in `runs/` at commit 7ff58ee: the testbench
+(`signoff run --only lock,design,bench,mutants`) and the placement
+(`make place`, timing with parasitics estimated from placement and ideal
+clocks). None of them is a sign-off figure yet.
+
+| target | required | measured | run |
+| --- | --- | --- | --- |
+| core clock, setup at SS 0.63 V 100 C with OCV | 943 ps, WNS >= 0 | WNS +10.9 ps, TNS 0 (placement) | runs/03_timing_fixes |
+| hold at FF | WNS >= 0 | -11.2 ps at macro inputs, before hold repair | runs/03_timing_fixes |
+| AXI4-Lite clock | 1,886 ps | WNS +535.6 ps (placement) | runs/03_timing_fixes |
+| throughput | 7 x 16 / M cycles a vector (14 at M = 8) | 28.0 at M = 4; the locked 14 stands in `signoff/pending` | bench `workload` |
+| latency, first beat after the completing beat | <= 36 cycles | 26 (worst run) | bench, all runs |
+| placed cells | about 48,000 | 61,902 (61,322 synthesised) | runs/03_timing_fixes |
+| SLVT share of cells | <= 28% | 25.1% (placement) | runs/03_timing_fixes |
+| outline | about 2.2:1, 48% at the floorplan | core 318.4 x 146.9 um (2.17:1), 48.0% | `make check-floorplan` |
+| scan | 16 chains, 15 on clk within 10% | 15 of 388 to 389 flops, one of 117 on axil_clk | `make check-floorplan` |
+| routing layers | M1 to M7, M8 and M9 for power | configured; not routed | |
+| mutants | 85% of 30, 70% of 20 in control | 93% and 80% | `make ci` |
+| static IR drop | <= 3% per rail | not analysed | |
+| spare cells | >= 2% of cell area, 30 um coverage | not placed | |
+| I/O budgets | 380 / 330 / 900 ps | in the SDC, met at placement | runs/03_timing_fixes |
 
 ## Building and testing
 
