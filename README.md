@@ -53,6 +53,25 @@ clocks). None of them is a sign-off figure yet.
 | spare cells | >= 2% of cell area, 30 um coverage | not placed | |
 | I/O budgets | 380 / 330 / 900 ps | in the SDC, met at placement | runs/03_timing_fixes |
 
+## Known weaknesses
+
+- Seven mutants survive the bench (the bars are met): an inverted
+  `row_odd` in `flow_upsample`, an inverted reset value of `low_load` in
+  `tile_cache`, the lost resets of `coordinate_valid` in `warp_addr` and
+  `first_half` in `warp_interp`, a wrong-condition update of `width_last` in
+  the fm pacing walker, and bit 21 or 22 of two 24-bit fill counters, which
+  only a level of over two million fill beats reaches. For the first five no
+  run found an output difference; they may be equivalent, which is not proved.
+- Where a level ends on an input beat rather than a cost beat, `DONE` can come
+  one `axil_clk` cycle later than after a cost beat; the interface allows both.
+- Strips of four columns or fewer run slower than one pixel every 28 cycles,
+  because the fill stream of 112 beats a row serves so few pixels.
+- Hold misses of up to 11.2 ps at macro inputs remain until the clock tree
+  and hold repair are run. The `rst_n` paths to the ready registers meet their
+  470 ps budget only by tens of picoseconds at placement.
+- The tile cache's bank registers for banks 2 and 3 were placed about 70 um
+  from their macros; their selects still cross about 450 ps of wire buffers.
+
 ## Building and testing
 
 Required tools, all found on `PATH`: the project's sign-off command
