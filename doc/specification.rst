@@ -273,7 +273,7 @@ coarse-flow words              3 rows of 17                                 51 o
 line-buffer words a bank       64 samples of two words                      128 of 128
 line-buffer banks              7 window rows and 1 being written            8
 delay-line pixels              two strip rows of 58 ahead of the lanes      116 of 128
-latency                        14 to the start, 13 to the first beat        27 of 36
+latency                        14 to the start, 14 to the first beat        28 of 36
 =============================  ===========================================  ===============
 
 Floorplan

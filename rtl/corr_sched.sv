@@ -205,8 +205,8 @@ module corr_sched #(
     if (lb_read)
       lane_address <= lb_read_address;
 
-  // Lane controls, three cycles behind the read (macro, then rotator registers).
-  // The first-map slice of a step is selected one cycle ahead of it.
+  // Lane controls, three cycles behind the read, two for the macro and one for
+  // the rotator registers. The first-map slice of a step is selected a cycle earlier.
   logic                  read_active;
   logic [SLICE_BITS-1:0] read_phase;
   logic                  start_delayed;

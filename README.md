@@ -89,6 +89,17 @@ Icarus Verilog, KLayout and Python 3 with NumPy.
 `.ci/run` installs what is missing and runs `make ci`. A full run from a clean
 checkout takes about an hour on four threads.
 
+## The project's own checks
+
+Each was run once on a bad input and failed on it, by hand and not as a
+committed test:
+
+| check | bad inputs that failed it |
+| --- | --- |
+| `scripts/check_floorplan.tcl` | a database with one tile-cache macro moved; a maximum routing layer of M8; a missing and a corrupt database |
+| `scripts/check_flow.sh` | an SDC line naming a port that does not exist; a macro moved onto another; one cell's VDD pin disconnected |
+| `scripts/xcheck.sh` | a syntax error in the RTL; a ready register without reset; a harness that ends before its verdict; a missing root; a simulation that hangs |
+
 ## Layout of the repository
 
 | folder | contents |
