@@ -14,6 +14,7 @@ record                     commit   stage      WNS (ps)  TNS (ps)  hold (ps)  ov
 02_trial_placement, M = 8  cb2cfbd  placement  -220.7    -29,894   -8.2       not run   not run  99,497        26,794
 02_trial_placement, M = 4  10f323f  placement  -119.5    -16,309   -11.4      not run   not run  77,222        24,114
 03_timing_fixes            7ff58ee  placement  +10.9     0         -11.2      not run   not run  61,902        22,851
+04_global_route            7ff58ee  groute     \-        \-        \-         0         not run  61,902        22,851
 =========================  =======  =========  ========  ========  =========  ========  =======  ============  ==========
 
 Area is that of the standard cells, taps and macros. The placed count leaves
