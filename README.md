@@ -47,7 +47,7 @@ clocks). None of them is a sign-off figure yet.
 | SLVT share of cells | <= 28% | 25.1% (placement) | runs/03_timing_fixes |
 | outline | about 2.2:1, 48% at the floorplan | core 318.4 x 146.9 um (2.17:1), 48.0% | `make check-floorplan` |
 | scan | 16 chains, 15 on clk within 10% | 15 of 388 to 389 flops, one of 117 on axil_clk | `make check-floorplan` |
-| routing layers | M1 to M7, M8 and M9 for power | configured; not routed | |
+| routing layers | M1 to M7, M8 and M9 for power | global route on M2 to M7 without overflow (19.6% usage); no detailed route | runs/04_global_route |
 | mutants | 85% of 30, 70% of 20 in control | 93% and 80% | `make ci` |
 | static IR drop | <= 3% per rail | not analysed | |
 | spare cells | >= 2% of cell area, 30 um coverage | not placed | |
