@@ -49,6 +49,7 @@ clocks). None of them is a sign-off figure yet.
 | scan | 16 chains, 15 on clk within 10% | 15 of 388 to 389 flops, one of 117 on axil_clk | `make check-floorplan` |
 | routing layers | M1 to M7, M8 and M9 for power | global route on M2 to M7 without overflow (19.6% usage); no detailed route | runs/04_global_route |
 | mutants | 85% of 30, 70% of 20 in control | 93% and 80% | `make ci` |
+| coverage of the RTL | 90% of lines and branches | 99.9% and 99.8% (not yet in CI, which adds it at RTL freeze) | `signoff run --only coverage` at 0d83e23 |
 | static IR drop | <= 3% per rail | not analysed | |
 | spare cells | >= 2% of cell area, 30 um coverage | not placed | |
 | I/O budgets | 380 / 330 / 900 ps | in the SDC, met at placement | runs/03_timing_fixes |
@@ -87,7 +88,8 @@ Icarus Verilog, KLayout and Python 3 with NumPy.
 | `make check-floorplan`, `make check-flow`, `make xcheck` | the project's own checks |
 
 `.ci/run` installs what is missing and runs `make ci`. A full run from a clean
-checkout takes about an hour on four threads.
+checkout took 36 minutes here, and gave the same placement figures as the
+run records.
 
 ## The project's own checks
 
