@@ -279,7 +279,7 @@ latency                        14 to the start, 14 to the first beat        28 o
 Floorplan
 ---------
 
-The core is 343.44 by 155.52 um (2.21 to 1, long side west to east), sized for
+The core is 318.38 by 146.88 um (2.17 to 1, long side west to east), sized for
 48% utilisation of the synthesised cells with their scan flops and the macros.
 The eight tile-cache macros (84 um tall) stand in one row against the south
 edge from x = 15.5 um, in pairs whose pin edges face a shared channel, with
