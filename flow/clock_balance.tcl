@@ -1,9 +1,13 @@
-# Clock gates and macros hang on the register tree. Each clock gate's pin
-# is joined to the tree net whose arrival, plus the gate's own branch, lands
-# nearest the mean arrival of the ungated registers, and a chain of pad
-# buffers makes up the rest. Macro clock pins are treated the same way with a
-# branch of zero. axil_clk is then delayed at its root to the arrival of clk,
-# so that paths between the domains see no skew from the trees.
+# Clock gates and macros hang on the clock trees at the arrival their
+# branches need. Clock gates hang on trunks of their own: a chain of strong
+# buffers from the clock port to each group of gates, so that hanging them
+# loads no net of the register tree and the registers' mean arrival, which
+# is the target, does not move while they are hung. Each gate's pin is joined
+# to the trunk that ends nearest it through a chain of pad buffers that makes
+# up the rest of its arrival. Macro clock pins, whose branch is zero, hang on
+# the nearest net of the register tree in the same way. axil_clk is then
+# delayed at its root to the arrival of clk, so that paths between the
+# domains see no skew from the trees.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set pad_master BUFx2_ASAP7_75t_L
@@ -11,6 +15,11 @@ set pad_delay 24.0
 set wire_delay 0.5
 set pad_index 0
 set chains {}
+set trunk_master BUFx12f_ASAP7_75t_L
+set trunk_step 90.0
+set trunk_group 70.0
+set trunk_index 0
+set delay_index 0
 
 proc is_buffer {inst} {
   return [get_property [get_lib_cells -of_objects $inst] is_buffer]
@@ -205,6 +214,15 @@ proc hang {pin tap_net pads tap_point} {
   dict set chains $pin [list $tap_net $made $tap_point]
 }
 
+# A macro pin keeps one pad, so that a leaf net of the register tree sees
+# one small input; a gate may sit on its trunk's net itself.
+proc least_pads {pin} {
+  if {[is_gate_pin $pin]} {
+    return 0
+  }
+  return 1
+}
+
 proc pads_of {pin} {
   global chains
   return [llength [lindex [dict get $chains $pin] 1]]
@@ -212,9 +230,11 @@ proc pads_of {pin} {
 
 # First choice of tree net for every hung pin. Every choice is made on the
 # timing as it stands, and the changes follow, so that the timer updates once.
-proc hang_all {port pins targets {reach 30.0}} {
+proc hang_all {port pins targets {reach 30.0} {taps ""}} {
   global dbu pad_delay wire_delay
-  set taps [register_tree $port]
+  if {$taps eq ""} {
+    set taps [register_tree $port]
+  }
   set choices {}
   foreach pin $pins target $targets {
     set branch 0.0
@@ -235,7 +255,7 @@ proc hang_all {port pins targets {reach 30.0}} {
           set nearest $point
         }
       }
-      set spare [expr {$need - $arrival - $wire_delay * $distance - $pad_delay}]
+      set spare [expr {$need - $arrival - $wire_delay * $distance - [least_pads $pin] * $pad_delay}]
       if {$distance > $reach} {
         set cost [expr {2e6 + $distance}]
       } elseif {$spare < 0} {
@@ -248,7 +268,8 @@ proc hang_all {port pins targets {reach 30.0}} {
       }
     }
     lassign $best cost net spare point
-    lappend choices [list $pin $net [expr {max(1, 1 + round($spare / $pad_delay))}] $point]
+    set least [least_pads $pin]
+    lappend choices [list $pin $net [expr {max($least, $least + round($spare / $pad_delay))}] $point]
   }
   foreach choice $choices {
     hang {*}$choice
@@ -258,7 +279,7 @@ proc hang_all {port pins targets {reach 30.0}} {
 # Pads are added or taken off where a hung pin is more than 0.75 pads from
 # its target, and a pin that is late on a single pad moves to an earlier net,
 # which may be further away.
-proc trim_all {port pins target} {
+proc trim_all {port pins target {taps ""}} {
   global pad_delay chains
   set changes {}
   set late {}
@@ -269,12 +290,13 @@ proc trim_all {port pins target} {
       continue
     }
     set pads [pads_of $pin]
-    if {$error > 0 && $pads == 1} {
+    set least [least_pads $pin]
+    if {$error > 0 && $pads == $least} {
       lappend late $pin
       lappend late_targets [expr {$target - $error}]
       continue
     }
-    set wanted [expr {max(1, $pads - round($error / $pad_delay))}]
+    set wanted [expr {max($least, $pads - round($error / $pad_delay))}]
     if {$wanted != $pads} {
       lassign [dict get $chains $pin] tap_net made tap_point
       lappend changes [list $pin $tap_net $wanted $tap_point]
@@ -284,9 +306,82 @@ proc trim_all {port pins target} {
     hang {*}$change
   }
   if {[llength $late] > 0} {
-    hang_all $port $late $late_targets 80.0
+    hang_all $port $late $late_targets 80.0 $taps
   }
   return [expr {[llength $changes] + [llength $late]}]
+}
+
+
+# A buffer of a trunk, placed, with its output on a new clock net.
+proc trunk_buffer {source x y} {
+  global trunk_index trunk_master
+  set name clock_trunk_$trunk_index
+  set net_name clock_trunk_net_$trunk_index
+  incr trunk_index
+  make_instance $name $trunk_master
+  [odb::dbNet_create [ord::get_db_block] $net_name] setSigType CLOCK
+  connect_pin $source $name/A
+  connect_pin $net_name $name/Y
+  set inst [[ord::get_db_block] findInst $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $net_name
+}
+
+# Trunks from a clock port to its gates. The gates are grouped on a grid of
+# trunk_group microns; each group gets a chain of strong buffers, one every
+# trunk_step microns along an L-shaped way from the port to the group's
+# centre, behind one root buffer at the port. The result is a list of taps,
+# one a group: the last net, its arrival and the point the pads start from.
+proc build_trunks {port pins} {
+  global dbu trunk_step trunk_group
+  set groups {}
+  foreach pin $pins {
+    lassign [location_of $pin] x y
+    set key [list [expr {int($x / ($trunk_group * $dbu))}] [expr {int($y / ($trunk_group * $dbu))}]]
+    dict lappend groups $key [list $x $y]
+  }
+  set port_net [port_net $port]
+  lassign [driver_location $port_net] px py
+  set root [trunk_buffer [get_full_name $port_net] $px [expr {$py + 2 * $dbu}]]
+  set ends {}
+  dict for {key points} $groups {
+    set sx 0.0
+    set sy 0.0
+    foreach point $points {
+      set sx [expr {$sx + [lindex $point 0]}]
+      set sy [expr {$sy + [lindex $point 1]}]
+    }
+    set cx [expr {$sx / [llength $points]}]
+    set cy [expr {$sy / [llength $points]}]
+    set dx [expr {$cx - $px}]
+    set dy [expr {$cy - $py}]
+    set length [expr {abs($dx) + abs($dy)}]
+    set stages [expr {max(1, int(ceil($length / ($trunk_step * $dbu))))}]
+    set source $root
+    for {set n 0} {$n <= $stages} {incr n} {
+      # distance along the way, x first, then y
+      set along [expr {$length * $n / $stages}]
+      if {$along <= abs($dx)} {
+        set x [expr {$px + ($dx < 0 ? -$along : $along)}]
+        set y $py
+      } else {
+        set x $cx
+        set y [expr {$py + ($dy < 0 ? -1 : 1) * ($along - abs($dx))}]
+      }
+      set source [trunk_buffer $source $x $y]
+    }
+    lappend ends [list $source [list [expr {round($cx)}] [expr {round($cy)}]]]
+  }
+  estimate_parasitics -placement
+  set taps {}
+  foreach end $ends {
+    lassign $end net point
+    set driver [get_pins -of_objects [get_nets $net] -filter "direction==output"]
+    lappend taps [list [get_nets $net] [arrival_of $driver] [list $point]]
+  }
+  utl::info FLW 157 "$port: [dict size $groups] trunks for [llength $pins] gate and macro pins"
+  return $taps
 }
 
 # gates and macros of each clock
@@ -301,59 +396,96 @@ foreach held $held_pins {
   }
 }
 
+# A chain of pads between a clock port and its register tree, which delays
+# the registers and the macros on that tree but not the gates' trunks.
+proc delay_registers {port pads} {
+  global delay_index pad_master
+  set block [ord::get_db_block]
+  set net [port_net $port]
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    if {![string match clock_trunk_* [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend loads $pin
+    }
+  }
+  foreach load $loads {
+    disconnect_pin $net $load
+  }
+  set source [get_full_name $net]
+  lassign [driver_location $net] x y
+  for {set n 0} {$n < $pads} {incr n} {
+    set name clock_delay_$delay_index
+    set net_name clock_delay_net_$delay_index
+    incr delay_index
+    make_instance $name $pad_master
+    [odb::dbNet_create $block $net_name] setSigType CLOCK
+    connect_pin $source $name/A
+    connect_pin $net_name $name/Y
+    set inst [$block findInst $name]
+    $inst setLocation [expr {$x + $n * 400}] [expr {$y + 3000}]
+    $inst setPlacementStatus PLACED
+    set source $net_name
+  }
+  foreach load $loads {
+    connect_pin $source $load
+  }
+}
+
+# the arrival a gate's branch would have with no pads
+proc earliest_branch {pin} {
+  global pad_delay
+  return [expr {[branch_arrival $pin] - ([pads_of $pin] - [least_pads $pin]) * $pad_delay}]
+}
+
+# Gates and macros first, on their trunks, aimed at the registers' mean
+# arrival.
+set trunks {clk {} axil_clk {}}
 foreach port {clk axil_clk} {
   set target($port) [register_mean $port]
   utl::info FLW 151 [format "%s registers at %.1f ps, %d clock gates and %d macro pins to hang" \
     $port $target($port) [llength [dict get $gate_pins $port]] [llength [dict get $macro_pins $port]]]
-  set pins [dict get $gate_pins $port]
-  hang_all $port $pins [lrepeat [llength $pins] $target($port)]
+  set pins [concat [dict get $gate_pins $port] [dict get $macro_pins $port]]
+  if {[llength $pins] > 0} {
+    dict set trunks $port [build_trunks $port $pins]
+    hang_all $port $pins [lrepeat [llength $pins] $target($port)] 100.0 [dict get $trunks $port]
+  }
 }
 
-# macros once the gates have settled, then two rounds of trimming
+# Where a branch can't come as early as the registers even with the fewest
+# pads, the registers of both clocks are delayed to it instead, and the two
+# clocks then share one target, so that paths between the domains see no
+# skew from the trees either.
+estimate_parasitics -placement
+set common [expr {max([register_mean clk], [register_mean axil_clk])}]
 foreach port {clk axil_clk} {
-  estimate_parasitics -placement
-  set pins [dict get $macro_pins $port]
-  hang_all $port $pins [lrepeat [llength $pins] $target($port)]
+  foreach pin [concat [dict get $gate_pins $port] [dict get $macro_pins $port]] {
+    set common [expr {max($common, [earliest_branch $pin])}]
+  }
 }
-for {set round 0} {$round < 3} {incr round} {
+foreach port {clk axil_clk} {
+  set pads [expr {max(0, round(($common - [register_mean $port]) / $pad_delay))}]
+  delay_registers $port $pads
+  utl::info FLW 158 [format "%s registers delayed by %d pads towards %.1f ps" $port $pads $common]
+}
+
+# rounds of trimming towards each clock's registers
+for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
   foreach port {clk axil_clk} {
     set target($port) [register_mean $port]
     set pins [concat [dict get $gate_pins $port] [dict get $macro_pins $port]]
-    utl::info FLW 153 "$port round $round: [trim_all $port $pins $target($port)] pins moved"
+    set moved [trim_all $port $pins $target($port) [dict get $trunks $port]]
+    set worst 0.0
+    foreach pin $pins {
+      set worst [expr {max($worst, abs([branch_arrival $pin] - $target($port)))}]
+    }
+    utl::info FLW 153 [format "%s round %d: registers at %.1f ps, %d pins moved, worst branch then %.1f ps off" \
+      $port $round $target($port) $moved $worst]
   }
 }
-
-# axil_clk delayed at its root to the arrival of clk
 estimate_parasitics -placement
-set shift [expr {[register_mean clk] - [register_mean axil_clk]}]
-set root_pads [expr {max(0, round($shift / $pad_delay))}]
-set root_net [port_net axil_clk]
-set root_loads [get_pins -of_objects $root_net -filter "direction==input"]
-foreach load $root_loads {
-  disconnect_pin $root_net $load
-}
-set source $root_net
-lassign [driver_location $root_net] x y
-for {set n 0} {$n < $root_pads} {incr n} {
-  set name clock_pad_$pad_index
-  set net_name clock_pad_net_$pad_index
-  incr pad_index
-  make_instance $name $pad_master
-  [odb::dbNet_create $block $net_name] setSigType CLOCK
-  connect_pin $source $name/A
-  connect_pin $net_name $name/Y
-  set inst [$block findInst $name]
-  $inst setLocation [expr {$x + $n * 400}] [expr {$y + 2000}]
-  $inst setPlacementStatus PLACED
-  set source $net_name
-}
-foreach load $root_loads {
-  connect_pin $source $load
-}
-estimate_parasitics -placement
-utl::info FLW 154 [format "axil_clk delayed by %d pads: clk registers at %.1f ps, axil_clk at %.1f ps" \
-  $root_pads [register_mean clk] [register_mean axil_clk]]
+utl::info FLW 154 [format "clk registers at %.1f ps, axil_clk registers at %.1f ps" \
+  [register_mean clk] [register_mean axil_clk]]
 
 # every gate and macro pin on a tree
 set open_pins {}
