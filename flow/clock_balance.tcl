@@ -25,8 +25,9 @@ proc is_buffer {inst} {
   return [get_property [get_lib_cells -of_objects $inst] is_buffer]
 }
 
+# A pin's own shape, which for a macro lies on its edge, not at its centre.
 proc location_of {pin} {
-  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+  set box [[sta::sta_to_db_pin $pin] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
