@@ -90,6 +90,26 @@ macros                  18           455.1        498.4        558.1
 ``axil_clk``, all       121          454.9        458.4        462.6
 ======================  ===========  ===========  ===========  ===========
 
+The pads and trunk ends of the macros had been placed at each macro's
+centre, since a pin's place was taken from its instance; the legaliser threw
+them far off, and on global-route parasitics the macros' clocks spread from
+394 to 746 ps (hold -160.2 ps at a tile-cache macro, setup -172.7 ps). Commit
+c846366 takes a pin's place from its own shape. ``make cts`` at that commit:
+setup repair from 283 endpoints to +2.2 ps with 280 buffers and 644 resized
+cells, hold repair at 4,012 endpoints with 6,639 buffers, and after
+legalisation setup -15.1 ps (TNS -915.8 ps) and hold -1.1 ps.
+
+======================  ===========  ===========  ===========  ===========
+sinks                   count        min (ps)     mean (ps)    max (ps)
+======================  ===========  ===========  ===========  ===========
+``clk``, all            5,919        407.8        460.2        542.9
+ungated registers       2,427        438.2        462.6        542.9
+macros                  18           452.3        468.7        486.1
+``axil_clk``, all       121          453.3        457.9        462.6
+======================  ===========  ===========  ===========  ===========
+
+The two clocks' register means are 2.3 ps apart.
+
 Open: the late sparse leaves of the register tree, which the same trunks
 could serve (a leaf buffer hung like a gate), a shorter insertion, and pads
 that the legaliser keeps near their trunk.
