@@ -15,9 +15,15 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 }
 check_antennas -report_file $build_dir/reports/5_route_antennas.rpt
 
+# the routed database before fill, so that a failure after it costs no route
+write_db $build_dir/5_2_route_unfilled.odb
+
 # Fillers go in last, so that no repair has to move them. Decap cells added
 # after routing can break spacing to the wires, so there are none.
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+# Each threshold voltage has its own implant layer, and a gap is filled
+# with the flavour of its neighbours (DPL-0050 with only one).
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 

@@ -12,23 +12,39 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min
 
-# where every cell stands before the repair
+# where every cell stands, and its master, before the repair
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -sequence "sizeup,swap,buffer"
 repair_timing -hold -hold_margin 5
-detailed_placement
 
-# nets of new and moved cells
+# Only new and resized cells move: the rest are locked while the detailed
+# placer runs, so that their wires stay as routed.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+      [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# nets of new, moved and resized cells
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
+  if {[dict exists $before $name] &&
+      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -52,7 +68,10 @@ detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt \
   -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build_dir/reports/5_eco_antennas.rpt
 
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+# Each threshold voltage has its own implant layer, and a gap is filled
+# with the flavour of its neighbours (DPL-0050 with only one).
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
