@@ -317,11 +317,13 @@ Clock trees
 ~~~~~~~~~~~
 
 Each clock has a tree of registers only. The clock gates' own trees are built
-first, and each gate and macro clock pin is then hung on the register tree
-where the arrival at its registers, or at the macro pin, comes nearest the mean
-arrival of the ungated registers, with pad buffers for the rest. ``axil_clk``
-is delayed at its root to the mean arrival of ``clk``, so that paths between
-the two domains see the trees balanced against each other.
+first, and each gate and macro clock pin is then hung on a trunk of its own,
+a chain of strong buffers from the clock port, with pad buffers that bring
+the arrival at its registers, or at the macro pin, to the mean arrival of the
+ungated registers. Where a branch cannot come that early, the register trees
+of both clocks are delayed behind the port instead, and both clocks share
+that one target, so that paths between the two domains see the trees
+balanced against each other.
 
 RTL freeze
 ----------
