@@ -18,6 +18,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# the global route's layers and adjustments, as in the routing stage
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-M7 0.2
+
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -sequence "sizeup,swap,buffer"
@@ -61,9 +67,11 @@ dict for {name net} $touched {
   }
 }
 utl::info FLW 160 "[dict size $touched] nets routed again"
-global_route -end_incremental
+# The incremental route from a loaded database reported congestion
+# (GRT-0116) with 2,362 nets to route again; the detailed router settles
+# what is left.
+global_route -end_incremental -allow_congestion
 
-set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt \
   -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build_dir/reports/5_eco_antennas.rpt

@@ -23,4 +23,4 @@ close $source
 close $target
 read_sdc $view_sdc
 read_spef $build_dir/6_final.spef
-write_timing_model -corner $corner -library_name kafue_corr_$corner $build_dir/views/kafue_corr_$corner.lib
+write_timing_model -library_name kafue_corr_$corner $build_dir/views/kafue_corr_$corner.lib
