@@ -29,6 +29,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 ROUTE_CORES ?= 12
 OPENROAD_ROUTE = openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit
+# The ECO holds the routed database and the router at once: at 12 threads
+# it took 35 GB, so it runs on fewer.
+ECO_CORES ?= 6
+OPENROAD_ECO = openroad -no_init -no_splash -threads $(ECO_CORES) -exit
 SETUP = flow/setup.tcl constraints/kafue_corr_func.sdc
 
 .PHONY: all synth floorplan place cts route eco final gds views report early check-floorplan \
@@ -119,7 +123,7 @@ export FINAL_FROM
 eco: $(BUILD)/5_eco.odb
 
 $(BUILD)/5_eco.odb: $(BUILD)/5_route.odb flow/eco.tcl $(SETUP)
-	$(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_3_eco.log
+	$(OPENROAD_ECO) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_3_eco.log
 	test -f $@
 
 # final database, DEF, netlists, abstract and parasitics, then timing in both
@@ -195,10 +199,13 @@ clock-report: $(BUILD)/6_final.odb scripts/clock_report.tcl
 # The full sign-off run on the final database, then the project's own
 # scripts. Every part runs, and any failure fails the target.
 SIGNOFF_OUT ?= build/signoff/kafue_corr
+# --record renews runs/signoff.csv, the figures that the check 'record'
+# compares each later run with
+SIGNOFF_FLAGS ?=
 
 signoff: views $(BUILD)/reports/6_final_timing.txt
 	status=0; \
-	signoff run signoff/kafue_corr.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/kafue_corr.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	scripts/check_figures.py $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) check-targets CHECK_STAGE=6_final || status=1; \
 	$(MAKE) clock-report || status=1; \

@@ -36,3 +36,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["cost_data[61]", "cost_data[62]", "cost_data[63]", "s_axil_bresp", "s_axil_rresp",
+         "s_axil_rdata[13]", "s_axil_rdata[14]", "s_axil_rdata[15]",
+         "s_axil_rdata[28]", "s_axil_rdata[29]", "s_axil_rdata[30]", "s_axil_rdata[31]"]
+reason = "interface, Streams and Register map: cost beat bits 63:61 are 0, both responses are always OKAY, and the register map leaves read data bits 15:13 and 31:28 reading 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]",
+         "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]",
+         "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "interface, Register map: only address bits 11:2 are decoded, and no register field lies in write data bits 15:13 or 31:28"
