@@ -7,63 +7,72 @@ against a 7x7 window of the warped map in seven dot-product lanes. The 49 costs
 of a pixel leave as INT8 on the east edge. The block is `kafue_corr`, one flat
 partition in ASAP7 with 18 SRAM macros, clocked at 943 ps.
 
-![placed layout](doc/layout.png)
+![routed layout](doc/layout_routed.png)
 
-The picture is the cell density of the placed database of commit 93aabd7,
-with the spare clusters, drawn by
-`flow/picture.tcl`.
+The picture is the routed layout of the first full sign-off run (the route of
+commit a2955f8 through the stages of c0d73bb, final stage and views of
+f084081), without the supply grid, drawn by `flow/routed_picture.tcl`.
+`doc/layout.png` is the cell density of the placed database of commit
+93aabd7, drawn by `flow/picture.tcl`.
 
 ## Status
 
-The design is **not signed off**. The first full pass has taken it from the
-netlist through the clock trees and global routing into detailed routing,
-which was stopped early in its fourth iteration, with 1,739 violations after
-the third. No
-routed database, GDS or full sign-off run exists yet. The figures below and
-in `runs/` say where it stands.
+The design is **not signed off**. The first full pass has run every stage,
+from the netlist through scan, spares, the clock trees, global and detailed
+routing, the final database, GDS and the hand-off views, and `signoff run`
+has been made in full on it (commit ce302ec records it):
+**SIGNOFF FAIL**, with 19 checks passing. Of the rest, `drc`, `lvs` and
+`routing` failed only because their pending rows from before routing were
+still listed; those rows are now removed. What is left stands in
+`signoff/pending`: setup and hold slack, clock port skew and one clock pin's
+slew, data slew at 63 pins, static IR drop, the register pairing of the `rtl`
+check, and the throughput goal that the locked limit states for 8
+multipliers a lane. With the rows as now committed every failure of that run
+is on the list; a run to confirm the OPEN verdict has not been made.
 
 | item | state |
 | --- | --- |
-| specification, interface, review table | written (`doc/`), second review's cases R11 and R12 added |
+| specification, interface, review table | written (`doc/`), cases R11 and R12 in the review |
 | reference model and testbench | 12 runs pass on the RTL; mutants meet both bars; coverage 99.9% of lines, 99.8% of branches |
 | RTL | frozen at commit c10d071, `LANE_MULTS = 4` |
 | synthesis, floorplan, grid, scan, spares, placement | scripted and run |
-| clock trees | designed (`flow/cts_gates.tcl`, `flow/cts.tcl`, `flow/clock_balance.tcl`); eleven gated branches still late |
-| global routing | run, no overflow |
-| detailed routing | run to its fourth iteration (19,115, 2,583 and 1,739 violations after iterations 0 to 2), then stopped |
-| ECO repair, final stage, GDS, views, `make signoff` | scripted; the final stage and the GDS stream tried on an unrouted copy only |
-| full `signoff run` | not run; lock, design, bench, mutants, coverage and size pass, and the early run passes on the placement |
+| clock trees | gates and macros on trunks of their own (`flow/clock_balance.tcl`); the register tree's sparse east leaves still late |
+| global routing | run with timing repair, no overflow |
+| detailed routing | run to 0 violations in 38 minutes |
+| final stage, GDS, views | run; Liberty for both corners, LEF, netlist, SPEF, SDC |
+| ECO repair on the routed database | scripted; its first run stopped in its incremental route, the second ran out of memory at 12 threads; see the run records |
+| full `signoff run` | made once: SIGNOFF FAIL, 19 checks pass; `signoff/pending` lists the rest |
 | metal-only respin | open |
-
-Open items with figures stand in `signoff/pending`.
 
 ## Results
 
-The figures come from the runs named in the last column, each recorded in
-`runs/` with its commit. Placement is at commit 93aabd7 and the clock tree at
-5ffdf1d (`make place`, `make cts`), the global route at 279404e; the bench
-and coverage at c3a4430. No figure is a sign-off figure: the full
-`signoff run` has not been made.
+Figures from the full sign-off run are sign-off's own; the others come from
+the stage reports named in the last column, each recorded in `runs/` with its
+commit. Placement is at commit 93aabd7, the clock tree at c846366, the
+global route at a2955f8, detailed routing at c0d73bb, the final stage and
+views at f084081, the sign-off run at ce302ec; the bench and coverage at
+c3a4430.
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS 0.63 V 100 C with OCV | 943 ps, WNS >= 0 | +20.0 ps at placement; +0.8 ps after the clock tree; -147.9 ps on global-route parasitics | runs/05, 06, 07 |
-| hold at FF | WNS >= 0 | -114.9 ps after the clock tree and 874 hold buffers | runs/06 |
-| AXI4-Lite clock | 1,886 ps | +547.7 ps at placement | runs/05 |
-| clock trees | insertion and skew measured | clk 309 to 601 ps (ungated registers 347 to 455), axil_clk 379 to 441 ps, means 2.8 ps apart | runs/06, `make clock-report` |
+| core clock, setup at SS with 5% derates | 943 ps, WNS >= 0 | -29.6 ps (41 endpoints) at sign-off; +20.0 ps at placement, -15.1 ps after the clock tree, -81.4 ps on global-route parasitics | `signoff run`; records Spares, Clock trunks, Routing on the trunk clock tree |
+| hold | WNS >= 0 | -65.3 ps at SS, -56.9 ps at FF (most on scan inputs) | `signoff run` |
+| AXI4-Lite clock | 1,886 ps | +441.0 ps setup on the routed database | `make final` |
+| clock trees | insertion and skew measured | on extracted parasitics: clk 409.5 to 552.4 ps (mean 465.1), axil_clk 374.9 to 476.6 ps, means 55 ps apart; port registers up to 70.6 ps from the mean against 47.2 | `make clock-report`, `signoff run` |
 | throughput | 7 x 16 / M cycles a vector (14 at M = 8) | 28.0 at M = 4; the locked 14 stands in `signoff/pending` | bench `workload`, `scripts/check_figures.py` |
-| latency, first beat after the completing beat | <= 36 cycles | 26 (worst of 12 runs) | bench, `scripts/check_figures.py` |
-| placed cells | about 48,000 | 63,504 at placement with 1,634 spares; 73,075 after the clock tree and hold repair | runs/05, 06 |
-| SLVT share of cells | <= 28% | 24.4% at placement, 21.5% after the clock tree | `make check-targets` |
-| spare cells | >= 2% of cell area, every cell within 30 um | 2.40% at placement, 2.18% after the clock tree; worst cell 28.1 um from a cluster | `make check-targets` |
+| latency, first beat after the completing beat | <= 36 cycles | 26 (worst of 12 runs) | `signoff run`, `scripts/check_figures.py` |
+| placed cells | about 48,000 | 63,504 at placement with 1,634 spares; 73,046 routed | records Spares, `make check-targets` |
+| SLVT share of cells | <= 28% | 24.4% at placement, 21.8% routed | `make check-targets` |
+| spare cells | >= 2% of cell area, every cell within 30 um | 2.40% at placement, 2.17% routed; worst cell 28.2 um from a cluster | `make check-targets` |
 | outline | about 2.2:1, 48% at the floorplan | core 318.4 x 146.9 um (2.17:1), 48.6% | `make check-floorplan` |
 | scan | 16 chains, 15 on clk within 10% | 15 of 393 to 394 flops, one of 121 on axil_clk; all 16 shift correctly on the clock-tree netlist | `make check-floorplan`, `scripts/scan_shift.sh` |
-| routing layers | M1 to M7, M8 and M9 for power | global route on M2 to M7 without overflow (20.2% usage); detailed route unfinished | runs/07 |
-| DRC, LVS, antennas | clean | not run on a routed database; no antenna violation at global route | runs/07 |
-| mutants | 85% of 30, 70% of 20 in control | 93% and 80% | `make ci` |
+| routing layers | M1 to M7, M8 and M9 for power | signal routing on M2 to M7, no overflow, 0 violations after detailed routing | record Routing on the trunk clock tree |
+| DRC, LVS, antennas | clean | drc and lvs pass (the deck on 106 of 528 windows; ASAP7 has no LVS deck, so pins are traced); the kit gives no antenna rules to sign-off, and the router's own check found none | `signoff run` |
+| mutants | 85% of 30, 70% of 20 in control | pass | `signoff run` |
 | coverage of the RTL | 90% of lines and branches | 99.9% and 99.8% | `make ci` |
-| static IR drop | <= 3% per rail | not analysed | |
-| I/O budgets | 380 / 330 / 900 ps | in the SDC; the stream inputs miss by up to 24 ps after the clock tree | runs/07 |
+| static IR drop | <= 3% per rail | 6.8% VDD, 6.6% VSS at a line-buffer macro | `signoff run` |
+| power | measured | 145.7 mW on the workload | `signoff run` |
+| I/O budgets | 380 / 330 / 900 ps | in the SDC; timed in the sign-off run's slack | `signoff run` |
 
 ## Known weaknesses
 
@@ -78,22 +87,31 @@ and coverage at c3a4430. No figure is a sign-off figure: the full
   one `axil_clk` cycle later than after a cost beat; the interface allows both.
 - Strips of four columns or fewer run slower than one pixel every 28 cycles,
   because the fill stream of 112 beats a row serves so few pixels.
-- The clock trees are not balanced yet: eleven gated branches in the east
-  (lanes 2, 3 and 5 and the quantizer) arrive 100 to 170 ps after the ungated
-  registers, and the macros spread from 309 to 601 ps. This causes the setup
-  and hold misses after the tree and on global-route parasitics, and pulls the
-  mean arrival that the port budgets count from (runs/06, runs/07).
+- The clock trees are balanced on the tree builder's wire estimate, and the
+  balance does not hold on the extracted wires: there the gated branches
+  spread from 409 to 552 ps, and `axil_clk`'s gated branch arrives 98 ps
+  after its registers. The register tree's own sparse leaves in the east
+  (spare flops, the lanes' valid flops) arrive 60 to 80 ps after its mean.
+  Gated and ungated branches share only the port's net, so the 5% derates
+  count on all of both. These cause the setup, hold and port-skew misses.
+- The hold repair after the tree needed 6,639 buffers (2.1% of area).
+- The data slew misses on tile-cache nets: `repair_design` on the routed
+  database sees no parasitics (EST-0027) and repairs nothing there.
+- Static IR drop is twice the limit at the line-buffer macros, whose M4
+  supply pins the grid reaches only through M5 stripes.
+- Sign-off's `rtl` check pairs registers by name, and the synthesised
+  netlist names two unpacked arrays of `warp_interp` differently from the RTL;
+  gatesim and equiv pass, but the check reports 123 registers.
 - The `rst_n` paths to the ready registers meet their 470 ps budget only by
   tens of picoseconds at placement.
-- The spare area is 2.18% after the clock tree, close to the 2% target, and
-  falls as repair adds cells.
-- Detailed routing of this placement converges slowly (1,739 violations
-  after three iterations and 61 minutes on 12 threads, 32 GB), and was
-  started against the rule of routing only with timing nearly met.
-- The final stage, the GDS stream, the views, the repair on the routed
-  database and `make signoff` have not run on a routed database.
-- Timing repair at global route crashed OpenROAD's detailed placer inside the
-  incremental route, so that stage now repairs only slew and antennas.
+- The spare area is 2.17% after routing, close to the 2% target.
+- The repair on the routed database (`make eco`) has not yet completed: its
+  first run stopped on GRT-0116 in the incremental route, and the second,
+  beside the sign-off run, was killed for memory at 35 GB on 12 threads; it
+  now runs on 6.
+- Timing repair inside an incremental global route crashed OpenROAD's
+  detailed placer, so the global-route stage legalises on its own and routes
+  the whole design again.
 - The tile cache's bank registers for banks 2 and 3 were placed about 70 um
   from their macros; their selects still cross about 450 ps of wire buffers.
 
