@@ -19,9 +19,21 @@ record                     commit   stage      WNS (ps)  TNS (ps)  hold (ps)  ov
 06_clock_tree              5ffdf1d  cts        +0.8      0         -114.9     not run   not run  73,075        23,888
 07_route, first            c3a4430  groute     -147.9    -17,823   \-         0         not run  \-            \-
 07_route, second           e102c8b  droute     -355.6    -87,087   -247.2     0         1,739    \-            \-
+08_clock_trunks            c846366  cts        -15.1     -916      -1.1       not run   not run  \-            \-
+09_route, global           a2955f8  groute     -81.4     -1,277    -49.5      0         not run  \-            \-
+09_route, detailed         c0d73bb  final      -29.6     -180      -43.7      0         0        73,046        9,274
+10_signoff                 ce302ec  sign-off   -29.6     \-        -65.3      0         pass     73,046        9,274
 =========================  =======  =========  ========  ========  =========  ========  =======  ============  ==========
 
-Area is that of the standard cells, taps and macros. The placed count leaves
+Area is that of the standard cells, taps and macros, except in the last two
+rows, where it is sign-off's standard-cell area. The placed count leaves
 out taps and macros. The second route's timing is that of its global route,
 before detailed routing, and its DRC count that of the router after its
 third iteration; the run was stopped in the fourth.
+
+In the row of the detailed route, timing is that of ``make final`` (OpenRCX
+parasitics, hold at FF), and DRC the router's own count. The sign-off row's
+hold is the worst of its corners (SS), its DRC the deck's verdict.
+``runs/signoff.csv`` holds the sign-off run's figures, written by
+``make signoff SIGNOFF_FLAGS=--record``; the check ``record`` compares each
+later full run with it.
