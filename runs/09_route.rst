@@ -119,4 +119,10 @@ ps on ``g_lane[4].u_lane/product[9]/SI`` (RSZ-0064). Then:
 3. A third run adds ``repair_design`` for the slew misses; it found nothing
    to repair, since it sees no parasitics on a routed database (EST-0027).
 
-ECO_RESULT
+The third run passed its incremental global route, with congestion left
+(GRT-0115), and its detailed router reported 0 violations at 20% of the
+first pass and 779,002 at 30%, at 32 GB on 6 threads. It was stopped there.
+Why the router met so many violations on a database that had routed clean
+was not found; the congested incremental guides are the first suspect. The
+routed database of the sign-off run therefore carries no repair after
+routing.

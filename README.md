@@ -40,7 +40,7 @@ is on the list; a run to confirm the OPEN verdict has not been made.
 | global routing | run with timing repair, no overflow |
 | detailed routing | run to 0 violations in 38 minutes |
 | final stage, GDS, views | run; Liberty for both corners, LEF, netlist, SPEF, SDC |
-| ECO repair on the routed database | scripted; its first run stopped in its incremental route, the second ran out of memory at 12 threads; see the run records |
+| ECO repair on the routed database | scripted, not yet working: the third run's detailed router met 779,002 violations at 30% of its first pass and was stopped (record Routing on the trunk clock tree) |
 | full `signoff run` | made once: SIGNOFF FAIL, 19 checks pass; `signoff/pending` lists the rest |
 | metal-only respin | open |
 
@@ -105,10 +105,11 @@ c3a4430.
 - The `rst_n` paths to the ready registers meet their 470 ps budget only by
   tens of picoseconds at placement.
 - The spare area is 2.17% after routing, close to the 2% target.
-- The repair on the routed database (`make eco`) has not yet completed: its
-  first run stopped on GRT-0116 in the incremental route, and the second,
-  beside the sign-off run, was killed for memory at 35 GB on 12 threads; it
-  now runs on 6.
+- The repair on the routed database (`make eco`) does not work yet: its
+  first run stopped on GRT-0116 in the incremental route, the second was
+  killed for memory at 35 GB on 12 threads, and in the third the detailed
+  router met 779,002 violations at 30% of its first pass and was stopped.
+  The sign-off run's database has no repair after routing.
 - Timing repair inside an incremental global route crashed OpenROAD's
   detailed placer, so the global-route stage legalises on its own and routes
   the whole design again.
