@@ -26,6 +26,9 @@ set_global_routing_layer_adjustment M4-M7 0.2
 
 remove_fillers
 global_route -start_incremental
+# slew first: the routed wires left 63 data pins of the tile cache over the
+# 320 ps limit at the slow corner
+repair_design
 repair_timing -setup -setup_margin 0 -sequence "sizeup,swap,buffer"
 repair_timing -hold -hold_margin 5
 

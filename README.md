@@ -129,13 +129,15 @@ Icarus Verilog, KLayout and Python 3 with NumPy.
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saving a database under `build/kafue_corr/` |
 | `make early` | `signoff run --early` on the placed database |
 | `make cts`, `make route`, `make eco`, `make final`, `make gds`, `make views` | clock trees, routing, repair on the routed database, the final database and reports, GDS, and the hand-off views |
-| `make signoff` | every stage from a clean checkout, `signoff run` in full, then the project's own scripts |
+| `make signoff` | every stage from a clean checkout, `signoff run` in full, then the project's own scripts; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make check-floorplan`, `make check-flow`, `make check-targets`, `make xcheck`, `make scan-shift`, `make clock-report`, `make check-figures` | the project's own checks |
 
-`.ci/run` installs what is missing and runs `make ci`, which now also runs
+`.ci/run` installs what is missing and runs `make ci`, which also runs
 coverage, the figure check, the spare clusters and the target check. A full
-run from a clean checkout of commit b71bd10 with an empty HOME passed in 24
-minutes and gave the placement figures of runs/05 (setup +20.0 ps).
+run from a clean clone of commit cf4d8be with an empty HOME passed in 21.5
+minutes and gave the placement figures of the record "Spares" (setup +20.0
+ps); the commits after it change documentation and the ECO script only,
+which `make ci` does not run.
 
 ## The project's own checks
 
