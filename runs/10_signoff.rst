@@ -57,3 +57,18 @@ the target check (SLVT 21.8% of 73,046 cells, spares 2.17% of cell area, the
 worst cell 28.2 um from a cluster), the clock report on the final SPEF, the
 scan shift (16 of 16 chains on the final netlist) and the four-state check
 all passed.
+
+Second run
+----------
+
+With the stale rows removed, ``signoff run signoff/kafue_corr.toml`` in full
+on the same database at commit 2adf0ad (12 cores, 23 minutes)::
+
+  SIGNOFF OPEN kafue_corr (not signed off): 23 passed; open: rtl, ir, slack,
+  clocks, electrical, goals; not applicable: frozen, antenna, rebuilt,
+  levels, faults
+
+``drc``, ``lvs`` and ``routing`` pass, and ``record`` passes: all 16 figures
+lie within 2% of ``runs/signoff.csv``. The open items carry the figures of
+the first run.
+

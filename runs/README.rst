@@ -23,6 +23,7 @@ record                     commit   stage      WNS (ps)  TNS (ps)  hold (ps)  ov
 09_route, global           a2955f8  groute     -81.4     -1,277    -49.5      0         not run  \-            \-
 09_route, detailed         c0d73bb  final      -29.6     -180      -43.7      0         0        73,046        9,274
 10_signoff                 ce302ec  sign-off   -29.6     \-        -65.3      0         pass     73,046        9,274
+10_signoff, second         2adf0ad  sign-off   -29.6     \-        -65.3      0         pass     73,046        9,274
 =========================  =======  =========  ========  ========  =========  ========  =======  ============  ==========
 
 Area is that of the standard cells, taps and macros, except in the last two

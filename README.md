@@ -20,15 +20,15 @@ f084081), without the supply grid, drawn by `flow/routed_picture.tcl`.
 The design is **not signed off**. The first full pass has run every stage,
 from the netlist through scan, spares, the clock trees, global and detailed
 routing, the final database, GDS and the hand-off views, and `signoff run`
-has been made in full on it (commit ce302ec records it):
-**SIGNOFF FAIL**, with 19 checks passing. Of the rest, `drc`, `lvs` and
+has been made in full on it twice. The first run (commit ce302ec records it)
+gave **SIGNOFF FAIL** with 19 checks passing, where `drc`, `lvs` and
 `routing` failed only because their pending rows from before routing were
-still listed; those rows are now removed. What is left stands in
-`signoff/pending`: setup and hold slack, clock port skew and one clock pin's
-slew, data slew at 63 pins, static IR drop, the register pairing of the `rtl`
-check, and the throughput goal that the locked limit states for 8
-multipliers a lane. With the rows as now committed every failure of that run
-is on the list; a run to confirm the OPEN verdict has not been made.
+still listed. With those rows removed, a second full run on the same
+database at commit 2adf0ad gave **SIGNOFF OPEN**: 23 checks pass, `record`
+among them, and every miss stands in `signoff/pending`: setup and hold
+slack, clock port skew and one clock pin's slew, data slew at 63 pins,
+static IR drop, the register pairing of the `rtl` check, and the throughput
+goal that the locked limit states for 8 multipliers a lane.
 
 | item | state |
 | --- | --- |
@@ -41,7 +41,7 @@ is on the list; a run to confirm the OPEN verdict has not been made.
 | detailed routing | run to 0 violations in 38 minutes |
 | final stage, GDS, views | run; Liberty for both corners, LEF, netlist, SPEF, SDC |
 | ECO repair on the routed database | scripted, not yet working: the third run's detailed router met 779,002 violations at 30% of its first pass and was stopped (record Routing on the trunk clock tree) |
-| full `signoff run` | made once: SIGNOFF FAIL, 19 checks pass; `signoff/pending` lists the rest |
+| full `signoff run` | SIGNOFF OPEN at 2adf0ad: 23 checks pass, six open rows in `signoff/pending` |
 | metal-only respin | open |
 
 ## Results
@@ -50,8 +50,8 @@ Figures from the full sign-off run are sign-off's own; the others come from
 the stage reports named in the last column, each recorded in `runs/` with its
 commit. Placement is at commit 93aabd7, the clock tree at c846366, the
 global route at a2955f8, detailed routing at c0d73bb, the final stage and
-views at f084081, the sign-off run at ce302ec; the bench and coverage at
-c3a4430.
+views at f084081, the sign-off runs at ce302ec and 2adf0ad; the bench and
+coverage at c3a4430.
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
