@@ -141,12 +141,19 @@ offset   name             reset  contents
 0x004    ``FRAME``        0      11:0 ``WIDTH``, 27:16 ``HEIGHT``
 0x008    ``QUANT``        0      7:0 ``SCALE`` (unsigned), 12:8 ``SHIFT``
 0x00C    ``STATUS``       \-     0 ``BUSY``, 1 ``CORE_RESET``, read only
-0x010    ``IRQ_STATUS``   0      0 ``DONE``, 1 reserved (reads 0),
+0x010    ``IRQ_STATUS``   0      0 ``DONE``, 1 reserved (reads 0) in the
+                                 A stepping and ``CLAMP`` in the B stepping,
                                  2 ``START_ERROR``, write 1 to clear
 0x014    ``IRQ_ENABLE``   0      0 ``DONE``, 2 ``START_ERROR``
 =======  ===============  =====  ============================================
 
 Unlisted bits read 0 and ignore writes.
+
+In the B stepping ``IRQ_STATUS.CLAMP`` is set when the displacement of a
+warped sample in the frame is clamped (specification, B stepping). It is
+cleared by a write of 1 like the other bits, keeps its value through a core
+reset, and has no enable, so it never raises ``irq``. Bit 1 of
+``IRQ_ENABLE`` is reserved in both steppings.
 
 Starting a level
 ~~~~~~~~~~~~~~~~

@@ -331,3 +331,99 @@ RTL freeze
 The RTL is frozen at commit c10d071, whose last functional change is that
 of commit 7ff58ee. From there on an RTL change needs a reason from a report, a
 review or a failing test, and coverage runs in continuous integration.
+
+B stepping
+----------
+
+The B stepping is a metal-only respin of the A stepping. Its base layers,
+every instance and its placement, and both clock trees are those of the A
+stepping. Each of its two changes is built from the spare clusters and from
+rewired existing cells, with at most 30 gates and one spare flop a change.
+Its RTL is the frozen RTL with the two changes applied as patches, which keep
+the names of the A stepping so that the layout changes can be traced to them.
+
+Rounding
+~~~~~~~~
+
+Both ``round_enable`` outputs are moved from their tie-low cells to a tie-high
+cell of a spare cluster, so the displacement becomes
+
+``d = (f >> 1) + f[0]``
+
+which rounds the fifth fractional bit to nearest, a half upwards. The carry
+can run into the integer part of the position, in either direction: the
+sample moves to the next pixel with a fraction of 0 where ``f >> 1`` ends in
+15 sixteenths (``f = 31`` gives ``d = 16``, and ``f = -1`` gives ``d = 0``).
+The clamp of 'Sample position and clamp' applies to the rounded
+displacement, so ``f = 767`` is clamped to 383 and ``f = -769`` gives -384
+without a clamp. Every other step of the arithmetic is unchanged. The change
+adds no gate, because the carry-in path exists in the A stepping and the
+final timing report of the A stepping already covers it (Respin provisions).
+
+Clamp flag
+~~~~~~~~~~
+
+Bit 1 of ``IRQ_STATUS`` becomes ``CLAMP``, a sticky flag that records that a
+displacement was clamped. It is set by every warped sample in the frame
+(``0 <= u <= W - 1``) whose rounded displacement lies outside ``-384`` to
+``383`` along x or outside ``-128`` to ``127`` along y. A sample outside the
+frame never sets it, because its warped value is 0 whatever its
+displacement. Every sample in the frame counts, whether or not it is the last
+sample of a window, and a sample in the three columns that two strips share is
+warped, and counts, in each strip. On the coarsest level ``f = 0``, so the
+flag is never set.
+
+The comparisons are made on ``clk`` in ``warp_addr``, in the cycle in which a
+sample's upsampled flow arrives, and the flag is a register on ``axil_clk``.
+The warp issues at most one sample every two cycles, so the flow register
+holds a sample's flow for two ``clk`` cycles. The set term is the comparison
+result qualified by the flow valid and the in-frame bit of the sample's held
+fields in the arrival cycle, and by the coordinate valid and the in-frame bit
+of its tap fields in the cycle after, so it lasts exactly two ``clk`` cycles
+and the next ``axil_clk`` edge sees it in either phase. This is the two-cycle
+rule of 'Clocks and resets', met by existing registers with no stretch flop.
+The flag is therefore set on the ``axil_clk`` edge that ends the arrival
+cycle, or on the one a ``clk`` cycle later. A clamped sample is warped well
+before the first cost beat that depends on it leaves, so the flag of a level
+is set before its ``DONE``.
+
+=============================  ====================================================
+event                          outcome for ``CLAMP``
+=============================  ====================================================
+clamped sample in the frame    set
+write of 1 to bit 1            cleared
+both on one ``axil_clk`` edge  set, as for ``DONE`` and ``START_ERROR``
+start of a level               no change, so software clears the flag between levels
+``axil_rst_n`` low             cleared one ``axil_clk`` cycle after the pin and held
+                               at 0 until the registered copy is released. A clamp
+                               in that time is lost, and a level that continues
+                               through the reset sets the flag again with its
+                               later clamps.
+``rst_n`` low                  no change. The core reset stops the warp, so nothing
+                               sets the flag until the next level starts.
+=============================  ====================================================
+
+The flag does not reach ``irq``, and ``IRQ_ENABLE`` has no bit for it. An
+enable needs a second register bit, beyond the change's one spare flop, and a
+source without one would raise ``irq`` for A-stepping software that never
+clears it. Software reads ``CLAMP`` with ``DONE``.
+
+Cells
+~~~~~
+
+=============  =================================================================  =====  =====
+change         cells                                                              gates  flops
+=============  =================================================================  =====  =====
+rounding       both ``round_enable`` nets moved to the tie-high of a spare         0      0
+               cluster on ``warp_addr``, the kept tie-low cells left unconnected
+clamp flag     OR of the four clamp comparisons (3), qualification by valid and   about  1
+               in-frame bits (2), buffers towards the register slave (up to 2),   13
+               set, clear and reset of the flag (4), read data bit 1 (2), flop
+               from a register-slave cluster on ``axil_clk``
+=============  =================================================================  =====  =====
+
+The set term runs from ``clk`` registers in ``warp_addr`` to the flag on
+``axil_clk`` in the register slave, a path between the related clocks that
+is timed in one ``clk`` period like the other events from the core. It
+crosses the core from the band above the tile cache to the middle of the
+north edge, so its buffers are placed along the way.
