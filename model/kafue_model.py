@@ -11,6 +11,7 @@ FLOW_ROW = 33
 CHANNELS = 16
 REACH = 3
 NONE = 0xFFFFFFFF
+STEPPINGS = ("A", "B")
 
 
 class Level:
@@ -18,9 +19,10 @@ class Level:
 
     first and second are (H, W, 16) signed INT8 arrays, flow is (Hc, Wc, 2)
     with x in [..., 0] and y in [..., 1], or None on the coarsest level.
+    The B stepping rounds the displacement and has the clamp flag.
     """
 
-    def __init__(self, first, second, flow, scale, shift, round_enable=0):
+    def __init__(self, first, second, flow, scale, shift, stepping="A"):
         self.first = np.asarray(first, dtype=np.int64)
         self.second = np.asarray(second, dtype=np.int64)
         self.height, self.width = self.first.shape[:2]
@@ -28,7 +30,8 @@ class Level:
         self.flow = None if flow is None else np.asarray(flow, dtype=np.int64)
         self.scale = scale
         self.shift = shift
-        self.round_enable = round_enable
+        self.stepping = stepping
+        self.round_enable = int(stepping == "B")
         check_level(self)
 
     @property
@@ -52,6 +55,7 @@ def check_level(level):
     assert level.second.shape == level.first.shape
     assert level.first.shape[2] == CHANNELS
     assert 0 <= level.scale <= 255 and 0 <= level.shift <= 31
+    assert level.stepping in STEPPINGS
     for plane in (level.first, level.second):
         assert plane.min() >= -128 and plane.max() <= 127
     if not level.coarsest:
@@ -94,12 +98,22 @@ def upsample(level):
     return round_flow(total)
 
 
+def unclamped_displacement(f, round_enable=0):
+    return (f >> 1) + ((f & 1) & round_enable)
+
+
 def displacement(f, round_enable=0):
     """Fine flow to the clamped displacement in sixteenths, (dx, dy)."""
-    d = (f >> 1) + ((f & 1) & round_enable)
+    d = unclamped_displacement(f, round_enable)
     dx = np.clip(d[..., 0], -384, 383)
     dy = np.clip(d[..., 1], -128, 127)
     return dx, dy
+
+
+def clamped(f, round_enable=0):
+    """Whether the clamp changes the displacement, on either axis."""
+    d = unclamped_displacement(f, round_enable)
+    return (d[..., 0] < -384) | (d[..., 0] > 383) | (d[..., 1] < -128) | (d[..., 1] > 127)
 
 
 def sample_taps(level, dx, dy):
@@ -159,6 +173,30 @@ def quantized_costs(level):
     cost = correlate(level.first, warped)
     assert np.abs(cost).max() < (1 << 19)
     return quantize(cost, level.scale, level.shift)
+
+
+# clamp flag of the B stepping
+
+def clamp_events(level):
+    """Clamped samples in the frame as the warp issues them, a sample in the
+    columns that two strips share counting in each."""
+    inside = clamped(upsample(level), level.round_enable)
+    count = 0
+    for s in range(level.strips):
+        low = max(0, STRIP * s - REACH)
+        high = min(level.width, STRIP * s + level.strip_width(s) + REACH)
+        count += int(np.sum(inside[:, low:high]))
+    return count
+
+
+def clamp_flag(level):
+    """IRQ_STATUS.CLAMP after the level, from a clear flag: never set in the A stepping."""
+    return int(level.stepping == "B" and clamp_events(level) > 0)
+
+
+def irq_status(level):
+    """IRQ_STATUS once the level is done, from a clear register."""
+    return 1 | clamp_flag(level) << 1
 
 
 # stream order and dependencies
@@ -359,6 +397,14 @@ def self_test():
     dx, dy = displacement(f, round_enable=1)
     expect("dx rounded", dx[0], [0, -384, 383, 383, -384])
 
+    # rounding carries into the integer part both ways, and the clamp follows the rounded value
+    f = np.array([[[31, -1], [-1, 31], [-33, 15], [767, 255], [-769, -257], [766, 254], [-770, -258]]])
+    dx, dy = displacement(f, round_enable=1)
+    expect("dx carried", dx[0], [16, 0, -16, 383, -384, 383, -384])
+    expect("dy carried", dy[0], [0, 16, 8, 127, -128, 127, -128])
+    expect("clamped, B", clamped(f, 1)[0], [0, 0, 0, 1, 0, 0, 1])
+    expect("clamped, A", clamped(f, 0)[0], [0, 0, 0, 0, 1, 0, 1])
+
     # interpolation of a constant pixel gives the pixel back at every phase
     for value in (-128, -1, 0, 127):
         for ax in range(16):
@@ -393,6 +439,19 @@ def self_test():
     expect("centre cost", cost[4, 30, 3, 3], np.sum(first[4, 30] * second[4, 30]))
     expect("outside", cost[0, 0, 0, 0], 0)
     expect("first pixel", dependencies(level)[0], (0, FILL_ROW * 9 - 1, NONE))
+
+    # the clamp flag: B only, samples of the shared columns counted in each strip
+    flow = np.zeros((5, 31, 2), dtype=np.int64)
+    level = Level(first, second, flow, 3, 9, stepping="B")
+    expect("no clamp", (clamp_events(level), irq_status(level)), (0, 1))
+    flow[2, 27, 0] = 700
+    level = Level(first, second, flow, 3, 9, stepping="B")
+    expect("clamps in both strips", (clamp_events(level), irq_status(level)), (6, 3))
+    level = Level(first, second, flow, 3, 9)
+    expect("no flag in A", irq_status(level), 1)
+    flow = rng.randint(-600, 600, size=(5, 31, 2))
+    costs = [quantized_costs(Level(first, second, flow, 3, 9, stepping)) for stepping in STEPPINGS]
+    expect("rounding changes costs", np.any(costs[0] != costs[1]), True)
     print("self-test passed")
 
 
