@@ -35,8 +35,43 @@ ECO_CORES ?= 6
 OPENROAD_ECO = openroad -no_init -no_splash -threads $(ECO_CORES) -exit
 SETUP = flow/setup.tcl constraints/kafue_corr_func.sdc
 
+# Stages run again on a change in the content of what they read, not in its
+# date, so that a new checkout on a kept build folder runs nothing.
+# hash/OUTPUT.sha covers the files listed for it, FLOW_HOME, DONT_USE,
+# settings_OUTPUT and the hash that the upstream output was built with
+# (hash/OUTPUT.built), so that make -o still holds back the stages below. It
+# is worked out on every call, under make -n too, and rewritten only when it
+# changes. Thread counts are left out.
+HASH = $(BUILD)/hash
+HASHED = 1_synth.v 2_1_floorplan.odb 2_floorplan.odb reports/2_floorplan_cells.txt \
+	3_1_place_gp.odb 3_place.odb reports/3_place_cells.txt reports/3_place_timing.txt \
+	4_1_cts_gates.odb 4_cts.odb reports/4_cts_clock.txt 5_1_grt.odb 5_route.odb 5_eco.odb \
+	6_final.odb reports/6_final_timing.txt 6_final.gds views/kafue_corr_slow.lib views/kafue_corr_fast.lib
+
+hash_inputs = { test -d $(HASH) || test -z "$$(ls $(BUILD)/1_synth.v $(BUILD)/*.odb 2> /dev/null)" \
+	  || { echo "$(BUILD) has outputs but no hashes: make adopt-hashes keeps them, make clean starts again" >&2; false; }; } \
+	&& test -n "$(filter-out FORCE %.built,$^)" && mkdir -p $(HASH) \
+	&& { echo 'FLOW_HOME=$(FLOW_HOME) DONT_USE=$(DONT_USE) $(settings_$(basename $(@F)))' \
+	  && sha256sum $(filter-out FORCE %.built,$^) < /dev/null \
+	  && for built in $(filter %.built,$^); do echo "$$(basename $$built) $$(cat $$built 2> /dev/null)"; done; } \
+	  | sha256sum | cut -d " " -f 1 > $@.new \
+	&& { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; } \
+	&& echo recorded
+
+# the cell reports and views have pattern rules of their own below
+STAGE_HASHES = $(filter-out %_cells.txt.sha $(HASH)/kafue_corr_%.lib.sha,$(addprefix $(HASH)/,$(addsuffix .sha,$(notdir $(HASHED)))))
+
+$(STAGE_HASHES): %: FORCE
+	+@$(if $(shell $(hash_inputs)),,rm -f $@.new; false)
+
+$(HASH)/%.built: $(BUILD)/% | $(HASH)/%.sha
+	@cp $(HASH)/$*.sha $@
+
+.PRECIOUS: $(HASH)/%_cells.txt.sha $(HASH)/kafue_corr_%.lib.sha $(HASH)/%.built
+
 .PHONY: all synth floorplan place cts route eco final gds views report early check-floorplan \
-	check-flow check-targets check-figures clock-report scan-shift xcheck signoff ci clean
+	check-flow check-targets check-figures clock-report scan-shift xcheck signoff ci clean \
+	adopt-hashes FORCE
 
 all: views
 
@@ -45,7 +80,8 @@ floorplan: $(BUILD)/2_floorplan.odb $(BUILD)/reports/2_floorplan_cells.txt
 place: $(BUILD)/3_place.odb $(BUILD)/reports/3_place_cells.txt $(BUILD)/reports/3_place_timing.txt
 
 # synthesis
-$(BUILD)/1_synth.v: $(RTL) flow/config.mk constraints/kafue_corr_func.sdc
+$(HASH)/1_synth.v.sha: $(RTL) flow/config.mk constraints/kafue_corr_func.sdc
+$(BUILD)/1_synth.v: $(HASH)/1_synth.v.sha
 	mkdir -p $(BUILD)/reports
 	$(ORFS) clean_synth
 	$(ORFS) synth
@@ -53,32 +89,41 @@ $(BUILD)/1_synth.v: $(RTL) flow/config.mk constraints/kafue_corr_func.sdc
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 
 # floorplan, scan flops, macros, pins and taps, then the grid
-$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl flow/scan_replace.tcl $(SETUP)
+$(HASH)/2_1_floorplan.odb.sha: flow/floorplan.tcl flow/scan_replace.tcl $(SETUP) $(HASH)/1_synth.v.built
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.v $(HASH)/2_1_floorplan.odb.sha
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/2_1_floorplan.log
 	test -f $@
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/2_1_floorplan.odb flow/pdn.tcl $(SETUP)
+$(HASH)/2_floorplan.odb.sha: flow/pdn.tcl $(SETUP) $(HASH)/2_1_floorplan.odb.built
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_1_floorplan.odb $(HASH)/2_floorplan.odb.sha
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD)/logs/2_2_pdn.log
 	test -f $@
 
-$(BUILD)/reports/%_cells.txt: $(BUILD)/%.odb flow/report_cells.tcl
+$(HASH)/%_cells.txt.sha: flow/report_cells.tcl $(HASH)/%.odb.built FORCE
+	+@$(if $(shell $(hash_inputs)),,rm -f $@.new; false)
+
+$(BUILD)/reports/%_cells.txt: $(BUILD)/%.odb $(HASH)/%_cells.txt.sha
 	CELL_STAGE=$* $(OPENROAD) flow/report_cells.tcl > $(BUILD)/logs/$*_cells.log 2>&1
 	cat $@
 
 # placement and scan chains
-$(BUILD)/3_1_place_gp.odb: $(BUILD)/2_floorplan.odb flow/global_place.tcl $(SETUP)
+$(HASH)/3_1_place_gp.odb.sha: flow/global_place.tcl $(SETUP) $(HASH)/2_floorplan.odb.built
+$(BUILD)/3_1_place_gp.odb: $(BUILD)/2_floorplan.odb $(HASH)/3_1_place_gp.odb.sha
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(BUILD)/logs/3_1_place_gp.log
 	test -f $@
 
-$(BUILD)/3_place.odb: $(BUILD)/3_1_place_gp.odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(SETUP)
+$(HASH)/3_place.odb.sha: flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(SETUP) $(HASH)/3_1_place_gp.odb.built
+$(BUILD)/3_place.odb: $(BUILD)/3_1_place_gp.odb $(HASH)/3_place.odb.sha
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/3_2_place.log
 	test -f $@
 
 # timing in both modes, setup at the slow corner and hold at the fast one
 TIMING_RUNS = func_slow func_fast shift_slow shift_fast
 
-$(BUILD)/reports/3_place_timing.txt: $(BUILD)/3_place.odb flow/report_timing.tcl constraints/kafue_corr_shift.sdc $(SETUP)
+settings_3_place_timing.txt = $(TIMING_RUNS)
+$(HASH)/3_place_timing.txt.sha: flow/report_timing.tcl constraints/kafue_corr_shift.sdc $(SETUP) $(HASH)/3_place.odb.built
+$(BUILD)/reports/3_place_timing.txt: $(BUILD)/3_place.odb $(HASH)/3_place_timing.txt.sha
 	for run in $(TIMING_RUNS); do \
 	  TIMING_MODE=$${run%_*} TIMING_CORNER=$${run#*_} $(OPENROAD) flow/report_timing.tcl \
 	    > $(BUILD)/logs/3_3_timing_$$run.log 2>&1 || exit 1; \
@@ -91,26 +136,31 @@ report: $(BUILD)/reports/3_place_timing.txt
 # clock trees, with gates and macros hung on the register tree, then repair
 cts: $(BUILD)/4_cts.odb $(BUILD)/reports/4_cts_clock.txt
 
-$(BUILD)/4_1_cts_gates.odb: $(BUILD)/3_place.odb flow/cts_gates.tcl $(SETUP)
+$(HASH)/4_1_cts_gates.odb.sha: flow/cts_gates.tcl $(SETUP) $(HASH)/3_place.odb.built
+$(BUILD)/4_1_cts_gates.odb: $(BUILD)/3_place.odb $(HASH)/4_1_cts_gates.odb.sha
 	$(OPENROAD) flow/cts_gates.tcl 2>&1 | tee $(BUILD)/logs/4_1_cts_gates.log
 	test -f $@
 
-$(BUILD)/4_cts.odb: $(BUILD)/4_1_cts_gates.odb flow/cts.tcl flow/clock_balance.tcl $(SETUP)
+$(HASH)/4_cts.odb.sha: flow/cts.tcl flow/clock_balance.tcl $(SETUP) $(HASH)/4_1_cts_gates.odb.built
+$(BUILD)/4_cts.odb: $(BUILD)/4_1_cts_gates.odb $(HASH)/4_cts.odb.sha
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/4_2_cts.log
 	test -f $@
 
-$(BUILD)/reports/4_cts_clock.txt: $(BUILD)/4_cts.odb scripts/clock_report.tcl
+$(HASH)/4_cts_clock.txt.sha: scripts/clock_report.tcl $(SETUP) $(HASH)/4_cts.odb.built
+$(BUILD)/reports/4_cts_clock.txt: $(BUILD)/4_cts.odb $(HASH)/4_cts_clock.txt.sha
 	CLOCK_STAGE=4_cts $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/logs/4_cts_clock.log 2>&1
 	cat $@
 
 # global route with repair, then detailed route with antenna repair and fill
 route: $(BUILD)/5_route.odb
 
-$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/global_route.tcl $(SETUP)
+$(HASH)/5_1_grt.odb.sha: flow/global_route.tcl $(SETUP) $(HASH)/4_cts.odb.built
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(HASH)/5_1_grt.odb.sha
 	$(OPENROAD_ROUTE) flow/global_route.tcl 2>&1 | tee $(BUILD)/logs/5_1_grt.log
 	test -f $@
 
-$(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb flow/detail_route.tcl $(SETUP)
+$(HASH)/5_route.odb.sha: flow/detail_route.tcl $(SETUP) $(HASH)/5_1_grt.odb.built
+$(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(HASH)/5_route.odb.sha
 	$(OPENROAD_ROUTE) flow/detail_route.tcl 2>&1 | tee $(BUILD)/logs/5_2_route.log
 	test -f $@
 
@@ -122,7 +172,8 @@ export FINAL_FROM
 
 eco: $(BUILD)/5_eco.odb
 
-$(BUILD)/5_eco.odb: $(BUILD)/5_route.odb flow/eco.tcl $(SETUP)
+$(HASH)/5_eco.odb.sha: flow/eco.tcl $(SETUP) $(HASH)/5_route.odb.built
+$(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(HASH)/5_eco.odb.sha
 	$(OPENROAD_ECO) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_3_eco.log
 	test -f $@
 
@@ -130,13 +181,17 @@ $(BUILD)/5_eco.odb: $(BUILD)/5_route.odb flow/eco.tcl $(SETUP)
 # modes and both states of the rounding ties
 final: $(BUILD)/6_final.odb $(BUILD)/reports/6_final_timing.txt
 
-$(BUILD)/6_final.odb: $(BUILD)/$(FINAL_FROM).odb flow/final.tcl $(SETUP)
+settings_6_final.odb = FINAL_FROM=$(FINAL_FROM)
+$(HASH)/6_final.odb.sha: flow/final.tcl $(SETUP) $(HASH)/$(FINAL_FROM).odb.built
+$(BUILD)/6_final.odb: $(BUILD)/$(FINAL_FROM).odb $(HASH)/6_final.odb.sha
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/6_final.log
 	test -f $@ && test -f $(BUILD)/6_final.spef
 
 FINAL_RUNS = $(foreach state,low high,$(addsuffix _$(state),$(TIMING_RUNS)))
 
-$(BUILD)/reports/6_final_timing.txt: $(BUILD)/6_final.odb flow/final_report.tcl constraints/kafue_corr_shift.sdc $(SETUP)
+settings_6_final_timing.txt = $(FINAL_RUNS)
+$(HASH)/6_final_timing.txt.sha: flow/final_report.tcl constraints/kafue_corr_shift.sdc $(SETUP) $(HASH)/6_final.odb.built
+$(BUILD)/reports/6_final_timing.txt: $(BUILD)/6_final.odb $(HASH)/6_final_timing.txt.sha
 	printf '%s\n' $(FINAL_RUNS) | xargs -P 4 -I RUN sh -c 'set -- $$(echo RUN | tr _ " "); \
 	  TIMING_MODE=$$1 TIMING_CORNER=$$2 ROUNDING_STATE=$$3 $(OPENROAD) flow/final_report.tcl \
 	    > $(BUILD)/logs/6_timing_RUN.log 2>&1'
@@ -145,7 +200,8 @@ $(BUILD)/reports/6_final_timing.txt: $(BUILD)/6_final.odb flow/final_report.tcl 
 
 gds: $(BUILD)/6_final.gds
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/gds.sh
+$(HASH)/6_final.gds.sha: flow/gds.sh $(HASH)/6_final.odb.built
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(HASH)/6_final.gds.sha
 	flow/gds.sh 2>&1 | tee $(BUILD)/logs/6_gds.log
 
 # hand-off views: GDS, abstract, Liberty a corner, netlist, parasitics and
@@ -160,7 +216,10 @@ views: $(BUILD)/6_final.gds $(VIEWS)/kafue_corr_slow.lib $(VIEWS)/kafue_corr_fas
 	cp constraints/kafue_corr_func.sdc constraints/kafue_corr_shift.sdc $(VIEWS)/
 	ls -l $(VIEWS)
 
-$(VIEWS)/kafue_corr_%.lib: $(BUILD)/6_final.odb flow/views.tcl
+$(HASH)/kafue_corr_%.lib.sha: flow/views.tcl $(SETUP) $(HASH)/6_final.odb.built FORCE
+	+@$(if $(shell $(hash_inputs)),,rm -f $@.new; false)
+
+$(VIEWS)/kafue_corr_%.lib: $(BUILD)/6_final.odb $(HASH)/kafue_corr_%.lib.sha
 	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(BUILD)/logs/6_view_$*.log 2>&1
 	test -f $@
 
@@ -226,6 +285,23 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) check-targets CHECK_STAGE=3_place
 	signoff run signoff/kafue_corr.toml --early $(BUILD)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/ci_early
+
+# Hashes for a build folder that holds outputs from before them, so that none
+# runs again. Every output is held old (-o) meanwhile, so no stage can run.
+ADOPTED = $(patsubst $(BUILD)/%,%,$(wildcard $(addprefix $(BUILD)/,$(HASHED))))
+
+adopt-hashes:
+	rm -rf $(HASH)
+	mkdir -p $(HASH)
+	@$(MAKE) --no-print-directory -s $(addprefix -o $(BUILD)/,$(HASHED)) FORCE \
+	  $(foreach output,$(ADOPTED),$(HASH)/$(notdir $(output)).sha) \
+	  $(foreach output,$(filter %.odb %.v,$(ADOPTED)),$(HASH)/$(output).built)
+	@for output in $(ADOPTED); do \
+	  name=$(HASH)/$${output##*/}; \
+	  touch -r $(BUILD)/$$output $$name.sha; \
+	  test ! -f $$name.built || touch -r $(BUILD)/$$output $$name.built; \
+	done
+	ls $(HASH)
 
 clean:
 	rm -rf $(BUILD)
