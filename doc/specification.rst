@@ -286,8 +286,11 @@ latency                        14 to the start, 14 to the first beat        28 o
 Floorplan
 ---------
 
-The core is 318.38 by 146.88 um (2.17 to 1, long side west to east), sized for
-48% utilisation of the synthesised cells with their scan flops and the macros.
+The outline is fixed: the core is 318.384 by 146.88 um (2.17 to 1, long side
+west to east) inside margins of 2.16 um, a die of 322.704 by 151.2 um
+(48,793 um2). It was sized at RTL freeze for 48% utilisation of the
+synthesised cells with their scan flops and the macros, and the floorplan
+states it as numbers, so that a new synthesis can't move it.
 The eight tile-cache macros (84 um tall) stand in one row against the south
 edge from x = 15.5 um, in pairs whose pin edges face a shared channel, with
 ``warp_addr`` and the interpolator in the band above them. The line-buffer

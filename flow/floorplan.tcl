@@ -18,12 +18,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Outline at 48% of cells and macros, 2.2 times as wide as high. Height and
-# width are rounded to 2.16 um and 0.432 um, on which rows, sites and the M4
-# and M5 tracks all meet.
-set utilisation 0.48
-set aspect_ratio 2.2
+# The outline is fixed: core 318.384 x 146.88 um inside 2.16 um margins, die
+# 322.704 x 151.2 um (specification, Floorplan). It was set at RTL freeze at
+# 48% of the cells and macros, 2.2 times as wide as high, with height and
+# width on the 2.16 um and 0.432 um grid on which rows, sites and the M4 and
+# M5 tracks meet. It is stated as numbers so that a new synthesis can't move
+# it; the utilisation that it gives is reported.
 set margin 2.16
+set core_width 318.384
+set core_height 146.88
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -35,13 +40,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilisation}]
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / 2.16) * 2.16}]
-set core_width [expr {round($core_area / $core_height / 0.432) * 0.432}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-utl::info FLW 110 [format "cells %.0f um2, macros %.0f um2, core %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height]
+utl::info FLW 110 [format "cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, utilisation %.1f%%" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
