@@ -417,16 +417,33 @@ Cells
 =============  =================================================================  =====  =====
 change         cells                                                              gates  flops
 =============  =================================================================  =====  =====
-rounding       both ``round_enable`` nets moved to the tie-high of a spare         0      0
+rounding       both ``round_enable`` nets moved to the tie-high of a spare        0      0
                cluster on ``warp_addr``, the kept tie-low cells left unconnected
-clamp flag     OR of the four clamp comparisons (3), qualification by valid and   about  1
-               in-frame bits (2), buffers towards the register slave (up to 2),   13
-               set, clear and reset of the flag (4), read data bit 1 (2), flop
-               from a register-slave cluster on ``axil_clk``
+flag set       OR of the four clamp comparisons, qualified by the valid and       6      0
+               in-frame flops
+flag route     buffers towards the register slave                                 2      0
+flag register  set, clear and register reset in front of a spare scan flop        5      1
+               on ``axil_clk`` from a register-slave cluster
+flag read      decode of ``IRQ_STATUS`` from address bits 4:2 and the existing    5      0
+               decode of bits 11:5, gated by the read strobe and ORed into the
+               D input of read data bit 1
+flag total                                                                        18     1
 =============  =================================================================  =====  =====
+
+The final netlist of the A stepping was simulated against the RTL functions
+that the changes connect to. With the tie nets left free, the rounded and
+clamped displacement reaches the coordinate registers of ``warp_addr``
+exactly as the RTL computes it, so the tie-high alone makes the rounding.
+The four clamp comparisons, the valid and in-frame flops, the registered
+``axil_rst_n``, the ``IRQ_STATUS`` write decode, bit 1 of the write data,
+the read strobe and the decode of read address bits 11:5 each exist as a
+net. The OR of the comparisons, the write of 1 to bit 1, and the decode of
+the ``IRQ_STATUS`` read address do not, because synthesis merged the read
+multiplexer into each bit, so the change builds them.
 
 The set term runs from ``clk`` registers in ``warp_addr`` to the flag on
 ``axil_clk`` in the register slave, a path between the related clocks that
-is timed in one ``clk`` period like the other events from the core. It
-crosses the core from the band above the tile cache to the middle of the
-north edge, so its buffers are placed along the way.
+is timed in one ``clk`` period like the other events from the core. The
+comparisons sit at x = 42 and 77 um, y = 99 to 112 um, and the register
+slave's spare clusters at x = 146 and 154 um on the north edge, about
+150 um of route, so the buffers are placed in the clusters along the way.
