@@ -306,6 +306,38 @@ tile cache, ``rst_n`` first. Signals route on M1 to M7, and the grid carries
 ``VDD`` and ``VSS`` on M8 and M9 with the block's pins on M9. The flow's
 scripts give the exact figures.
 
+Power grid
+----------
+
+The grid carries ``VDD`` and ``VSS`` from the block's M9 pins down to the
+cell rails on M1 and M2. Standard cells are reached by the core grid, and
+every macro by a grid of its own over its outline and a 1.08 um halo. The
+static drop must stay under 3% of 0.7 V (21 mV) on each rail.
+
+=====  ===========================  ===========================================
+layer  core grid (width, pitch)     macro grids (width, pitch)
+=====  ===========================  ===========================================
+M1-M2  rails, 0.018 um              none (the macros block M1 to M4)
+M5     0.12 um, 5.4 um              0.312 um, 2.16 um on register files, 4.32 um on RAMs
+M6     0.288 um, 10.8 um            0.288 um, 2.7 um on register files, 5.4 um on RAMs
+M7     0.544 um, 21.6 um            0.544 um, 4.32 um on register files, 8.64 um on RAMs
+M8     1.6 um, 21.6 um              joined to the macro grids' M7
+M9     1.6 um, 21.6 um (pins)
+=====  ===========================  ===========================================
+
+The pitches follow the current that each region draws. A line-buffer
+register file draws about 7.5 mW (10.7 mA) on 8.36 by 33.6 um, ten times the
+density of the logic around it, and the coarse-flow file 7.3 mW on 8.36 by
+28 um. Through the core grid alone such a file is fed by one or two 0.12 um
+M5 straps, 42 ohm between M6 feeds, and the drop was 47.5 mV (6.8%). With
+four 0.312 um straps over each file and M6 every 2.7 um, a strap segment is
+4 ohm and carries 0.2 mA, and M7 every 4.32 um takes the current straight
+up to M8. The tile-cache and delay-line RAMs draw 4.5 to 6 mW on two to four
+times the area, so half that density serves them. The macro grids lie only
+over the macros, where M1 to M4 are blocked and M5 to M7 carry few signals,
+so the logic keeps every signal track that the core grid leaves it. The
+core grid's own straps take 4.4% of the M5 tracks and 5.3% of M6.
+
 Clocks and resets
 -----------------
 

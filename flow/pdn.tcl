@@ -25,9 +25,24 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# The macros' supply pins are M4 bars across their width, met by the M5 straps.
-define_pdn_grid -name macros -macro -default -halo {1.08 1.08 1.08 1.08}
-add_pdn_connect -grid macros -layers {M4 M5}
+# Macros: their supply pins are M4 bars across their width. Each register
+# file draws about 7.5 mW on 8.4 um by 28 to 34 um, and through the core's
+# M5 and M6 straps alone it dropped 47 mV (6.8%). Straps of their own on M5
+# to M7, tied to the core's M8, spread that current (specification, Power
+# grid).
+foreach {grid cells m5_pitch m6_pitch m7_pitch} {
+  regfiles {fakeregfile_128x64 fakeregfile_64x64} 2.16 2.7 4.32
+  rams {fakeram_256x128 fakeram_256x64} 4.32 5.4 8.64
+} {
+  define_pdn_grid -name $grid -macro -cells $cells -halo {1.08 1.08 1.08 1.08}
+  add_pdn_stripe -grid $grid -layer M5 -width 0.312 -spacing 0.144 -pitch $m5_pitch -offset 0.54
+  add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 0.5
+  add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 0.192 -pitch $m7_pitch -offset 0.8
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch {0.078 0.078}
+  add_pdn_connect -grid $grid -layers {M7 M8}
+}
 
 pdngen
 
