@@ -367,6 +367,32 @@ The RTL is frozen at commit c10d071, whose last functional change is that
 of commit 7ff58ee. From there on an RTL change needs a reason from a report, a
 review or a failing test, and coverage runs in continuous integration.
 
+Changes after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check ``rtl`` of the sign-off run in the run record 'Sign-off' reported
+123 of 5,901 registers of the final netlist as differing from the RTL.
+Synthesis had named the interpolator's tap registers by memory words of its
+own, and had dropped register bits without reset that are constants or
+copies of other bits, so the check paired some registers with the wrong RTL
+entries and found no partner for others. The RTL now stores exactly the bits
+that synthesis keeps, with the same function, and the check passes on a new
+synthesis of it.
+
+============  ==============================================================
+Module        Change
+============  ==============================================================
+warp_interp   ``top_register`` and ``bottom_register`` are packed arrays
+              (8 by 12 bits), which keep one name for each bit
+window_walk   ``fill_cap`` (112 H - 1) stores bits 17 to 4, and bits 3 to 0
+              are always ones. ``height_last`` stores bits 10 to 1, and its
+              bit 0 and ``height_even`` are the inverse of bit 0 of
+              ``height_penult``
+warp_seq      ``strip_end`` stores bits 23 to 4, and ``end_less_one`` is
+              taken from them. ``end_less_row`` stores bits 23 to 5, shares
+              bit 4 with ``strip_end``, and its bits 3 to 0 are zero
+============  ==============================================================
+
 B stepping
 ----------
 

@@ -143,8 +143,8 @@ module warp_interp (
   end
 
   logic        horizontal_clk;
-  logic [11:0] top_register [8];
-  logic [11:0] bottom_register [8];
+  logic [7:0][11:0] top_register;
+  logic [7:0][11:0] bottom_register;
   logic        horizontal_half;
   digits_t     horizontal_y;
 

@@ -84,6 +84,8 @@ module warp_seq (
   logic [23:0] strip_end;
   logic [23:0] end_less_one;
   logic [23:0] end_less_row;
+  logic [19:0] strip_end_upper;
+  logic [18:0] end_less_row_upper;
   logic [23:0] fill_row;
   logic [23:0] fill_need;
   logic [23:0] flow_row;
@@ -156,6 +158,18 @@ module warp_seq (
   assign fill_row_next = strip_end_reached ? strip_end + 24'd945 : fill_row + 24'd112;
   assign strip_end_next = strip_end + {6'd0, strip_fill};
 
+  // The strip fill is a multiple of 16, so the strip end always ends in 4'hf and its copies share
+  // its upper bits. Only the bits that vary are stored: synthesis drops constant and repeated bits
+  // of registers without reset, which then have no partner in the comparison with the RTL.
+  logic [23:0] level_end_less_row;
+  logic [23:0] end_less_row_next;
+
+  assign level_end_less_row = {6'd0, level_strip_fill} - 24'd112;
+  assign end_less_row_next = strip_end_next - 24'd111;
+  assign strip_end = {strip_end_upper, 4'hf};
+  assign end_less_one = {strip_end_upper, 4'he};
+  assign end_less_row = {end_less_row_upper, strip_end_upper[0], 4'h0};
+
   always_comb begin
     if (!row_end) begin
       fill_need_next = fill_at_end ? strip_end : fill_step;
@@ -176,9 +190,8 @@ module warp_seq (
       sample_ring <= '0;
       sample_rows_above <= '0;
       rows_left <= cfg_height[10:0] - 11'd1;
-      strip_end <= {6'd0, level_strip_fill} - 24'd1;
-      end_less_one <= {6'd0, level_strip_fill} - 24'd2;
-      end_less_row <= {6'd0, level_strip_fill} - 24'd112;
+      strip_end_upper <= {6'd0, level_strip_fill[17:4]} - 20'd1;
+      end_less_row_upper <= level_end_less_row[23:5];
       fill_row <= 24'd944;
       fill_need <= {6'd0, level_strip_fill} > 24'd944 ? 24'd944 : {6'd0, level_strip_fill} - 24'd1;
       sample_top_slot <= '0;
@@ -202,9 +215,8 @@ module warp_seq (
         sample_row <= '0;
         sample_rows_above <= '0;
         rows_left <= cfg_height[10:0] - 11'd1;
-        strip_end <= strip_end_next;
-        end_less_one <= strip_end_next - 24'd1;
-        end_less_row <= strip_end_next - 24'd111;
+        strip_end_upper <= strip_end_next[23:4];
+        end_less_row_upper <= end_less_row_next[23:5];
       end else begin
         sample_row <= row_next;
         sample_rows_above <= sample_rows_above == 4'd8 ? 4'd8 : sample_rows_above + 4'd1;

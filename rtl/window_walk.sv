@@ -22,7 +22,9 @@ module window_walk (
 
   // level constants
   logic [17:0] fill_cap;
+  logic [13:0] fill_cap_upper;
   logic [10:0] height_last;
+  logic [9:0]  height_last_upper;
   logic [10:0] height_penult;
   logic        height_even;
 
@@ -136,8 +138,17 @@ module window_walk (
 
   // level start
   logic [17:0] height_fill;
+  logic [10:0] level_height_last;
 
   assign height_fill = {cfg_height, 6'd0} + {1'b0, cfg_height, 5'd0} + {2'b0, cfg_height, 4'd0} - 18'd1;
+  assign level_height_last = cfg_height[10:0] - 11'd1;
+
+  // Constant bits, and bits that repeat another register's, are not stored: synthesis drops them from
+  // a register without reset, and they then have no partner in the comparison with the RTL. 112 H - 1
+  // always ends in 4'hf, and bit 0 of H - 1 and the evenness of H are the inverse of bit 0 of H - 2.
+  assign fill_cap = {fill_cap_upper, 4'hf};
+  assign height_last = {height_last_upper, ~height_penult[0]};
+  assign height_even = ~height_penult[0];
 
   always_ff @(posedge clk) begin
     if (!reset_n)
@@ -150,10 +161,9 @@ module window_walk (
 
   always_ff @(posedge clk) begin
     if (level_start) begin
-      fill_cap <= height_fill;
-      height_last <= cfg_height[10:0] - 11'd1;
+      fill_cap_upper <= height_fill[17:4];
+      height_last_upper <= level_height_last[10:1];
       height_penult <= cfg_height[10:0] - 11'd2;
-      height_even <= ~cfg_height[0];
       width_left <= cfg_width;
       width_last <= (cfg_width >= 12'd58) ? 6'd57 : cfg_width[5:0] - 6'd1;
       column_cap <= (cfg_width >= 12'd61) ? 6'd63 : cfg_width[5:0] + 6'd2;
