@@ -141,7 +141,7 @@ $(BUILD)/4_1_cts_gates.odb: $(BUILD)/3_place.odb $(HASH)/4_1_cts_gates.odb.sha
 	$(OPENROAD) flow/cts_gates.tcl 2>&1 | tee $(BUILD)/logs/4_1_cts_gates.log
 	test -f $@
 
-$(HASH)/4_cts.odb.sha: flow/cts.tcl flow/clock_balance.tcl $(SETUP) $(HASH)/4_1_cts_gates.odb.built
+$(HASH)/4_cts.odb.sha: flow/cts.tcl flow/clock_balance.tcl flow/clock_lib.tcl $(SETUP) $(HASH)/4_1_cts_gates.odb.built
 $(BUILD)/4_cts.odb: $(BUILD)/4_1_cts_gates.odb $(HASH)/4_cts.odb.sha
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/4_2_cts.log
 	test -f $@
@@ -154,7 +154,7 @@ $(BUILD)/reports/4_cts_clock.txt: $(BUILD)/4_cts.odb $(HASH)/4_cts_clock.txt.sha
 # global route with repair, then detailed route with antenna repair and fill
 route: $(BUILD)/5_route.odb
 
-$(HASH)/5_1_grt.odb.sha: flow/global_route.tcl $(SETUP) $(HASH)/4_cts.odb.built
+$(HASH)/5_1_grt.odb.sha: flow/global_route.tcl flow/clock_trim.tcl flow/clock_lib.tcl $(SETUP) $(HASH)/4_cts.odb.built
 $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(HASH)/5_1_grt.odb.sha
 	$(OPENROAD_ROUTE) flow/global_route.tcl 2>&1 | tee $(BUILD)/logs/5_1_grt.log
 	test -f $@

@@ -16,29 +16,31 @@ set_global_routing_layer_adjustment M4-M7 0.2
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/5_1_congestion.rpt -verbose
 
-# repair against global-route parasitics
+# Clock gates and macros trimmed to their registers on global-route wires,
+# where the tree's wire estimate had left them up to 100 ps apart. Then slew
+# and capacitance, with a margin for the routed wires that the global route
+# still sees short.
 estimate_parasitics -global_routing
-repair_design
+source $flow_dir/clock_trim.tcl
+trim_round
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
 
-# Timing against global-route parasitics. Setup at the clock tree's
-# estimate was -15 ps, and -154 ps on the global route's wires, mostly on
-# long buffered nets from the fill stream to the tile cache's macros, whose
-# small repair buffers the estimate had not seen loaded. An incremental
-# route around the detailed placer after this repair crashed OpenROAD
+# Timing against global-route parasitics, setup first. An incremental
+# route around the detailed placer after timing repair crashed OpenROAD
 # (a segmentation fault in GlobalRouter::addDirtyNet), so the placer runs
-# on its own and the whole design is routed again. Hold is repaired on
-# placement parasitics: on global-route ones every changed net is routed
-# again, which ran over 20 minutes.
+# on its own and the whole design is routed again.
 estimate_parasitics -global_routing
+trim_round
 repair_timing -setup -setup_margin 10 -sequence "sizeup,swap,buffer"
-estimate_parasitics -placement
 repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/5_1_congestion_timing.rpt -verbose
+estimate_parasitics -global_routing
+trim_round 0
 
 # antennas, with diodes where a jumper can't serve; the repair places its
 # diodes and routes their nets itself
