@@ -224,7 +224,7 @@ $(VIEWS)/kafue_corr_%.lib: $(BUILD)/6_final.odb $(HASH)/kafue_corr_%.lib.sha
 	test -f $@
 
 early: $(BUILD)/3_place.odb
-	signoff run signoff/kafue_corr.toml --early $(BUILD)/3_place.odb
+	signoff run signoff/kafue_corr.toml -D build=$(BUILD) --early $(BUILD)/3_place.odb
 
 check-floorplan: $(BUILD)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
@@ -264,7 +264,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: views $(BUILD)/reports/6_final_timing.txt
 	status=0; \
-	signoff run signoff/kafue_corr.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/kafue_corr.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	scripts/check_figures.py $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) check-targets CHECK_STAGE=6_final || status=1; \
 	$(MAKE) clock-report || status=1; \
@@ -284,7 +284,7 @@ ci:
 	$(MAKE) check-flow
 	$(MAKE) check-floorplan
 	$(MAKE) check-targets CHECK_STAGE=3_place
-	signoff run signoff/kafue_corr.toml --early $(BUILD)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/ci_early
+	signoff run signoff/kafue_corr.toml -D build=$(BUILD) --early $(BUILD)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/ci_early
 
 # Hashes for a build folder that holds outputs from before them, so that none
 # runs again. Every output is held old (-o) meanwhile, so no stage can run.

@@ -2,10 +2,13 @@ include = "signoff/kafue_corr.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "axil_clk"]]
 
+[vars]
+build = "build/kafue_corr"
+
 [files]
-synth = "build/kafue_corr/1_synth.v"
-odb = "build/kafue_corr/6_final.odb"
-gds = "build/kafue_corr/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"
