@@ -15,8 +15,12 @@ rounding   the coordinate flops of warp_addr with the ties as built
 flag       the next state of the clamp flag's spare flop, in either polarity
 read       the next state of read data bit 1
 
+--bench runs the B bench and the main bench's register and coarsest tests on
+a gate-level netlist with Verilator, as eco/run_bench.sh does on the RTL.
+
 Usage: scripts/respin_check.py BASE.def RESPIN.def [--limit N]
        scripts/respin_check.py --cones NETLIST [--mutants FILE]
+       scripts/respin_check.py --bench NETLIST [--work DIR] [--jobs N]
        scripts/respin_check.py --cases tests/cases/respin_check
        scripts/respin_check.py --write-cases tests/cases/respin_check
 
@@ -414,6 +418,155 @@ def run_cones(netlist, liberty, mutants):
     return 1 if wrong else 0
 
 
+# The B bench on a gate-level netlist. The cells get models from their
+# Liberty functions, the macros the bench's own, and the netlist a copy of
+# the probes that the bench reads inside warp_addr, built from the flow
+# registers, which the netlist keeps under their RTL names.
+BENCH_TESTS = (("b", "kafue_corr_b_tb", ("round", "no_clamp", "clamp_phase", "clamp_clear", "core_reset",
+                                         "axil_reset")),
+               ("main", "kafue_corr_tb", ("registers", "coarsest")))
+PROBES = """
+module respin_probe_warp (input [16:0] flow_x_n, input [16:0] flow_y_n, input flow_valid_n,
+                          input held_in_frame_n);
+  respin_probe_addr u_addr (.flow_x_n(flow_x_n), .flow_y_n(flow_y_n), .flow_valid_n(flow_valid_n),
+                            .held_in_frame_n(held_in_frame_n));
+endmodule
+
+module respin_probe_addr (input [16:0] flow_x_n, input [16:0] flow_y_n, input flow_valid_n,
+                          input held_in_frame_n);
+  wire signed [16:0] flow_x = ~flow_x_n;
+  wire signed [16:0] flow_y = ~flow_y_n;
+  wire signed [16:0] shift_x = (flow_x >>> 1) + $signed({16'd0, flow_x[0]});
+  wire signed [16:0] shift_y = (flow_y >>> 1) + $signed({16'd0, flow_y[0]});
+  wire flow_valid = ~flow_valid_n;
+  wire held_in_frame = ~held_in_frame_n;
+endmodule
+"""
+
+
+def write_bench_sources(netlist, work, liberty):
+    sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "eco"))
+    import find_nets as sim
+
+    functions, sequential = sim.read_liberty(liberty)
+    text = Path(netlist).read_text()
+    instance = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+
+    # cells without pins (fill, taps, open spares) are left out
+    kept = []
+    position = 0
+    cells = set()
+    outputs = {}
+    for match in instance.finditer(text):
+        cell, name, body = match.groups()
+        if cell in ("module", "input", "output", "wire", "assign"):
+            continue
+        if not body.strip():
+            kept.append(text[position:match.start()])
+            position = match.end()
+            continue
+        cells.add(cell)
+        if cell.startswith("SDFH"):
+            found = re.search(r"\.QN\(\s*(\\\S+\s|[\w\[\]]+)\s*\)", body)
+            if found:
+                outputs[re.sub(r"\$_\w+$", "", name.lstrip("\\"))] = found.group(1)
+    kept.append(text[position:])
+    text = "".join(kept)
+
+    models = []
+    for cell in sorted(cells):
+        if cell.startswith("fake"):
+            continue
+        if cell.startswith("SDFH"):
+            models += [f"module {cell} (output QN, input D, input SE, input SI, input CLK);",
+                       "  reg state;", "  always @(posedge CLK) state <= SE ? SI : D;",
+                       "  assign QN = ~state;", "endmodule", ""]
+        elif cell.startswith("ICG"):
+            models += [f"module {cell} (output GCLK, input ENA, input SE, input CLK);",
+                       "  reg latched;", "  always @(CLK or ENA or SE)", "    if (!CLK)",
+                       "      latched <= ENA | SE;", "  assign GCLK = CLK & latched;", "endmodule", ""]
+        elif cell in functions:
+            pins = set()
+            for expression in functions[cell].values():
+                pins |= set(re.findall(r"[A-Za-z_]\w*", expression))
+            ports = [f"output {pin}" for pin in sorted(functions[cell])] + [f"input {pin}" for pin in sorted(pins)]
+            models.append(f"module {cell} ({', '.join(ports)});")
+            for pin, expression in sorted(functions[cell].items()):
+                expression = expression.replace("!", "~").replace("*", "&").replace("+", "|")
+                expression = re.sub(r"\b[01]\b", lambda bit: "1'b" + bit.group(0), expression)
+                models.append(f"  assign {pin} = {expression};")
+            models += ["endmodule", ""]
+        else:
+            raise ParseError(f"no model for {cell}")
+
+    def state(register):
+        if register not in outputs:
+            raise ParseError(f"no flop {register} in {netlist}")
+        return outputs[register]
+
+    flow = {axis: ", ".join(state(f"u_warp/u_upsample/flow_{axis}[{bit}]") for bit in range(16, -1, -1))
+            for axis in "xy"}
+    probe = (f"  respin_probe_warp u_warp (.flow_x_n({{{flow['x']}}}), .flow_y_n({{{flow['y']}}}),\n"
+             f"    .flow_valid_n({state('u_warp/u_upsample/flow_valid')}),"
+             f" .held_in_frame_n({state('u_warp/u_addr/held_in_frame')}));\n")
+    end = text.rindex("endmodule")
+    work.mkdir(parents=True, exist_ok=True)
+    (work / "cells.v").write_text("\n".join(models))
+    (work / "netlist.v").write_text(text[:end] + probe + text[end:] + PROBES)
+    return len(cells)
+
+
+def run_bench(netlist, work, liberty, jobs):
+    import subprocess
+
+    root = Path(__file__).resolve().parent.parent
+    work = Path(work).resolve()
+    try:
+        count = write_bench_sources(netlist, work, liberty)
+    except (ParseError, OSError) as error:
+        print(f"ERROR {error}")
+        print("FAIL bench: the netlist could not be prepared")
+        return 2
+    print(f"netlist {netlist}: {count} cell kinds modelled")
+    passed = failed = 0
+    for variant, top, tests in BENCH_TESTS:
+        objects = work / variant
+        command = ["verilator", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                   "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "--x-initial", "unique",
+                   "--x-assign", "unique", "--cc", "--main", "--exe", "--prefix", "Vbench", "--top-module", top,
+                   "-o", "bench", "--Mdir", str(objects)] + sorted(str(path) for path in (root / "tb/models")
+                                                                 .glob("fake*.v")) + \
+                  [str(work / "cells.v"), str(work / "netlist.v"), str(root / f"tb/{top}.sv")]
+        with open(work / f"{variant}.build.log", "w") as log:
+            built = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode == 0 and \
+                subprocess.run(["make", "-s", "-C", str(objects), "-f", "Vbench.mk", f"-j{jobs}", "OPT_FAST=-O1",
+                                "OPT_GLOBAL=-O1"], stdout=log, stderr=subprocess.STDOUT).returncode == 0
+        if not built:
+            print(f"FAIL bench {variant}: the build failed, see {work / f'{variant}.build.log'}")
+            failed += len(tests)
+            continue
+        for test in tests:
+            log_path = work / f"{variant}.{test}.log"
+            with open(log_path, "w") as log:
+                try:
+                    status = subprocess.run([str(objects / "bench"), "+verilator+seed+1", f"+test={test}"],
+                                            cwd=root, stdout=log, stderr=subprocess.STDOUT, timeout=1800).returncode
+                except subprocess.TimeoutExpired:
+                    status = "time-out"
+            text = log_path.read_text(errors="replace")
+            failure = re.search(r"^BENCH FAIL.*$", text, re.M)
+            if re.search(r"^BENCH PASS", text, re.M) and status == 0:
+                verdict = "pass"
+                passed += 1
+            else:
+                verdict = "fail" if failure else f"no verdict (status {status})"
+                failed += 1
+            print(f"{variant:<6} {test:<12} {verdict:<6} {failure.group(0)[:140] if failure else ''}".rstrip())
+    print(f"{passed} passed, {failed} failed")
+    print(f"{'FAIL' if failed else 'PASS'} bench")
+    return 1 if failed else 0
+
+
 # Test cases: a base with a clock tree, a spare cluster and a tie net, and
 # respins that each break one check. The gated clock is found only by
 # tracing through its clock gate.
@@ -559,6 +712,9 @@ def main():
     parser.add_argument("--mutants", help="substitutions that the cones must each fail on")
     parser.add_argument("--liberty", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms/asap7/lib/NLDM"))
+    parser.add_argument("--bench", help="run the B bench on a gate-level netlist")
+    parser.add_argument("--work", default="build/respin_bench", help="the bench's work folder")
+    parser.add_argument("--jobs", type=int, default=4, help="compile jobs of the bench")
     parser.add_argument("--cases", help="run the cases of a folder")
     parser.add_argument("--write-cases", help="write the cases into a folder")
     options = parser.parse_args()
@@ -574,6 +730,8 @@ def main():
         return run_cases(options.cases, lef_files)
     if options.cones:
         return run_cones(options.cones, options.liberty, options.mutants)
+    if options.bench:
+        return run_bench(options.bench, options.work, options.liberty, options.jobs)
     if options.base is None or options.respin is None:
         parser.error("BASE and RESPIN are needed")
     return check(options.base, options.respin, options.limit, lef_files)
