@@ -1,64 +1,228 @@
-Integration notes
-=================
+Integration
+===========
 
-``kafue_corr`` is a hard block with its supply pins on M9 and signal pins on M4
-(west and east edges) and M5 (north and south edges). The NPU places two
-copies of the same layout, one for each camera pair. Both copies take the same
-clocks, and nothing in the block depends on which copy it is.
+``kafue_corr`` is a hard block of one flat partition in ASAP7 with 18 SRAM
+macros. The NPU places the same layout twice, and nothing in the block
+depends on which copy it is.
+
+Outline and pins
+----------------
+
+The die is 322.704 by 151.2 um (48,793 um2) with its origin at the lower left
+corner, and the core sits inside margins of 2.16 um. The abstract obstructs
+M1 to M9 over the whole outline, so NPU wiring connects at the pins and never
+crosses the block.
+
+Signal pins lie on the die edge, on routing tracks, each 0.024 um wide and
+reaching 0.24 um into the die: M4 on the west and east edges and M5 on the
+north and south edges. Within each group the ports follow in the order given,
+buses with bit 0 first, from the south end of a vertical edge or the west end
+of a horizontal one. Positions are pin centres.
+
+======  =====  ====================================================================  ===================
+edge    layer  ports, in order                                                       span (um)
+======  =====  ====================================================================  ===================
+west    M4     ``sm_data``, ``sm_ready``, ``sm_valid``                               y 2.364 to 50.940
+west    M4     ``cf_data``, ``cf_ready``, ``cf_valid``                               y 51.852 to 99.372
+west    M4     ``fm_data``, ``fm_ready``, ``fm_valid``                               y 100.284 to 148.860
+east    M4     ``cost_data``, ``cost_valid``                                         y 39.468 to 111.756
+north   M5     ``s_axil_araddr``, ``arready``, ``arvalid``, ``awaddr``,               x 114.060 to 208.668
+               ``awready``, ``awvalid``, ``bready``, ``bresp``, ``bvalid``,
+               ``rdata``, ``rready``, ``rresp``, ``rvalid``, ``wdata``,
+               ``wready``, ``wstrb``, ``wvalid``, then ``irq``
+south   M5     ``rst_n``, ``clk``, ``axil_clk``, ``axil_rst_n``, ``scan_en``,         x 237.996 to 315.132
+               ``scan_in``, ``scan_out``
+======  =====  ====================================================================  ===================
+
+The clock pins are on the south edge, ``clk`` at x = 240.156 um and
+``axil_clk`` at x = 242.268 um. The interface document (Ports) defines every
+port.
+
+Supply pins
+~~~~~~~~~~~
+
+``VDD`` and ``VSS`` are pins on M9, 15 straps each, 1.6 um wide and running
+from y = 2.151 to 149.049 um. The ``VSS`` straps start at x = 7.36 um and the
+``VDD`` straps at x = 9.36 um, both at a pitch of 21.6 um. The grid below them
+is described in the specification (Power grid).
+
+The supply is 0.7 V. The static drop inside the block, from its M9 pins to
+the cells, must stay under 3% (21 mV) on each rail, and the drop of the NPU's
+grid up to the pins comes on top of it.
 
 Clocks
 ------
 
-``clk`` (943 ps) and ``axil_clk`` (1,886 ps) must come from the NPU clock
-controller with ``axil_clk`` divided from ``clk`` and their rising edges
-aligned at the block's pins. The block has no synchroniser between them, and
-every path between the two domains is timed as a synchronous path of one
-``clk`` period. The clock controller must therefore keep the skew between the
-two clocks at the pins inside the uncertainty the block was closed with
-(30 ps for setup, 8 ps for hold).
+``clk`` has a period of 943 ps. ``axil_clk`` (1,886 ps) must be ``clk``
+divided by two in the NPU clock controller, with the rising edges of both
+aligned at the block's pins. The block has no synchronizer between them, and
+every path between the two domains is timed as a synchronous path within one
+``clk`` period (specification, Clocks and resets).
+
+The block was closed with 30 ps of setup and 8 ps of hold uncertainty on
+both clocks and between them, and with no offset between the two pins. Skew
+that the clock controller leaves between the pins, and jitter, must fit inside
+that uncertainty. Cells and nets carry 5% derates, early and late, and the
+macros 10%.
+
+Each clock has its own tree, built from its pin (specification, Clock trees).
+The insertion delays of the first pass are given in 'Figures'. The Liberty
+views carry them as minimum and maximum clock tree path arcs on ``clk`` and
+``axil_clk`` for the NPU's clock balancing.
+
+Port budgets
+------------
+
+Every input is registered at the boundary and every output is driven by a
+register (interface, Ports). A budget is the time that the NPU takes outside
+the block, as an input or output delay. It counts from the mean arrival of
+the port's clock at the block's registers, not from the clock pin, so the NPU
+must count its own paths from the same point. The minimum is 0 ps on every
+port, so the NPU's paths must also meet hold at that point.
+
+=============================================  ===  ========  ===========
+ports                                          dir  clock     budget (ps)
+=============================================  ===  ========  ===========
+``fm_*``, ``sm_*``, ``cf_*``, valid and data   in   clk       380
+``fm_ready``, ``sm_ready``, ``cf_ready``       out  clk       380
+``cost_valid``, ``cost_data``                  out  clk       330
+``s_axil_*`` inputs                            in   axil_clk  900
+``s_axil_*`` outputs, ``irq``                  out  axil_clk  900
+``rst_n``                                      in   clk       470
+``axil_rst_n``                                 in   axil_clk  943
+``scan_en``, ``scan_in[14:0]``                 in   clk       380
+``scan_out[14:0]``                             out  clk       380
+``scan_in[15]``                                in   axil_clk  380
+``scan_out[15]``                               out  axil_clk  380
+=============================================  ===  ========  ===========
+
+The block was timed with a ``BUFx4_ASAP7_75t_R`` driving every input and
+with loads of 5 fF on the stream and cost ports and 10 fF on the register
+slave, ``irq``, the resets and the scan ports.
 
 Resets
 ------
 
-``rst_n`` and ``axil_rst_n`` are synchronous, active low and independent. Each
-may be asserted alone; the interface document (Resets) gives the outcome. The
-block registers each reset once, so a reset must be held for at least two
-edges of its clock. ``rst_n`` has an input budget of 470 ps and ``axil_rst_n``
-943 ps, both against the clock's mean arrival at the registers.
-
-Streams and budgets
--------------------
-
-The west streams have 380 ps of the cycle outside the block, in and out, and
-the costs 330 ps out, since the neighbours abut. The register slave and the
-interrupt have 900 ps on ``axil_clk``. The budgets count from the mean clock
-arrival at the block's registers (the sign-off's port convention), so the
-neighbours' budgets must count from the same point.
-
-The first-map, fill and coarse-flow streams must carry every beat of a level,
-placeholders included (interface, Streams). A level does not end before its
-last input beat has been taken.
+``rst_n`` and ``axil_rst_n`` are synchronous, active low and independent,
+and their clocks must run while they are asserted. Each may be asserted
+alone, and the interface document (Resets) gives the outcome. The block
+registers each reset once in its own domain, and a reset must be held low for
+at least two rising edges of its clock. ``rst_n`` also clears the stream
+ready registers on the west edge and the ``cost_valid`` register on the east
+edge straight from its pin on the south edge.
 
 Scan
 ----
 
-Every register is a scan flop. There are 16 chains: ``scan_in[0]`` to
-``scan_in[14]`` with ``scan_out[0]`` to ``scan_out[14]`` on ``clk``, and
-chain 15 on ``axil_clk``. ASAP7's scan flop has an inverting output, so each
-chain inverts at every flop; the test program must account for the parity of
-each chain's length. ``scan_en`` also holds every clock gate open. Shift runs
-at 10 ns on both clocks with 3.0 ns in and out on the scan ports.
+Every register is a scan flop, the spare flops included. There are 16
+chains: chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, chains 0 to 14
+on ``clk`` and chain 15 on ``axil_clk``. ASAP7's scan flop has only an
+inverting output, so a chain with an odd number of flops delivers the inverse
+of what was shifted in. The lengths below are those of the first pass's final
+netlist, where a shift simulation passed on all 16 chains.
 
-Power
------
+===========================================  ========  ========  ============
+chains                                       clock     flops     output
+===========================================  ========  ========  ============
+0, 1, 3, 5, 6, 8, 10, 11, 13                 clk       393 each  inverted
+2, 4, 7, 9, 12, 14                           clk       394 each  not inverted
+15                                           axil_clk  121       inverted
+===========================================  ========  ========  ============
 
-``VDD`` and ``VSS`` are on M8 and M9 straps, with the block's pins on M9. The
-static drop budget of the block is 3% per rail, with the macros counted at
-3 mW (256x128) and 1.5 mW (the others). The grid has not yet been analysed for
-drop.
+``scan_en`` at 1 selects the scan input of every flop and also holds every
+clock gate open. The shift mode is timed at 10 ns on both clocks, with
+aligned edges, and budgets of 3,000 ps on the scan ports and 380 ps on every
+other port. Neither mode times a change of ``scan_en`` itself, because the
+functional mode holds it at 0 and the shift mode at 1.
+
+Steppings
+---------
+
+The B stepping is a metal-only respin of the A stepping (specification,
+B stepping). Its base layers, every instance and its placement, and both
+clock trees are those of the A stepping, so the outline, the pins, the
+abstract and the constraints are the same, and the NPU floorplan serves both.
+The GDS, netlist, parasitics and Liberty views must be taken from the
+stepping that is built.
+
+===========================  ====================================  =============================================
+item                         A stepping                            B stepping
+===========================  ====================================  =============================================
+displacement of a sample     fifth fractional bit truncated        fifth fractional bit rounded, half upwards
+``IRQ_STATUS`` bit 1         reserved, reads 0                     ``CLAMP``, write 1 to clear, never raises
+                                                                   ``irq``
+``IRQ_ENABLE`` bit 1         reserved                              reserved
+layers that differ           \-                                    M1 to M9 and V0 to V9 only
+spare cells                  all free                              those of the two changes used
+===========================  ====================================  =============================================
+
+``scripts/layer_xor.py`` compares two GDS files layer by layer and fails if
+any layer outside M1 to M9 and V0 to V9 differs. ``scripts/spare_map.py``
+lists the spare clusters of a database with the cells that are used, and
+``runs/spare_map_base.rst`` holds the map of the first pass, where all 38
+clusters are free.
 
 Views
 -----
 
-The hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) are not built
-yet: the block has not been routed.
+``make views`` builds the hand-off views in ``build/kafue_corr/views/`` from
+the final database.
+
+=====================  ==========================  ================================================
+view                   file                        contents
+=====================  ==========================  ================================================
+layout                 ``kafue_corr.gds``          the final DEF streamed with the ASAP7 standard
+                                                   cells merged in. The 18 macros are empty cells,
+                                                   because the SRAM models have no layout, so their
+                                                   layout must be merged in by cell name
+                                                   (``fakeram_256x128``, ``fakeregfile_128x64``,
+                                                   ``fakeram_256x64``, ``fakeregfile_64x64``)
+abstract               ``kafue_corr.lef``          outline, pins and obstructions on M1 to M9
+Liberty, slow          ``kafue_corr_slow.lib``     SS, 0.63 V, 100 C, extracted from the functional
+                                                   mode at 943 ps with the final parasitics
+Liberty, fast          ``kafue_corr_fast.lib``     FF, 0.77 V, 0 C, the same
+netlist                ``kafue_corr.v``            the final netlist, without supply pins
+parasitics             ``kafue_corr.spef``         OpenRCX with the platform's rules, one RC corner
+constraints            ``kafue_corr_func.sdc``,    one file for each mode
+                       ``kafue_corr_shift.sdc``
+=====================  ==========================  ================================================
+
+The Liberty views give the block's area as that of its cells and macros
+(23,398 um2 in the first pass), not the outline, and have no view of the
+shift mode. A netlist with supply pins is written by the final stage beside
+the database but is not among the views.
+
+The SDC files are the flow's own constraints and do not yet stand alone.
+They apply the budgets through a procedure of the sign-off tool that picks a
+register clock pin at the mean arrival as the reference, and they propagate
+the clocks only under a variable that the flow sets. Until a stand-alone
+version with the budgets as numbers is among the views, the budgets of this
+document are the ones to apply.
+
+Figures
+-------
+
+The SRAM macros have a typical timing view only, which serves at every
+corner with a 10% derate. Every figure that depends on the macros' timing or
+power therefore rests on that view and is an estimate: the slack of paths
+through the macros, the power, and the static drop computed from the power. The worst setup and
+hold paths of the first pass do not pass through a macro.
+
+The first pass's figures come from its sign-off run (run record 'Sign-off',
+timing at the slow corner on extracted parasitics). The power grid has been
+changed since then (specification, Power grid), so its drop does not stand
+for the final layout.
+
+===============================  =================================  ======================
+figure                           first pass                         final run
+===============================  =================================  ======================
+``clk`` insertion delay          409.5 to 552.4 ps, mean 465.1 ps   from the final run
+``axil_clk`` insertion delay     374.9 to 476.6 ps, mean 410.1 ps   from the final run
+setup slack, slow corner         -29.6 ps                           from the final run
+hold slack, worst corner         -65.3 ps                           from the final run
+power, sign-off workload         145.7 mW (estimate)                from the final run
+static drop, budget 21 mV (3%)   6.8% on ``VDD``, 6.6% on ``VSS``   from the final run
+                                 (estimate)
+layer XOR, B against A           \-                                 from the respin run
+spare cells used, B stepping     \-                                 from the respin run
+===============================  =================================  ======================
