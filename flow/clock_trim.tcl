@@ -2,8 +2,11 @@
 # in force, by pads added or taken off at the pin end of their chains. The
 # tree's own balance is made on a wire estimate, which put branches up to
 # 100 ps apart on the extracted wires.
+
+# A pad added at a pin's end of its chain, with no wire of its own, adds
+# about 20 ps at the slow corner.
 set pad_master BUFx2_ASAP7_75t_L
-set pad_delay 24.0
+set pad_delay 20.0
 if {![info exists trim_index]} {
   set trim_index 0
 }
@@ -11,6 +14,17 @@ source [file join [file dirname [info script]] clock_lib.tcl]
 
 proc is_pad {inst} {
   return [string match clock_pad_* [get_full_name $inst]]
+}
+
+# pads between a pin and the trunk or tree net it hangs on
+proc chain_pads {pin} {
+  set count 0
+  set driver [pin_driver $pin]
+  while {$driver ne "" && [is_pad $driver] && $count < 64} {
+    incr count
+    set driver [pin_driver [lindex [get_pins -of_objects $driver -filter "direction==input"] 0]]
+  }
+  return $count
 }
 
 proc pin_driver {pin} {
@@ -36,7 +50,9 @@ proc add_pad {pin} {
   $inst setPlacementStatus PLACED
 }
 
-# the last pad goes only where another pad stays behind it
+# A gate may sit on its trunk itself. Elsewhere the last pad goes only where
+# another pad stays behind it, so that no tree net drives a macro pin or a
+# leaf buffer's wire.
 proc remove_pad {pin} {
   set pad [pin_driver $pin]
   if {$pad eq "" || ![is_pad $pad]} {
@@ -44,7 +60,7 @@ proc remove_pad {pin} {
   }
   set input_net [get_nets -of_objects [get_pins -of_objects $pad -filter "direction==input"]]
   set before [pin_driver [lindex [get_pins -of_objects $pad -filter "direction==input"] 0]]
-  if {$before eq "" || ![is_pad $before]} {
+  if {![is_gate_pin $pin] && ($before eq "" || ![is_pad $before])} {
     return 0
   }
   set output_net [get_full_name [get_nets -of_objects $pin]]
@@ -120,63 +136,89 @@ proc delay_tree {port} {
   $inst setPlacementStatus PLACED
 }
 
+# One round measures first and changes after, since the timer can't be asked
+# again on global-route parasitics once the netlist has changed. The caller
+# estimates the parasitics again after the next route.
 proc trim_round {{apply 1}} {
   global pad_delay
-  set changed 0
 
-  # the two clocks' registers first, since their gates follow them
-  set gap [expr {[register_mean clk] - [register_mean axil_clk]}]
-  set early [expr {$gap > 0 ? "axil_clk" : "clk"}]
-  set count [expr {$apply ? round(abs($gap) / $pad_delay) : 0}]
-  for {set n 0} {$n < $count} {incr n} {
-    delay_tree $early
-    incr changed
-  }
-  utl::info FLW 171 [format "clk registers %.1f ps after axil_clk's, %d pads added to %s" $gap $count $early]
-  if {$count > 0} {
-    estimate_parasitics -global_routing
-  }
-
+  # measure
+  set pins {}
   foreach port {clk axil_clk} {
-    set target [register_mean $port]
-    set pins {}
+    set target($port) [register_mean $port]
+    set found {}
     foreach pin [sinks_below [port_net $port]] {
       if {[is_gate_pin $pin] || [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
-        lappend pins $pin
+        lappend found $pin
       }
     }
     foreach pin [moved_leaves $port] {
-      lappend pins $pin
+      lappend found $pin
     }
-    set moves {}
+    dict set pins $port $found
+
+    # Pins later than a pad even with the fewest pads their chain can keep
+    # move the registers' target instead: the tree gets pads behind its
+    # root buffer, and every other pin follows.
+    set late 0.0
+    foreach pin $found {
+      set error [expr {[branch_arrival $pin] - $target($port)}]
+      dict set errors [get_full_name $pin] $error
+      set least [expr {[is_gate_pin $pin] ? 0 : 1}]
+      set late [expr {max($late, $error - ([chain_pads $pin] - $least) * $pad_delay)}]
+    }
+    set delays($port) [expr {$late > 0.75 * $pad_delay ? round($late / $pad_delay) : 0}]
+  }
+
+  # the two clocks' registers to one target
+  set gap [expr {$target(clk) + $delays(clk) * $pad_delay - $target(axil_clk) - $delays(axil_clk) * $pad_delay}]
+  set early [expr {$gap > 0 ? "axil_clk" : "clk"}]
+  incr delays($early) [expr {round(abs($gap) / $pad_delay)}]
+  utl::info FLW 171 [format "clk registers at %.1f ps, axil_clk registers at %.1f ps, delayed by %d and %d pads" \
+    $target(clk) $target(axil_clk) $delays(clk) $delays(axil_clk)]
+
+  set moves {}
+  foreach port {clk axil_clk} {
+    set count 0
     set worst 0.0
-    foreach pin $pins {
-      set error [expr {[branch_arrival $pin] - $target}]
+    foreach pin [dict get $pins $port] {
+      set error [expr {[dict get $errors [get_full_name $pin]] - $delays($port) * $pad_delay}]
       set worst [expr {max($worst, abs($error))}]
       if {abs($error) > 0.75 * $pad_delay} {
         lappend moves [list $pin [expr {-round($error / $pad_delay)}]]
+        incr count
       }
     }
-    set stuck 0
-    if {!$apply} {
-      set moves {}
-    }
-    foreach move $moves {
-      lassign $move pin count
-      for {set n 0} {$n < abs($count)} {incr n} {
-        if {$count > 0} {
-          add_pad $pin
-          incr changed
-        } elseif {[remove_pad $pin]} {
-          incr changed
-        } else {
-          incr stuck
-          break
-        }
-      }
-    }
-    utl::info FLW 170 [format "%s registers at %.1f ps, %d of %d gate and macro pins off by %.1f ps at most, %d late on their last pad" \
-      $port $target [llength $moves] [llength $pins] $worst $stuck]
+    utl::info FLW 170 [format "%s: %d of %d gate, macro and leaf pins off by %.1f ps at most" \
+      $port $count [llength [dict get $pins $port]] $worst]
   }
+  if {!$apply} {
+    return 0
+  }
+
+  # change
+  set changed 0
+  foreach port {clk axil_clk} {
+    for {set n 0} {$n < $delays($port)} {incr n} {
+      delay_tree $port
+      incr changed
+    }
+  }
+  set stuck 0
+  foreach move $moves {
+    lassign $move pin count
+    for {set n 0} {$n < abs($count)} {incr n} {
+      if {$count > 0} {
+        add_pad $pin
+        incr changed
+      } elseif {[remove_pad $pin]} {
+        incr changed
+      } else {
+        incr stuck
+        break
+      }
+    }
+  }
+  utl::info FLW 173 "$changed pads added or taken off, $stuck pins at their fewest pads"
   return $changed
 }

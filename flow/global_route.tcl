@@ -16,24 +16,34 @@ set_global_routing_layer_adjustment M4-M7 0.2
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/5_1_congestion.rpt -verbose
 
-# Clock gates and macros trimmed to their registers on global-route wires,
-# where the tree's wire estimate had left them up to 100 ps apart. Then slew
-# and capacitance, with a margin for the routed wires that the global route
-# still sees short.
+# Clock gates, macros and moved leaves trimmed to their registers on
+# global-route wires, where the tree's wire estimate had left them up to
+# 107 ps apart. The pads go in inside an incremental route, with slew and
+# capacitance repaired on placement parasitics, since new nets have no
+# global route yet, and with margins for the wires that the estimate sees
+# short. Two more rounds follow, each on the wires of the one before.
 estimate_parasitics -global_routing
 source $flow_dir/clock_trim.tcl
-trim_round
-repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
+trim_round
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
+foreach round {2 3} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  trim_round
+  estimate_parasitics -placement
+  detailed_placement
+  global_route -end_incremental
+}
 
 # Timing against global-route parasitics, setup first. An incremental
 # route around the detailed placer after timing repair crashed OpenROAD
 # (a segmentation fault in GlobalRouter::addDirtyNet), so the placer runs
 # on its own and the whole design is routed again.
 estimate_parasitics -global_routing
-trim_round
 repair_timing -setup -setup_margin 10 -sequence "sizeup,swap,buffer"
 repair_timing -hold -hold_margin 15
 detailed_placement
