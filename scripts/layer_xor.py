@@ -146,7 +146,8 @@ def main():
         if first_top.name != second_top.name:
             lines.append(f"  note: top cells are named {first_top.name} and {second_top.name}")
 
-        # one pass over the tiles takes every layer, so each tile is read once
+        # One pass over the tiles takes every layer, so each tile is read once.
+        # The processor brings both inputs to its own database unit.
         scale = second.dbu / first.dbu
         keys = sorted(layer_keys(first) | layer_keys(second))
         processor = db.TilingProcessor()
@@ -156,7 +157,7 @@ def main():
         outputs = []
         for number, key in enumerate(keys):
             processor.input(f"a{number}", first_top.begin_shapes_rec(layer_index(first, key)))
-            processor.input(f"b{number}", second_top.begin_shapes_rec(layer_index(second, key)), db.ICplxTrans(scale))
+            processor.input(f"b{number}", second_top.begin_shapes_rec(layer_index(second, key)))
             outputs.append(db.Region())
             processor.output(f"x{number}", outputs[-1])
             processor.queue(f"_output(x{number}, a{number} ^ b{number})")
