@@ -40,6 +40,26 @@ MUTANTS = {
         ("      low_load <= 1'b0;\n", "      low_load <= 1'b1;\n"),
         ("      low_load <= bank_load;", "      low_load <= !bank_load;"),
     ]),
+    # advance inverted as the condition that updates width_last, in the pacing walker only
+    "window_walk_mutant": ("window_walk.sv", [
+        ("module window_walk (", "module window_walk_mutant ("),
+        ("      width_last <= (cfg_width >= 12'd58) ? 6'd57 : cfg_width[5:0] - 6'd1;\n", ""),
+        ("        width_last <= next_width_last;\n", ""),
+        ("\nendmodule", "\n  always_ff @(posedge clk) begin\n    if (level_start)\n"
+                       "      width_last <= (cfg_width >= 12'd58) ? 6'd57 : cfg_width[5:0] - 6'd1;\n"
+                       "    else if (!advance && row_end && bottom)\n      width_last <= next_width_last;\n  end\n"
+                       "\nendmodule"),
+    ]),
+    # a control: width_last takes the next strip's value whenever the walker does not step
+    "window_walk_early_mutant": ("window_walk.sv", [
+        ("module window_walk (", "module window_walk_mutant ("),
+        ("      width_last <= (cfg_width >= 12'd58) ? 6'd57 : cfg_width[5:0] - 6'd1;\n", ""),
+        ("        width_last <= next_width_last;\n", ""),
+        ("\nendmodule", "\n  always_ff @(posedge clk) begin\n    if (level_start)\n"
+                       "      width_last <= (cfg_width >= 12'd58) ? 6'd57 : cfg_width[5:0] - 6'd1;\n"
+                       "    else if (!advance)\n      width_last <= next_width_last;\n  end\n"
+                       "\nendmodule"),
+    ]),
     # the reset value alone inverted, as the mutant is described
     "tile_cache_reset_mutant": ("tile_cache.sv", [
         ("module tile_cache (", "module tile_cache_mutant ("),
@@ -69,6 +89,19 @@ PROOFS = [
     dict(name="mutant_row_odd_control", top="upsample_miter",
          files=["upsample_miter.sv", "flow_upsample.sv", "clock_gate.sv"], mutant="flow_upsample_mutant",
          defines=["FREE_ISSUE"], engine="abc", expect="fail"),
+    dict(name="walk_count", top="walk_count", files=["walk_count.sv", "window_walk.sv"], engine="sby", depth=3,
+         expect="pass"),
+    dict(name="walk_count_control", top="walk_count", files=["walk_count.sv", "window_walk.sv"],
+         defines=["CONTROL"], engine="sby", depth=8, expect="fail"),
+    dict(name="pace_wait", top="pace_wait", files=["pace_wait.sv", "corr_sched.sv", "window_walk.sv", "stream_in.sv"],
+         engine="sby", depth=6, expect="pass"),
+    dict(name="pace_wait_control", top="pace_wait",
+         files=["pace_wait.sv", "corr_sched.sv", "window_walk.sv", "stream_in.sv"], defines=["CONTROL"],
+         engine="sby", depth=16, expect="fail"),
+    dict(name="mutant_width_last", top="walk_miter", files=["walk_miter.sv", "window_walk.sv"],
+         mutant="window_walk_mutant", engine="sby", depth=5, expect="pass"),
+    dict(name="mutant_width_last_control", top="walk_miter", files=["walk_miter.sv", "window_walk.sv"],
+         mutant="window_walk_early_mutant", engine="sby", depth=14, expect="fail"),
     dict(name="mutant_low_load", top="taps_miter", files=["taps_miter.sv"] + TAPS_SOURCES,
          mutant="tile_cache_mutant", cut=MACRO_CUT, engine="sby", depth=6, expect="pass"),
     dict(name="mutant_low_load_reset", top="taps_miter", files=["taps_miter.sv"] + TAPS_SOURCES,
