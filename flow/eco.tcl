@@ -1,5 +1,6 @@
-# Timing repair on the routed database, with extracted parasitics. Only the
-# nets whose pins were added or moved lose their wires and are routed again.
+# Repair on the routed database with extracted parasitics. New and resized
+# cells are legalised with every other cell locked, and only the nets whose
+# pins were added, removed or moved are routed again (flow/eco_route.tcl).
 source [file join [file dirname [info script]] setup.tcl]
 
 set ::clock_tree_built 1
@@ -7,38 +8,90 @@ load_stage 5_route.odb
 read_repair_constraints
 set block [ord::get_db_block]
 
+# Parasitics of the routed wires, read into each corner as in the final
+# report. With the extraction alone, this session read setup +59 ps and hold
+# -143 ps, against -29.6 and -65.3 ps there. Extraction also orders every
+# wire in place and drops the router's 125,375 patches, so each wire is
+# copied first and put back after.
+set saved_wires {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {![$net isSpecial] && $wire ne "NULL"} {
+    set copy [odb::dbWire_create $block]
+    $copy append $wire
+    lappend saved_wires $net $copy
+  }
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_eco_before.spef
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/5_eco_before.spef
+}
+foreach {net copy} $saved_wires {
+  $net destroyParasitics
+  $copy attach $net
+}
 report_worst_slack -max
 report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
 
-# where every cell stands, and its master, before the repair
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
-# the global route's layers and adjustments, as in the routing stage
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.4
-set_global_routing_layer_adjustment M4-M7 0.2
-
+# The resizer estimates the nets it changes with the incremental global
+# route, and keeps the extracted parasitics of the others.
 remove_fillers
 global_route -start_incremental
+est::set_parasitics_src detailed_routing
+
+# every cell's place and master, and every net's pins, before the repair
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set nets_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+
 # slew first: the routed wires left 63 data pins of the tile cache over the
 # 320 ps limit at the slow corner
-repair_design
-repair_timing -setup -setup_margin 0 -sequence "sizeup,swap,buffer"
-repair_timing -hold -hold_margin 5
+set steps {design setup hold}
+if {[info exists ::env(ECO_STEPS)]} {
+  set steps $::env(ECO_STEPS)
+}
+if {"design" in $steps} {
+  repair_design
+}
+if {"setup" in $steps} {
+  repair_timing -setup -setup_margin 0 -sequence "sizeup,swap,buffer"
+}
+if {"hold" in $steps} {
+  set hold_margin 5
+  if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+    set hold_margin $::env(ECO_HOLD_MARGIN)
+  }
+  repair_timing -hold -hold_margin $hold_margin
+}
 
 # Only new and resized cells move: the rest are locked while the detailed
 # placer runs, so that their wires stay as routed.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
-      [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
+      [lindex [dict get $cells_before $name] 1] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -48,12 +101,28 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# nets of new, moved and resized cells
-set touched {}
+# changed cells, and the nets of changed cells or with changed pins
+set changed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+  if {![dict exists $cells_before $name] ||
+      [dict get $cells_before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    lappend changed_cells $name
+  }
+}
+set cells_after {}
+foreach inst [$block getInsts] {
+  dict set cells_after [$inst getName] 1
+}
+dict for {name record} $cells_before {
+  if {![dict exists $cells_after $name]} {
+    lappend changed_cells $name
+  }
+}
+set touched {}
+foreach name $changed_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -63,21 +132,43 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && ![dict exists $touched $name] &&
+      (![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net])} {
+    dict set touched $name $net
+  }
+}
+set removed_nets {}
+dict for {name pins} $nets_before {
+  if {[$block findNet $name] eq "NULL"} {
+    lappend removed_nets $name
+  }
+}
+set stream [open $build_dir/reports/5_eco_cells.txt w]
+puts $stream [join [lsort $changed_cells] \n]
+close $stream
+utl::info FLW 160 "[llength $changed_cells] cells changed, [dict size $touched] nets to route again"
+
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 160 "[dict size $touched] nets routed again"
-# The incremental route from a loaded database reported congestion
-# (GRT-0116) with 2,362 nets to route again; the detailed router settles
-# what is left.
 global_route -end_incremental -allow_congestion
 
-detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt \
-  -droute_end_iter 64 -verbose 1
-check_antennas -report_file $build_dir/reports/5_eco_antennas.rpt
+set eco_nets [dict keys $touched]
+set eco_cells $changed_cells
+source [file join [file dirname [info script]] eco_route.tcl]
+
+# nets that may differ from the routed database's, for scripts/eco_compare.py
+set stream [open $build_dir/reports/5_eco_nets.txt w]
+puts $stream [join [lsort [concat [dict keys $routed] $removed_nets]] \n]
+close $stream
+if {[check_antennas -report_file $build_dir/reports/5_eco_antennas.rpt] > 0} {
+  utl::error FLW 161 "antenna violations on the routed nets, see reports/5_eco_antennas.rpt"
+}
 
 # Each threshold voltage has its own implant layer, and a gap is filled
 # with the flavour of its neighbours (DPL-0050 with only one).
@@ -85,8 +176,15 @@ filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
+write_db $build_dir/5_eco.odb
 
+# timing on the new wires, after the database is written
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_eco_after.spef
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/5_eco_after.spef
+}
 report_worst_slack -max
 report_worst_slack -min
-write_db $build_dir/5_eco.odb
+report_tns
+report_check_types -max_slew -max_capacitance -violators
