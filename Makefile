@@ -205,15 +205,16 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(HASH)/6_final.gds.sha
 	flow/gds.sh 2>&1 | tee $(BUILD)/logs/6_gds.log
 
 # hand-off views: GDS, abstract, Liberty a corner, netlist, parasitics and
-# constraints
+# constraints for each mode and corner
 VIEWS = $(BUILD)/views
+VIEW_SDC = $(foreach run,$(TIMING_RUNS),$(VIEWS)/kafue_corr_$(run).sdc)
 
-views: $(BUILD)/6_final.gds $(VIEWS)/kafue_corr_slow.lib $(VIEWS)/kafue_corr_fast.lib
+views: $(BUILD)/6_final.gds $(VIEWS)/kafue_corr_slow.lib $(VIEWS)/kafue_corr_fast.lib $(VIEW_SDC)
 	cp $(BUILD)/6_final.gds $(VIEWS)/kafue_corr.gds
 	cp $(BUILD)/6_final.lef $(VIEWS)/kafue_corr.lef
 	cp $(BUILD)/6_final.v $(VIEWS)/kafue_corr.v
 	cp $(BUILD)/6_final.spef $(VIEWS)/kafue_corr.spef
-	cp constraints/kafue_corr_func.sdc constraints/kafue_corr_shift.sdc $(VIEWS)/
+	rm -f $(VIEWS)/kafue_corr_func.sdc $(VIEWS)/kafue_corr_shift.sdc
 	ls -l $(VIEWS)
 
 $(HASH)/kafue_corr_%.lib.sha: flow/views.tcl $(SETUP) $(HASH)/6_final.odb.built FORCE
@@ -222,6 +223,18 @@ $(HASH)/kafue_corr_%.lib.sha: flow/views.tcl $(SETUP) $(HASH)/6_final.odb.built 
 $(VIEWS)/kafue_corr_%.lib: $(BUILD)/6_final.odb $(HASH)/kafue_corr_%.lib.sha
 	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(BUILD)/logs/6_view_$*.log 2>&1
 	test -f $@
+
+# The flow's constraints with the port budgets as numbers, one file for each
+# mode and corner. A file that fails the check is removed.
+$(HASH)/kafue_corr_%.sdc.sha: flow/handoff_sdc.tcl scripts/check_handoff_sdc.py \
+	constraints/kafue_corr_shift.sdc $(SETUP) $(HASH)/6_final.odb.built FORCE
+	+@$(if $(shell $(hash_inputs)),,rm -f $@.new; false)
+
+.PRECIOUS: $(HASH)/kafue_corr_%.sdc.sha
+
+$(VIEWS)/kafue_corr_%.sdc: $(BUILD)/6_final.odb $(HASH)/kafue_corr_%.sdc.sha
+	HANDOFF_VIEW=$* $(OPENROAD) flow/handoff_sdc.tcl > $(BUILD)/logs/6_handoff_$*.log 2>&1
+	scripts/check_handoff_sdc.py $(BUILD)/6_final.lef $@ || { rm -f $@; false; }
 
 early: $(BUILD)/3_place.odb
 	signoff run signoff/kafue_corr.toml -D build=$(BUILD) --early $(BUILD)/3_place.odb

@@ -100,6 +100,16 @@ The block was timed with a ``BUFx4_ASAP7_75t_R`` driving every input and
 with loads of 5 fF on the stream and cost ports and 10 fF on the register
 slave, ``irq``, the resets and the scan ports.
 
+The constraint views (Views) give each budget as a number against the ideal
+edge of a propagated clock. An input delay there is the budget plus the
+clock's arrival at a register near the mean, and an output delay is the
+budget minus it, with the late arrival for the maximum and the early one for
+the minimum. That arrival is much shorter at the fast corner than at the
+slow one, and the budgets count from it at each corner, so the numbers are
+given per corner, in one file for each mode and corner. Each file states the
+arrivals it used above its port delays. A file is valid only for the layout
+it was written from.
+
 Resets
 ------
 
@@ -168,36 +178,41 @@ Views
 ``make views`` builds the hand-off views in ``build/kafue_corr/views/`` from
 the final database.
 
-=====================  ==========================  ================================================
-view                   file                        contents
-=====================  ==========================  ================================================
-layout                 ``kafue_corr.gds``          the final DEF streamed with the ASAP7 standard
-                                                   cells merged in. The 18 macros are empty cells,
-                                                   because the SRAM models have no layout, so their
-                                                   layout must be merged in by cell name
-                                                   (``fakeram_256x128``, ``fakeregfile_128x64``,
-                                                   ``fakeram_256x64``, ``fakeregfile_64x64``)
-abstract               ``kafue_corr.lef``          outline, pins and obstructions on M1 to M9
-Liberty, slow          ``kafue_corr_slow.lib``     SS, 0.63 V, 100 C, extracted from the functional
-                                                   mode at 943 ps with the final parasitics
-Liberty, fast          ``kafue_corr_fast.lib``     FF, 0.77 V, 0 C, the same
-netlist                ``kafue_corr.v``            the final netlist, without supply pins
-parasitics             ``kafue_corr.spef``         OpenRCX with the platform's rules, one RC corner
-constraints            ``kafue_corr_func.sdc``,    one file for each mode
-                       ``kafue_corr_shift.sdc``
-=====================  ==========================  ================================================
+=====================  ==============================  ================================================
+view                   file                            contents
+=====================  ==============================  ================================================
+layout                 ``kafue_corr.gds``              the final DEF streamed with the ASAP7 standard
+                                                       cells merged in. The 18 macros are empty cells,
+                                                       because the SRAM models have no layout, so their
+                                                       layout must be merged in by cell name
+                                                       (``fakeram_256x128``, ``fakeregfile_128x64``,
+                                                       ``fakeram_256x64``, ``fakeregfile_64x64``)
+abstract               ``kafue_corr.lef``              outline, pins and obstructions on M1 to M9
+Liberty, slow          ``kafue_corr_slow.lib``         SS, 0.63 V, 100 C, extracted from the functional
+                                                       mode at 943 ps with the final parasitics
+Liberty, fast          ``kafue_corr_fast.lib``         FF, 0.77 V, 0 C, the same
+netlist                ``kafue_corr.v``                the final netlist, without supply pins
+parasitics             ``kafue_corr.spef``             OpenRCX with the platform's rules, one RC corner
+constraints            ``kafue_corr_func_slow.sdc``,   one file for each mode and corner, with the port
+                       ``kafue_corr_func_fast.sdc``,   budgets as numbers for that corner
+                       ``kafue_corr_shift_slow.sdc``,
+                       ``kafue_corr_shift_fast.sdc``
+=====================  ==============================  ================================================
 
 The Liberty views give the block's area as that of its cells and macros
 (23,398 um2 in the first pass), not the outline, and have no view of the
 shift mode. A netlist with supply pins is written by the final stage beside
 the database but is not among the views.
 
-The SDC files are the flow's own constraints and do not yet stand alone.
-They apply the budgets through a procedure of the sign-off tool that picks a
-register clock pin at the mean arrival as the reference, and they propagate
-the clocks only under a variable that the flow sets. Until a stand-alone
-version with the budgets as numbers is among the views, the budgets of this
-document are the ones to apply.
+The constraint files stand alone. They hold plain SDC commands in ps and fF,
+read no other file, propagate both clocks and give every port budget as a
+number (Port budgets). ``flow/handoff_sdc.tcl`` writes them from the
+block's own constraints and the final database, and
+``scripts/check_handoff_sdc.py`` holds each file to this and to a minimum
+and maximum delay on every port of the abstract except the clocks. On the
+first pass's final database, the four files gave the same setup and hold
+slack at every endpoint, within 0.05 ps, as the block's own constraints read
+after the final parasitics, as sign-off reads them.
 
 Figures
 -------
