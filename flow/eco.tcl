@@ -3,8 +3,17 @@
 # pins were added, removed or moved are routed again (flow/eco_route.tcl).
 source [file join [file dirname [info script]] setup.tcl]
 
+# ECO_FROM names the database read, ECO_STAGE the one written
+set eco_from 5_route
+if {[info exists ::env(ECO_FROM)]} {
+  set eco_from $::env(ECO_FROM)
+}
+set eco_stage 5_eco
+if {[info exists ::env(ECO_STAGE)]} {
+  set eco_stage $::env(ECO_STAGE)
+}
 set ::clock_tree_built 1
-load_stage 5_route.odb
+load_stage $eco_from.odb
 read_repair_constraints
 set block [ord::get_db_block]
 
@@ -24,9 +33,9 @@ foreach net [$block getNets] {
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_eco_before.spef
+write_spef $build_dir/${eco_stage}_before.spef
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/5_eco_before.spef
+  read_spef -corner $corner $build_dir/${eco_stage}_before.spef
 }
 foreach {net copy} $saved_wires {
   $net destroyParasitics
@@ -70,6 +79,12 @@ foreach net [$block getNets] {
 set steps {design setup hold}
 if {[info exists ::env(ECO_STEPS)]} {
   set steps $::env(ECO_STEPS)
+}
+# Clock branches trimmed on the extracted wires, in a stage of its own: the
+# global route's balance moved when the design was routed again.
+if {"clock" in $steps} {
+  source $flow_dir/clock_trim.tcl
+  trim_round
 }
 if {"design" in $steps} {
   repair_design
@@ -145,7 +160,7 @@ dict for {name pins} $nets_before {
     lappend removed_nets $name
   }
 }
-set stream [open $build_dir/reports/5_eco_cells.txt w]
+set stream [open $build_dir/reports/${eco_stage}_cells.txt w]
 puts $stream [join [lsort $changed_cells] \n]
 close $stream
 utl::info FLW 160 "[llength $changed_cells] cells changed, [dict size $touched] nets to route again"
@@ -163,11 +178,11 @@ set eco_cells $changed_cells
 source [file join [file dirname [info script]] eco_route.tcl]
 
 # nets that may differ from the routed database's, for scripts/eco_compare.py
-set stream [open $build_dir/reports/5_eco_nets.txt w]
+set stream [open $build_dir/reports/${eco_stage}_nets.txt w]
 puts $stream [join [lsort [concat [dict keys $routed] $removed_nets]] \n]
 close $stream
-if {[check_antennas -report_file $build_dir/reports/5_eco_antennas.rpt] > 0} {
-  utl::error FLW 161 "antenna violations on the routed nets, see reports/5_eco_antennas.rpt"
+if {[check_antennas -report_file $build_dir/reports/${eco_stage}_antennas.rpt] > 0} {
+  utl::error FLW 161 "antenna violations on the routed nets, see reports/${eco_stage}_antennas.rpt"
 }
 
 # Each threshold voltage has its own implant layer, and a gap is filled
@@ -176,13 +191,13 @@ filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
-write_db $build_dir/5_eco.odb
+write_db $build_dir/$eco_stage.odb
 
 # timing on the new wires, after the database is written
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_eco_after.spef
+write_spef $build_dir/${eco_stage}_after.spef
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/5_eco_after.spef
+  read_spef -corner $corner $build_dir/${eco_stage}_after.spef
 }
 report_worst_slack -max
 report_worst_slack -min
