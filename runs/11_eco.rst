@@ -178,6 +178,6 @@ Open and unchecked
 * The database after the repair is 322 MB against 283 MB before; what the
   extra 39 MB hold was not looked into.
 * ``make eco`` refused the scratch build folder, which had outputs but no
-  input hashes; the runs above used the stage's command line. The stage's
-  hash does not cover ``flow/eco_route.tcl``, ``ECO_STEPS`` or
-  ``ECO_HOLD_MARGIN`` yet.
+  input hashes; the runs above used the stage's command line on the stage
+  as of commit e07f112. The stage's hash does not cover ``ECO_STEPS`` or
+  ``ECO_HOLD_MARGIN`` from make's command line.
