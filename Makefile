@@ -45,7 +45,7 @@ SETUP = flow/setup.tcl constraints/kafue_corr_func.sdc
 HASH = $(BUILD)/hash
 HASHED = 1_synth.v 2_1_floorplan.odb 2_floorplan.odb reports/2_floorplan_cells.txt \
 	3_1_place_gp.odb 3_place.odb reports/3_place_cells.txt reports/3_place_timing.txt \
-	4_1_cts_gates.odb 4_cts.odb reports/4_cts_clock.txt 5_1_grt.odb 5_route.odb 5_eco_clock.odb 5_eco.odb \
+	4_1_cts_gates.odb 4_cts.odb reports/4_cts_clock.txt 5_1_grt.odb 5_route.odb 5_eco.odb \
 	6_final.odb reports/6_final_timing.txt 6_final.gds views/kafue_corr_slow.lib views/kafue_corr_fast.lib
 
 hash_inputs = { test -d $(HASH) || test -z "$$(ls $(BUILD)/1_synth.v $(BUILD)/*.odb 2> /dev/null)" \
@@ -172,17 +172,12 @@ export FINAL_FROM
 
 eco: $(BUILD)/5_eco.odb
 
-# the clock branches first, on the extracted wires, then slew, setup and hold
-$(HASH)/5_eco_clock.odb.sha: flow/eco.tcl flow/eco_route.tcl flow/clock_trim.tcl flow/clock_lib.tcl $(SETUP) \
-	$(HASH)/5_route.odb.built
-$(BUILD)/5_eco_clock.odb: $(BUILD)/5_route.odb $(HASH)/5_eco_clock.odb.sha
-	ECO_FROM=5_route ECO_STAGE=5_eco_clock ECO_STEPS=clock $(OPENROAD_ECO) flow/eco.tcl 2>&1 \
-	  | tee $(BUILD)/logs/5_3_eco_clock.log
-	test -f $@
-
-$(HASH)/5_eco.odb.sha: flow/eco.tcl flow/eco_route.tcl $(SETUP) $(HASH)/5_eco_clock.odb.built
-$(BUILD)/5_eco.odb: $(BUILD)/5_eco_clock.odb $(HASH)/5_eco.odb.sha
-	ECO_FROM=5_eco_clock ECO_STAGE=5_eco $(OPENROAD_ECO) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_3_eco.log
+# Slew, setup and hold on the extracted wires. The clock step
+# (ECO_STEPS=clock) crashed OpenROAD in make_instance after the SPEF was
+# read, so it is not part of the stage.
+$(HASH)/5_eco.odb.sha: flow/eco.tcl flow/eco_route.tcl $(SETUP) $(HASH)/5_route.odb.built
+$(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(HASH)/5_eco.odb.sha
+	ECO_FROM=5_route ECO_STAGE=5_eco $(OPENROAD_ECO) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_3_eco.log
 	test -f $@
 
 # final database, DEF, netlists, abstract and parasitics, then timing in both

@@ -24,6 +24,11 @@ record                     commit   stage      WNS (ps)  TNS (ps)  hold (ps)  ov
 09_route, detailed         c0d73bb  final      -29.6     -180      -43.7      0         0        73,046        9,274
 10_signoff                 ce302ec  sign-off   -29.6     \-        -65.3      0         pass     73,046        9,274
 10_signoff, second         2adf0ad  sign-off   -29.6     \-        -65.3      0         pass     73,046        9,274
+11_eco, hold repair        e07f112  eco        -29.7     \-        -42.7      \-        24 drc   \-            \-
+12_clock_common, tree      17ceb6a  cts        +0.4      0         +11.6      not run   not run  \-            \-
+12_clock_common, groute    1e051f6  groute     -163.7    -1,421    -32.4      0         not run  \-            \-
+12_clock_common, droute    1e051f6  droute     -56.0     -351      -39.4      0         0        \-            \-
+14_power_grid              e7cf37d  grid       \-        \-        \-         \-        \-       \-            \-
 =========================  =======  =========  ========  ========  =========  ========  =======  ============  ==========
 
 Area is that of the standard cells, taps and macros, except in the last two
@@ -38,3 +43,10 @@ hold is the worst of its corners (SS), its DRC the deck's verdict.
 ``runs/signoff.csv`` holds the sign-off run's figures, written by
 ``make signoff SIGNOFF_FLAGS=--record``; the check ``record`` compares each
 later full run with it.
+
+The row 11 is the repair of the first pass's routed database, its DRC that
+of sign-off's deck on the windows it checked. Rows 12 are the flow run on the
+RTL of c94589c: the tree stage on placement parasitics, the global route on
+its own parasitics after the last full route, and the detailed route on the
+extracted wires as the repair stage read them. Row 14 changed only the grid
+(drop 47.5 to 9.9 mV on the first pass's database) and was not timed.
