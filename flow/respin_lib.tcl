@@ -117,6 +117,17 @@ proc move_iterm {iterm net} {
   }
 }
 
+# A net by a name as the netlist reader or the router's report gives it,
+# both of which drop the escapes of bus-like names.
+proc find_net {name} {
+  global block
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]]
+  }
+  return $net
+}
+
 # the net of a function in one polarity whose driver is nearest a point
 proc function_net {label polarity point} {
   global functions block
@@ -125,7 +136,7 @@ proc function_net {label polarity point} {
   }
   set best ""
   foreach name [lindex [dict get $functions $label] [expr {$polarity ? 0 : 1}]] {
-    set net [$block findNet $name]
+    set net [find_net $name]
     if {$net eq "NULL"} {
       utl::error FLW 203 "no net $name in the database"
     }
@@ -263,4 +274,89 @@ proc port_copy {name} {
     }
   }
   return $net
+}
+
+# The router's checker around a set of nets, in tiles of 20 um with a margin
+# of 1 um, since a check finds false markers at its box's edges and a large
+# box took 26 GB. Returns the markers between one of the nets and another
+# net, each as a rule and the nets that it names. A marker on one net alone
+# is left out: the router sees those while it routes, and the check gave
+# four on a tie net of the base that sign-off does not find.
+proc routed_markers {names report} {
+  global block dbu
+  set tile [expr {20 * $dbu}]
+  set margin $dbu
+  set tiles {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set boxes {}
+    foreach iterm [$net getITerms] {
+      lappend boxes [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend boxes [$bterm getBBox]
+    }
+    if {[llength $boxes] == 0} {
+      continue
+    }
+    set x0 [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] - 2 * $dbu}]
+    set y0 [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] - 2 * $dbu}]
+    set x1 [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] + 2 * $dbu}]
+    set y1 [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] + 2 * $dbu}]
+    for {set x [expr {$x0 / $tile}]} {$x <= $x1 / $tile} {incr x} {
+      for {set y [expr {$y0 / $tile}]} {$y <= $y1 / $tile} {incr y} {
+        dict set tiles $x,$y 1
+      }
+    }
+  }
+  set markers {}
+  set index 0
+  set lines {}
+  foreach key [dict keys $tiles] {
+    lassign [split $key ,] x y
+    set box [list [expr {$x * $tile - $margin}] [expr {$y * $tile - $margin}] \
+      [expr {($x + 1) * $tile + $margin}] [expr {($y + 1) * $tile + $margin}]]
+    set file [file rootname $report]_tile.rpt
+    file delete $file
+    drt::check_drc -box $box -output_file $file -marker_name respin_[incr index]
+    if {![file exists $file]} {
+      continue
+    }
+    set tile_stream [open $file]
+    set text [read $tile_stream]
+    close $tile_stream
+    foreach {match rule sources x_low y_low x_high y_high layer} [regexp -all -inline \
+        {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text] {
+      set centre_x [expr {($x_low + $x_high) / 2 * $dbu}]
+      set centre_y [expr {($y_low + $y_high) / 2 * $dbu}]
+      if {$centre_x < $x * $tile || $centre_x >= ($x + 1) * $tile ||
+          $centre_y < $y * $tile || $centre_y >= ($y + 1) * $tile} {
+        continue
+      }
+      set nets {}
+      set ours 0
+      foreach source $sources {
+        if {[string match net:* $source]} {
+          set net [find_net [string range $source 4 end]]
+          if {$net ne "NULL"} {
+            lappend nets $net
+            set ours [expr {$ours || [$net getName] in $names}]
+          }
+        }
+      }
+      if {$ours && [llength [lsort -unique $nets]] > 1} {
+        lappend markers [list "$rule $layer" $nets]
+        lappend lines "$rule on $layer at $x_low $y_low $x_high $y_high: [lmap net $nets {$net getName}]"
+      }
+    }
+  }
+  set summary "[llength $markers] markers around [llength $names] routed nets in [dict size $tiles] tiles"
+  set stream [open $report w]
+  puts $stream [join [concat [list $summary] $lines] \n]
+  close $stream
+  utl::info FLW 216 $summary
+  return $markers
 }

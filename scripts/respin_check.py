@@ -1,22 +1,6 @@
 #!/usr/bin/env python3
 """Checks a metal-only respin against its base, from the DEF files that the
-final stage writes for each.
-
-gates      cells whose connections changed, grouped into changes by the nets
-           that they were rewired on; every change within the limit (30)
-placement  no cell added, removed, moved or resized, fillers included
-clock      every net of the clock trees with the same pins and wires
-
---cones simulates the changed cones of a respin netlist instead, against the
-B-stepping RTL functions, with the cells' Liberty functions and random
-vectors as eco/find_nets.py does:
-
-rounding   the coordinate flops of warp_addr with the ties as built
-flag       the next state of the clamp flag's spare flop, in either polarity
-read       the next state of read data bit 1
-
---bench runs the B bench and the main bench's register and coarsest tests on
-a gate-level netlist with Verilator, as eco/run_bench.sh does on the RTL.
+final stage writes for each, and its netlist against the B-stepping RTL.
 
 Usage: scripts/respin_check.py BASE.def RESPIN.def [--limit N]
        scripts/respin_check.py --cones NETLIST [--mutants FILE]
@@ -25,11 +9,7 @@ Usage: scripts/respin_check.py BASE.def RESPIN.def [--limit N]
        scripts/respin_check.py --write-cases tests/cases/respin_check
 
 The exit status is 0 when every check passes, 1 when one fails and 2 when a
-file cannot be read. --cases runs the check on each case listed in the
-folder's cases.txt against its base.def and compares the verdicts with the
-listed ones; --write-cases writes those files. --mutants runs the cones on
-copies of the netlist, each changed by one substitution of the file, and
-the part listed for each must fail.
+file cannot be read.
 """
 import argparse
 import contextlib
@@ -132,6 +112,7 @@ def clock_nets(cells, nets, directions):
     return found
 
 
+# no cell added, removed, moved or resized, fillers included
 def check_placement(base_cells, respin_cells):
     kinds = defaultdict(list)
     for name in base_cells.keys() | respin_cells.keys():
@@ -152,6 +133,8 @@ def check_placement(base_cells, respin_cells):
     return not failed
 
 
+# Cells whose connections changed, grouped into changes by the nets that
+# they were rewired on; a change with a tie cell is the rounding.
 def check_gates(base_cells, base_nets, respin_cells, respin_nets, limit):
     base_pins = connections(base_nets)
     respin_pins = connections(respin_nets)
@@ -204,6 +187,7 @@ def check_gates(base_cells, base_nets, respin_cells, respin_nets, limit):
     return not failed
 
 
+# every net of the clock trees with the same pins, options and wires
 def check_clock(base_cells, base_nets, respin_nets, directions):
     clocks = clock_nets(base_cells, base_nets, directions)
     differ = []
@@ -241,6 +225,10 @@ def check(base, respin, limit, lef_files):
     return 1 if failed else 0
 
 
+# The changed cones against the B-stepping RTL functions, with the cells'
+# Liberty functions and random vectors as eco/find_nets.py does: the
+# coordinate flops of warp_addr with the ties as built, the next state of the
+# flag's spare flop in either polarity, and that of read data bit 1.
 def check_cones(netlist, liberty):
     sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "eco"))
     import find_nets as sim
@@ -703,19 +691,22 @@ def run_cases(folder, lef_files):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
     parser.add_argument("base", nargs="?")
     parser.add_argument("respin", nargs="?")
-    parser.add_argument("--limit", type=int, default=LIMIT, help="cells a change may rewire")
+    parser.add_argument("--limit", type=int, default=LIMIT, help="cells that a change may rewire")
     parser.add_argument("--lef", nargs="*", help="LEF files with the cells' pin directions")
-    parser.add_argument("--cones", help="simulate the changed cones of a respin netlist")
-    parser.add_argument("--mutants", help="substitutions that the cones must each fail on")
+    parser.add_argument("--cones", help="simulate the rounding, the flag register and read data bit 1 of a "
+                                         "respin netlist against the RTL functions")
+    parser.add_argument("--mutants", help="substitutions on the netlist, one a line, each of which must fail "
+                                          "the part of the cones listed for it")
     parser.add_argument("--liberty", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
-                                                          "platforms/asap7/lib/NLDM"))
-    parser.add_argument("--bench", help="run the B bench on a gate-level netlist")
+                                                          "platforms/asap7/lib/NLDM"), help="the Liberty folder")
+    parser.add_argument("--bench", help="run the B bench and the main bench's register and coarsest tests on "
+                                         "a gate-level netlist")
     parser.add_argument("--work", default="build/respin_bench", help="the bench's work folder")
     parser.add_argument("--jobs", type=int, default=4, help="compile jobs of the bench")
-    parser.add_argument("--cases", help="run the cases of a folder")
+    parser.add_argument("--cases", help="run each case of a folder's cases.txt against its base.def")
     parser.add_argument("--write-cases", help="write the cases into a folder")
     options = parser.parse_args()
     lef_files = options.lef or sorted(glob.glob(os.path.join(
