@@ -76,7 +76,9 @@ foreach net [$block getNets] {
 
 # slew first: the routed wires left 63 data pins of the tile cache over the
 # 320 ps limit at the slow corner
-set steps {design setup hold}
+# repair_design stops here with RSZ-0074 (no tree from the global routes of
+# a routed net), so slew is not repaired in this stage.
+set steps {setup hold}
 if {[info exists ::env(ECO_STEPS)]} {
   set steps $::env(ECO_STEPS)
 }

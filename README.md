@@ -76,45 +76,42 @@ coverage at c3a4430.
 
 ## Known weaknesses
 
-- Seven mutants survive the bench (the bars are met): an inverted
-  `row_odd` in `flow_upsample`, an inverted reset value of `low_load` in
-  `tile_cache`, the lost resets of `coordinate_valid` in `warp_addr` and
-  `first_half` in `warp_interp`, a wrong-condition update of `width_last` in
-  the fm pacing walker, and bit 21 or 22 of two 24-bit fill counters, which
-  only a level of over two million fill beats reaches. For the first five no
-  run found an output difference; they may be equivalent, which is not proved.
+- Frame heights of 2046 to 2048 rows fail, although the interface allows up
+  to 2048: at 2048 `warp_seq` reads the strip fill from `cfg_height[10:0]`,
+  which is 0, and the level hangs; at 2046 and 2047 the row sum
+  `walk_row + k` in `corr_sched` overflows 11 bits and rows 2045 and 2046
+  come out as 0. The bench's long level shows it by hand
+  (`+test=long +long_width=8 +long_height=2046`, wrong cost at pixel
+  16,336; 2045 passes). It is not among the listed runs, which are at the
+  tool's limit of 12, and the RTL is not fixed: a fix needs a new synthesis
+  and layout.
+- Seven mutants survive the bench (the bars are met). Three are proved
+  equivalent by `tests/mutants/prove.py` (the inverted `row_odd`, the reset
+  value of `low_load`, the `width_last` condition). The two fill-counter bits
+  are killed only by the long level run by hand (59.9 million cycles). The
+  lost resets of `coordinate_valid` and `first_half` are neither killed nor
+  proved: they act only after a one-cycle core reset that catches a sample in
+  flight, and no run found an output difference.
 - Where a level ends on an input beat rather than a cost beat, `DONE` can come
   one `axil_clk` cycle later than after a cost beat; the interface allows both.
 - Strips of four columns or fewer run slower than one pixel every 28 cycles,
   because the fill stream of 112 beats a row serves so few pixels.
-- The clock trees are balanced on the tree builder's wire estimate, and the
-  balance does not hold on the extracted wires: there the gated branches
-  spread from 409 to 552 ps, and `axil_clk`'s gated branch arrives 98 ps
-  after its registers. The register tree's own sparse leaves in the east
-  (spare flops, the lanes' valid flops) arrive 60 to 80 ps after its mean.
-  Gated and ungated branches share only the port's net, so the 5% derates
-  count on all of both. These cause the setup, hold and port-skew misses.
-- The hold repair after the tree needed 6,639 buffers (2.1% of area).
-- The data slew misses on tile-cache nets: `repair_design` on the routed
-  database sees no parasitics (EST-0027) and repairs nothing there.
-- Static IR drop is twice the limit at the line-buffer macros, whose M4
-  supply pins the grid reaches only through M5 stripes.
-- Sign-off's `rtl` check pairs registers by name, and the synthesised
-  netlist names two unpacked arrays of `warp_interp` differently from the RTL;
-  gatesim and equiv pass, but the check reports 123 registers.
+- The clock balance made on one set of parasitics does not hold on the next:
+  the tree stage balanced every branch within 17 ps on the wire estimate,
+  the global route found them up to 107 ps apart, its trim rounds delayed the
+  register trees and raised the insertion from 466 to 589 ps, and the full
+  route after hold repair moved the clock nets again. The trim on the
+  extracted wires of the routed design (`ECO_STEPS=clock`) crashed OpenROAD
+  in `make_instance` and is not part of the flow.
+- The repair on the routed database routes only the nets it changed, but the
+  router does not keep the corner spacing of M2 and M3 against the wires it
+  holds: a 39-buffer repair of the first pass left 24 markers in sign-off's
+  deck, and the respin dry run 11. `repair_design` there stops on RSZ-0074.
 - The `rst_n` paths to the ready registers meet their 470 ps budget only by
   tens of picoseconds at placement.
-- The spare area is 2.17% after routing, close to the 2% target.
-- The repair on the routed database (`make eco`) does not work yet: its
-  first run stopped on GRT-0116 in the incremental route, the second was
-  killed for memory at 35 GB on 12 threads, and in the third the detailed
-  router met 779,002 violations at 30% of its first pass and was stopped.
-  The sign-off run's database has no repair after routing.
 - Timing repair inside an incremental global route crashed OpenROAD's
   detailed placer, so the global-route stage legalises on its own and routes
   the whole design again.
-- The tile cache's bank registers for banks 2 and 3 were placed about 70 um
-  from their macros; their selects still cross about 450 ps of wire buffers.
 
 ## Building and testing
 
