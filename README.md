@@ -9,70 +9,48 @@ partition in ASAP7 with 18 SRAM macros, clocked at 943 ps.
 
 ![routed layout](doc/layout_routed.png)
 
-The picture is the routed layout of the first full sign-off run (the route of
-commit a2955f8 through the stages of c0d73bb, final stage and views of
-f084081), without the supply grid, drawn by `flow/routed_picture.tcl`.
-`doc/layout.png` is the cell density of the placed database of commit
-93aabd7, drawn by `flow/picture.tcl`.
+The picture is the routed layout of the sign-off database after its repair
+(RTL of commit c94589c, flow scripts of 1e051f6 through detailed routing, the
+repair stage of 51789c2), with units coloured and the supply grid left out,
+drawn by `flow/routed_picture.tcl`. `doc/layout.png` is the placement of the
+same run (`flow/picture.tcl`), and `runs/clock_tree.png` its clock trees
+(`flow/clock_picture.tcl`).
 
 ## Status
 
-The design is **not signed off**. The first full pass has run every stage,
-from the netlist through scan, spares, the clock trees, global and detailed
-routing, the final database, GDS and the hand-off views, and `signoff run`
-has been made in full on it twice. The first run (commit ce302ec records it)
-gave **SIGNOFF FAIL** with 19 checks passing, where `drc`, `lvs` and
-`routing` failed only because their pending rows from before routing were
-still listed. With those rows removed, a second full run on the same
-database at commit 2adf0ad gave **SIGNOFF OPEN**: 23 checks pass, `record`
-among them, and every miss stands in `signoff/pending`: setup and hold
-slack, clock port skew and one clock pin's slew, data slew at 63 pins,
-static IR drop, the register pairing of the `rtl` check, and the throughput
-goal that the locked limit states for 8 multipliers a lane.
+The design is **not signed off**. A second full pass ran from a new
+synthesis (the RTL change of c94589c for the `rtl` check) through a new grid,
+clock trees with a common root, a global route with clock trimming, detailed
+routing to 0 violations, and a repair on the routed database that routes
+only the nets it changed. `signoff run` in full on its final database
+(SIGNOFF_RESULT). Before the repair, the same pass gave SIGNOFF FAIL with 23
+checks passing: `rtl` and `ir` failed only because their pending rows were
+still listed, since both now pass, and slack, clocks and electrical were
+open.
 
 | item | state |
 | --- | --- |
-| specification, interface, review table | written (`doc/`), cases R11 and R12 in the review |
-| reference model and testbench | 12 runs pass on the RTL; mutants meet both bars; coverage 99.9% of lines, 99.8% of branches |
-| RTL | frozen at commit c10d071, `LANE_MULTS = 4` |
-| synthesis, floorplan, grid, scan, spares, placement | scripted and run |
-| clock trees | gates and macros on trunks of their own (`flow/clock_balance.tcl`); the register tree's sparse east leaves still late |
-| global routing | run with timing repair, no overflow |
-| detailed routing | run to 0 violations in 38 minutes |
-| final stage, GDS, views | run; Liberty for both corners, LEF, netlist, SPEF, SDC |
-| ECO repair on the routed database | scripted, not yet working: the third run's detailed router met 779,002 violations at 30% of its first pass and was stopped (record Routing on the trunk clock tree) |
-| full `signoff run` | SIGNOFF OPEN at 2adf0ad: 23 checks pass, six open rows in `signoff/pending` |
-| metal-only respin | open |
+| specification, interface, review table | written (`doc/`); the specification now derives the grid, states the outline as fixed numbers and the clock targets, and describes the B stepping |
+| reference model and testbench | 12 listed runs pass; 7 mutants survive, 3 of them proved equivalent; a long level run by hand shows frame heights 2046 to 2048 failing (Known weaknesses) |
+| RTL | frozen at c10d071, with the register-bit change of c94589c for the `rtl` check (specification, RTL freeze) |
+| synthesis, floorplan, grid, scan, spares, placement | run; outline fixed at 322.704 x 151.2 um; macro grids on M5 to M7 |
+| clock trees | trunks from the register trees' root buffers, balanced on the estimate and trimmed on global-route wires; the balance did not survive the last full route (Known weaknesses) |
+| global and detailed routing | no overflow, 0 violations |
+| repair on the routed database | works: setup and hold repaired on extracted wires, 438 cells changed, 1,706 nets routed with every other net held, 0 router violations; slew repair and the clock trim there do not run (Known weaknesses) |
+| final stage, GDS, views | run; Liberty for both corners, LEF, netlist, SPEF, and a stand-alone SDC for each mode and corner |
+| full `signoff run` | SIGNOFF_SHORT |
+| metal-only respin | scripted and dry-run on the first pass's database (record Respin dry run): 4 and 17 cells, B bench passes on the respin netlist, layer XOR script ready; 11 corner-spacing markers at sign-off; not yet run on the new base |
 
 ## Results
 
 Figures from the full sign-off run are sign-off's own; the others come from
 the stage reports named in the last column, each recorded in `runs/` with its
-commit. Placement is at commit 93aabd7, the clock tree at c846366, the
-global route at a2955f8, detailed routing at c0d73bb, the final stage and
-views at f084081, the sign-off runs at ce302ec and 2adf0ad; the bench and
-coverage at c3a4430.
+commit. The flow run is the RTL of c94589c with the scripts of 1e051f6
+through detailed routing, the repair of 51789c2 and the final stage and
+views of 51789c2, and the sign-off run at 75d26f8; the bench and coverage are those of the sign-off
+run.
 
-| target | required | measured | run |
-| --- | --- | --- | --- |
-| core clock, setup at SS with 5% derates | 943 ps, WNS >= 0 | -29.6 ps (41 endpoints) at sign-off; +20.0 ps at placement, -15.1 ps after the clock tree, -81.4 ps on global-route parasitics | `signoff run`; records Spares, Clock trunks, Routing on the trunk clock tree |
-| hold | WNS >= 0 | -65.3 ps at SS, -56.9 ps at FF (most on scan inputs) | `signoff run` |
-| AXI4-Lite clock | 1,886 ps | +441.0 ps setup on the routed database | `make final` |
-| clock trees | insertion and skew measured | on extracted parasitics: clk 409.5 to 552.4 ps (mean 465.1), axil_clk 374.9 to 476.6 ps, means 55 ps apart; port registers up to 70.6 ps from the mean against 47.2 | `make clock-report`, `signoff run` |
-| throughput | 7 x 16 / M cycles a vector (14 at M = 8) | 28.0 at M = 4; the locked 14 stands in `signoff/pending` | bench `workload`, `scripts/check_figures.py` |
-| latency, first beat after the completing beat | <= 36 cycles | 26 (worst of 12 runs) | `signoff run`, `scripts/check_figures.py` |
-| placed cells | about 48,000 | 63,504 at placement with 1,634 spares; 73,046 routed | records Spares, `make check-targets` |
-| SLVT share of cells | <= 28% | 24.4% at placement, 21.8% routed | `make check-targets` |
-| spare cells | >= 2% of cell area, every cell within 30 um | 2.40% at placement, 2.17% routed; worst cell 28.2 um from a cluster | `make check-targets` |
-| outline | about 2.2:1, 48% at the floorplan | core 318.4 x 146.9 um (2.17:1), 48.6% | `make check-floorplan` |
-| scan | 16 chains, 15 on clk within 10% | 15 of 393 to 394 flops, one of 121 on axil_clk; all 16 shift correctly on the clock-tree netlist | `make check-floorplan`, `scripts/scan_shift.sh` |
-| routing layers | M1 to M7, M8 and M9 for power | signal routing on M2 to M7, no overflow, 0 violations after detailed routing | record Routing on the trunk clock tree |
-| DRC, LVS, antennas | clean | drc and lvs pass (the deck on 106 of 528 windows; ASAP7 has no LVS deck, so pins are traced); the kit gives no antenna rules to sign-off, and the router's own check found none | `signoff run` |
-| mutants | 85% of 30, 70% of 20 in control | pass | `signoff run` |
-| coverage of the RTL | 90% of lines and branches | 99.9% and 99.8% | `make ci` |
-| static IR drop | <= 3% per rail | 6.8% VDD, 6.6% VSS at a line-buffer macro | `signoff run` |
-| power | measured | 145.7 mW on the workload | `signoff run` |
-| I/O budgets | 380 / 330 / 900 ps | in the SDC; timed in the sign-off run's slack | `signoff run` |
+RESULTS_TABLE
 
 ## Known weaknesses
 
@@ -128,18 +106,24 @@ Icarus Verilog, KLayout and Python 3 with NumPy.
 | `make cts`, `make route`, `make eco`, `make final`, `make gds`, `make views` | clock trees, routing, repair on the routed database, the final database and reports, GDS, and the hand-off views |
 | `make signoff` | every stage from a clean checkout, `signoff run` in full, then the project's own scripts; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make check-floorplan`, `make check-flow`, `make check-targets`, `make xcheck`, `make scan-shift`, `make clock-report`, `make check-figures` | the project's own checks |
+| `make adopt-hashes` | records the input hashes of a kept build folder's outputs, so that nothing runs again |
+| `eco/apply.sh DIR`, `eco/run_bench.sh` | the B-stepping RTL (the frozen RTL with the patches of `eco/`) and its bench, with `--bad` each check on its bad input |
+| `flow/respin.tcl`, `scripts/respin_check.py`, `scripts/layer_xor.py`, `scripts/spare_map.py` | the metal-only respin on a copy of the base database and its checks, run by hand so far (record Respin dry run; no make target yet) |
 
 `.ci/run` installs what is missing and runs `make ci`, which also runs
 coverage, the figure check, the spare clusters and the target check. A full
-run from a clean clone of commit cf4d8be with an empty HOME passed in 21.5
-minutes and gave the placement figures of the record "Spares" (setup +20.0
-ps); the commits after it change documentation and the ECO script only,
-which `make ci` does not run.
+run from a clean clone of commit 9b8b958 with an empty HOME passed in 24.7
+minutes (placement setup +45.7 ps); the commits after it change the repair
+and final stages, documentation and pictures, which `make ci` does not run.
+
+A build folder kept from an earlier checkout is adopted with
+`make adopt-hashes` (flow documentation), after which only stages whose
+inputs changed in content run again.
 
 ## The project's own checks
 
-Each was run once on a bad input and failed on it, by hand and not as a
-committed test:
+Each was run once on a bad input and failed on it, by hand unless the table
+names a committed test:
 
 | check | bad inputs that failed it |
 | --- | --- |
@@ -150,6 +134,11 @@ committed test:
 | `scripts/check_targets.sh` | 2,500 cells swapped to SLVT (28.4%); a spare cluster moved 41.5 um from its cells; a spare flop's SI cut; a spare flop clocked from a tie; no spare flops on axil_clk; a cluster cut to three functions; the two clusters of `axil_regs` moved away; a missing or corrupt database |
 | `scripts/check_figures.py` | a latency of 40 cycles; a missing run log; a run without its FIGURE line; an unparsed FIGURE line; 28.6 cycles a vector; the specification's bound changed to 40; `LANE_MULTS = 8` |
 | `scripts/clock_report.tcl` | a clock tree database with seven clock gates and two macros left off the trees (992 unclocked registers) |
+| `scripts/eco_compare.py` | a run without the list of nets the repair changed (3 unexpected nets); a truncated DEF; ten cases of its own (`--self-test`) |
+| `scripts/respin_check.py` | 31 gates in one change; a moved, an added, a resized and a removed cell; two changes to clock nets (`tests/cases/respin_check/`); the base netlist and six mutants against the B-stepping cones |
+| `scripts/layer_xor.py` | one cell moved 0.054 um; one cell added; a corrupt and a missing GDS (`tests/layer_xor_test.sh`, which also passes a GDS with only a wire and a via added) |
+| `scripts/check_handoff_sdc.py` | both flow SDC files; a generated file without one `-min`, without `set_propagated_clock`, with a misspelt port and with a `set` line; a missing SDC or LEF |
+| `tests/mutants/prove.py` | a control for each proof that must fail, and does |
 
 ## Layout of the repository
 
