@@ -165,9 +165,9 @@ $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(HASH)/5_route.odb.sha
 	test -f $@
 
 # Repair on the routed database with extracted parasitics. The final stage
-# reads the database that FINAL_FROM names, the repaired one by default
-# (FINAL_FROM=5_route skips the repair).
-FINAL_FROM ?= 5_eco
+# reads the database that FINAL_FROM names: the routed one, since the
+# repaired one of the last run left two nets open (FINAL_FROM=5_eco takes it).
+FINAL_FROM ?= 5_route
 export FINAL_FROM
 
 eco: $(BUILD)/5_eco.odb

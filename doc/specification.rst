@@ -351,14 +351,34 @@ at least two ``clk`` cycles so that an ``axil_clk`` edge always sees them.
 Clock trees
 ~~~~~~~~~~~
 
-Each clock has a tree of registers only. The clock gates' own trees are built
-first, and each gate and macro clock pin is then hung on a trunk of its own,
-a chain of strong buffers from the clock port, with pad buffers that bring
-the arrival at its registers, or at the macro pin, to the mean arrival of the
-ungated registers. Where a branch cannot come that early, the register trees
-of both clocks are delayed behind the port instead, and both clocks share
-that one target, so that paths between the two domains see the trees
-balanced against each other.
+Each clock has a register tree from its port, built by the tree builder
+with clock gates and macro pins held off it. The clock gates' own trees are
+built first. Each gate, macro clock pin and outlying leaf buffer of the
+register tree then hangs on a trunk, a chain of strong buffers that leaves
+the register tree right after its root buffer, with pad buffers spaced along
+the way that bring its arrival to the mean arrival of the ungated registers.
+The port, its wire to the root buffer and the root buffer are common to every
+path, so the derates count only on the rest. Where a branch cannot come that
+early, the registers are delayed behind the root buffer instead. Both clocks
+share one target, so that paths between the two domains see the trees
+balanced against each other. The balance is made on the tree builder's wire
+estimate and trimmed again on global-route parasitics, because the estimate
+misjudged branches by up to 100 ps on the extracted wires.
+
+==========================================  =====================================
+quantity (slow corner, extracted wires)     target
+==========================================  =====================================
+insertion, mean of each clock               at most 500 ps
+every register and macro pin                within 47 ps of its clock's mean
+each gated branch's mean                    within 12 ps (half a pad) of the registers'
+the two clocks' means                       within 12 ps
+clock pin slew                              at most 60 ps
+==========================================  =====================================
+
+A path between two branches carries the 5% derates on everything after the
+root buffer at each end, 5% of twice the insertion less the common part, and
+a path inside one leaf far less. The repair margins after the tree and at
+global route must cover this.
 
 RTL freeze
 ----------

@@ -29,6 +29,8 @@ record                     commit   stage      WNS (ps)  TNS (ps)  hold (ps)  ov
 12_clock_common, groute    1e051f6  groute     -163.7    -1,421    -32.4      0         not run  \-            \-
 12_clock_common, droute    1e051f6  droute     -56.0     -351      -39.4      0         0        \-            \-
 14_power_grid              e7cf37d  grid       \-        \-        \-         \-        \-       \-            \-
+15_second_pass, repair     51789c2  eco        -13.6     -22       -18.9      0         lvs 2    \-            \-
+15_second_pass, sign-off   75d26f8  sign-off   -56.0     \-        -51.7      0         pass     72,151        9,172
 =========================  =======  =========  ========  ========  =========  ========  =======  ============  ==========
 
 Area is that of the standard cells, taps and macros, except in the last two
@@ -49,4 +51,7 @@ of sign-off's deck on the windows it checked. Rows 12 are the flow run on the
 RTL of c94589c: the tree stage on placement parasitics, the global route on
 its own parasitics after the last full route, and the detailed route on the
 extracted wires as the repair stage read them. Row 14 changed only the grid
-(drop 47.5 to 9.9 mV on the first pass's database) and was not timed.
+(drop 47.5 to 9.9 mV on the first pass's database) and was not timed. Rows
+15 are the same run: its repair, timed by ``make final``, with the two
+open nets that sign-off's ``lvs`` found, and the full sign-off run on the
+database before the repair, with sign-off's standard-cell area.

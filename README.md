@@ -23,7 +23,7 @@ synthesis (the RTL change of c94589c for the `rtl` check) through a new grid,
 clock trees with a common root, a global route with clock trimming, detailed
 routing to 0 violations, and a repair on the routed database that routes
 only the nets it changed. `signoff run` in full on its final database
-(SIGNOFF_RESULT). Before the repair, the same pass gave SIGNOFF FAIL with 23
+gave **SIGNOFF OPEN** with 25 checks passing, `rtl`, `ir`, `drc`, `lvs` and `routing` among them, and three open rows in `signoff/pending`: setup and hold slack, clock port skew and one clock pin's slew, and data slew (run at 75d26f8, record Second pass). Before the repair, the same pass gave SIGNOFF FAIL with 23
 checks passing: `rtl` and `ir` failed only because their pending rows were
 still listed, since both now pass, and slack, clocks and electrical were
 open.
@@ -38,7 +38,7 @@ open.
 | global and detailed routing | no overflow, 0 violations |
 | repair on the routed database | works: setup and hold repaired on extracted wires, 438 cells changed, 1,706 nets routed with every other net held, 0 router violations; slew repair and the clock trim there do not run (Known weaknesses) |
 | final stage, GDS, views | run; Liberty for both corners, LEF, netlist, SPEF, and a stand-alone SDC for each mode and corner |
-| full `signoff run` | SIGNOFF_SHORT |
+| full `signoff run` | SIGNOFF OPEN at 75d26f8: 25 checks pass, three open rows in `signoff/pending` (slack, clocks, electrical) |
 | metal-only respin | scripted and dry-run on the first pass's database (record Respin dry run): 4 and 17 cells, B bench passes on the respin netlist, layer XOR script ready; 11 corner-spacing markers at sign-off; not yet run on the new base |
 
 ## Results
@@ -50,7 +50,26 @@ through detailed routing, the repair of 51789c2 and the final stage and
 views of 51789c2, and the sign-off run at 75d26f8; the bench and coverage are those of the sign-off
 run.
 
-RESULTS_TABLE
+| target | required | measured | run |
+| --- | --- | --- | --- |
+| core clock, setup at SS with 5% derates | 943 ps, WNS >= 0 | -56.0 ps (19 endpoints) at sign-off; +45.7 ps at placement, +0.4 ps after the clock tree, -163.7 ps on global-route parasitics; -13.6 ps after the repair on the routed database, whose database is not the one signed off | `signoff run`; records Clock trees with a common root, Second pass |
+| hold | WNS >= 0 | -51.7 ps at FF, -30.6 ps at TT, -3.0 ps at SS (most on scan and stream inputs); -18.9 ps after the repair | `signoff run`, `make final` |
+| AXI4-Lite clock | 1,886 ps | +477.5 ps setup on the routed database | `make final` |
+| clock trees | targets in the specification (Clock trees) | on extracted parasitics: clk 479.1 to 666.4 ps (mean 536.2), axil_clk 503.0 to 512.5 ps, means 29.0 ps apart; port registers up to 121 ps from the mean against 47.2; one clock pin's slew 70.2 ps against 60 | `make clock-report`, `signoff run` |
+| throughput | 7 x 16 / M cycles a vector | 28.0 at M = 4, the locked 28 | bench `workload`, `scripts/check_figures.py` |
+| latency, first beat after the completing beat | <= 36 cycles | 26 (worst of 12 runs) | `signoff run`, `scripts/check_figures.py` |
+| placed cells | about 48,000 | 63,384 at placement with 1,634 spares; 72,151 routed | `make check-targets`, `signoff run` |
+| SLVT share of cells | <= 28% | 24.8% at placement, 22.0% routed | `make check-targets` |
+| spare cells | >= 2% of cell area, every cell within 30 um | 2.41% at placement, 2.20% routed; worst cell 27.7 um from a cluster | `make check-targets` |
+| outline | fixed, die at most 48,800 um2 | die 322.704 x 151.2 um (48,792.8 um2), core 318.384 x 146.88 um, 48.5% at the floorplan | `make check-floorplan`, `signoff run` |
+| scan | 16 chains, 15 on clk within 10% | 15 of 393 to 394 flops, one of 121 on axil_clk; all 16 shift correctly on the final netlist | `make check-floorplan`, `scripts/scan_shift.sh` |
+| routing layers | M1 to M7, M8 and M9 for power | signal routing on M2 to M7, no overflow, 0 violations after detailed routing | record Second pass |
+| DRC, LVS, antennas | clean | drc, lvs and routing pass (ASAP7 has no LVS deck, so pins are traced); the kit gives no antenna rules to sign-off, and the router's own check found none | `signoff run` |
+| mutants | 85% of 30, 70% of 20 in control | pass (90%, 80%) | `signoff run` |
+| coverage of the RTL | 90% of lines and branches | 99.9% and 99.8% | `signoff run` |
+| static IR drop | <= 3% per rail | 1.66% (11.6 mV); 6.8% in the first pass | `signoff run`, record Power grid over the macros |
+| power | measured | 145.5 mW on the workload, 120.0 mW of it in the macros (typical-only SRAM views, an estimate) | `signoff run` |
+| I/O budgets | 380 / 330 / 900 ps | in the SDC, and as numbers in the hand-off SDC of each mode and corner; timed in the sign-off run's slack | `signoff run`, `make views` |
 
 ## Known weaknesses
 
