@@ -20,13 +20,15 @@ same run (`flow/picture.tcl`), and `runs/clock_tree.png` its clock trees
 
 The design is **not signed off**. A second full pass ran from a new
 synthesis (the RTL change of c94589c for the `rtl` check) through a new grid,
-clock trees with a common root, a global route with clock trimming, detailed
-routing to 0 violations, and a repair on the routed database that routes
-only the nets it changed. `signoff run` in full on its final database
-gave **SIGNOFF OPEN** with 25 checks passing, `rtl`, `ir`, `drc`, `lvs` and `routing` among them, and three open rows in `signoff/pending`: setup and hold slack, clock port skew and one clock pin's slew, and data slew (run at 75d26f8, record Second pass). Before the repair, the same pass gave SIGNOFF FAIL with 23
-checks passing: `rtl` and `ir` failed only because their pending rows were
-still listed, since both now pass, and slack, clocks and electrical were
-open.
+clock trees with a common root, a global route with clock trimming and
+detailed routing to 0 violations. `signoff run` in full on its routed
+database at commit 75d26f8 gave **SIGNOFF OPEN**: 25 checks pass, `rtl`,
+`ir`, `drc`, `lvs` and `routing` among them, and three rows stay open in
+`signoff/pending`: setup and hold slack, clock port skew and one clock pin's
+slew, and data slew (record Second pass). The repair on the routed database,
+which routes only the nets it changed, took setup from -56.0 to -13.6 ps and
+hold from -39.4 to -18.9 ps in `make final`, but sign-off's `lvs` found two
+nets open in its result, so the signed database is the one before it.
 
 | item | state |
 | --- | --- |
@@ -36,7 +38,7 @@ open.
 | synthesis, floorplan, grid, scan, spares, placement | run; outline fixed at 322.704 x 151.2 um; macro grids on M5 to M7 |
 | clock trees | trunks from the register trees' root buffers, balanced on the estimate and trimmed on global-route wires; the balance did not survive the last full route (Known weaknesses) |
 | global and detailed routing | no overflow, 0 violations |
-| repair on the routed database | works: setup and hold repaired on extracted wires, 438 cells changed, 1,706 nets routed with every other net held, 0 router violations; slew repair and the clock trim there do not run (Known weaknesses) |
+| repair on the routed database | runs: setup and hold repaired on extracted wires, 438 cells changed, 1,706 nets routed with every other net held, 0 router violations, but two held nets open in sign-off's `lvs`; slew repair and the clock trim there do not run (Known weaknesses) |
 | final stage, GDS, views | run; Liberty for both corners, LEF, netlist, SPEF, and a stand-alone SDC for each mode and corner |
 | full `signoff run` | SIGNOFF OPEN at 75d26f8: 25 checks pass, three open rows in `signoff/pending` (slack, clocks, electrical) |
 | metal-only respin | scripted and dry-run on the first pass's database (record Respin dry run): 4 and 17 cells, B bench passes on the respin netlist, layer XOR script ready; 11 corner-spacing markers at sign-off; not yet run on the new base |
@@ -52,7 +54,7 @@ run.
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS with 5% derates | 943 ps, WNS >= 0 | -56.0 ps (19 endpoints) at sign-off; +45.7 ps at placement, +0.4 ps after the clock tree, -163.7 ps on global-route parasitics; -13.6 ps after the repair on the routed database, whose database is not the one signed off | `signoff run`; records Clock trees with a common root, Second pass |
+| core clock, setup at SS with 5% derates | 943 ps, WNS >= 0 | -56.0 ps (19 endpoints) at sign-off; +45.7 ps at placement, +0.4 ps after the clock tree, -163.7 ps on global-route parasitics; -13.6 ps after the repair on the routed database (`make final`), whose database is not the one signed off | `signoff run`; records Clock trees with a common root, Second pass |
 | hold | WNS >= 0 | -51.7 ps at FF, -30.6 ps at TT, -3.0 ps at SS (most on scan and stream inputs); -18.9 ps after the repair | `signoff run`, `make final` |
 | AXI4-Lite clock | 1,886 ps | +477.5 ps setup on the routed database | `make final` |
 | clock trees | targets in the specification (Clock trees) | on extracted parasitics: clk 479.1 to 666.4 ps (mean 536.2), axil_clk 503.0 to 512.5 ps, means 29.0 ps apart; port registers up to 121 ps from the mean against 47.2; one clock pin's slew 70.2 ps against 60 | `make clock-report`, `signoff run` |
@@ -100,6 +102,9 @@ run.
   route after hold repair moved the clock nets again. The trim on the
   extracted wires of the routed design (`ECO_STEPS=clock`) crashed OpenROAD
   in `make_instance` and is not part of the flow.
+- The repair of the second pass left two nets that it neither changed nor
+  routed (`u_quantizer/_0108_`, `net8047`) open in sign-off's `lvs`; the
+  cause was not found, and the final stage reads the database before it.
 - The repair on the routed database routes only the nets it changed, but the
   router does not keep the corner spacing of M2 and M3 against the wires it
   holds: a 39-buffer repair of the first pass left 24 markers in sign-off's
