@@ -172,9 +172,9 @@ export FINAL_FROM
 
 eco: $(BUILD)/5_eco.odb
 
-# Slew, setup and hold on the extracted wires. The clock step
-# (ECO_STEPS=clock) crashed OpenROAD in make_instance after the SPEF was
-# read, so it is not part of the stage.
+# Setup and hold on the extracted wires. repair_design stops there with
+# RSZ-0074, and the clock step (ECO_STEPS=clock) crashed OpenROAD in
+# make_instance after the SPEF was read, so neither is part of the stage.
 $(HASH)/5_eco.odb.sha: flow/eco.tcl flow/eco_route.tcl $(SETUP) $(HASH)/5_route.odb.built
 $(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(HASH)/5_eco.odb.sha
 	ECO_FROM=5_route ECO_STAGE=5_eco $(OPENROAD_ECO) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_3_eco.log
