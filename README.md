@@ -9,12 +9,12 @@ partition in ASAP7 with 18 SRAM macros, clocked at 943 ps.
 
 ![routed layout](doc/layout_routed.png)
 
-The picture is the routed layout of the sign-off database after its repair
-(RTL of commit c94589c, flow scripts of 1e051f6 through detailed routing, the
-repair stage of 51789c2), with units coloured and the supply grid left out,
+The picture is the routed layout of the signed database of the second pass
+(RTL of commit c94589c, flow scripts of 1e051f6 through detailed routing,
+final stage of 51789c2), with units coloured and the supply grid left out,
 drawn by `flow/routed_picture.tcl`. `doc/layout.png` is the placement of the
-same run (`flow/picture.tcl`), and `runs/clock_tree.png` its clock trees
-(`flow/clock_picture.tcl`).
+same run (`flow/picture.tcl`), and `runs/clock_tree.png` its clock trees on
+the final database (`flow/clock_picture.tcl`).
 
 ## Status
 
