@@ -278,14 +278,17 @@ SIGNOFF_OUT ?= build/signoff/kafue_corr
 # compares each later run with
 SIGNOFF_FLAGS ?=
 
+# The own checks are called directly: a recipe line that names the make
+# command runs even under make -n, and this one would run sign-off.
 signoff: views $(BUILD)/reports/6_final_timing.txt
 	status=0; \
 	signoff run signoff/kafue_corr.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	scripts/check_figures.py $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) check-targets CHECK_STAGE=6_final || status=1; \
-	$(MAKE) clock-report || status=1; \
-	$(MAKE) scan-shift || status=1; \
-	$(MAKE) xcheck || status=1; \
+	CHECK_STAGE=6_final scripts/check_targets.sh || status=1; \
+	{ CLOCK_STAGE=6_final CLOCK_SPEF=$(BUILD)/6_final.spef $(OPENROAD) scripts/clock_report.tcl \
+	    > $(BUILD)/logs/6_final_clock.log 2>&1 && cat $(BUILD)/reports/6_final_clock.txt; } || status=1; \
+	scripts/scan_shift.sh $(BUILD)/6_final.odb || status=1; \
+	scripts/xcheck.sh || status=1; \
 	exit $$status
 
 # continuous integration: the bench on the RTL with its mutants and coverage, then the flow

@@ -224,20 +224,21 @@ through the macros, the power, and the static drop computed from the power. The 
 hold paths of the first pass do not pass through a macro.
 
 The first pass's figures come from its sign-off run (run record 'Sign-off',
-timing at the slow corner on extracted parasitics). The power grid has been
-changed since then (specification, Power grid), so its drop does not stand
-for the final layout.
+timing at the slow corner on extracted parasitics), those of the second pass
+from its sign-off run at commit 75d26f8 and from ``make clock-report`` on its
+final SPEF (run record 'Second pass'). Neither is signed off. Power and the
+drop rest on the typical-only SRAM views and are estimates.
 
-===============================  =================================  ======================
-figure                           first pass                         final run
-===============================  =================================  ======================
-``clk`` insertion delay          409.5 to 552.4 ps, mean 465.1 ps   from the final run
-``axil_clk`` insertion delay     374.9 to 476.6 ps, mean 410.1 ps   from the final run
-setup slack, slow corner         -29.6 ps                           from the final run
-hold slack, worst corner         -65.3 ps                           from the final run
-power, sign-off workload         145.7 mW (estimate)                from the final run
-static drop, budget 21 mV (3%)   6.8% on ``VDD``, 6.6% on ``VSS``   from the final run
-                                 (estimate)
-layer XOR, B against A           \-                                 from the respin run
-spare cells used, B stepping     \-                                 from the respin run
-===============================  =================================  ======================
+===============================  =================================  ======================================
+figure                           first pass                         second pass
+===============================  =================================  ======================================
+``clk`` insertion delay          409.5 to 552.4 ps, mean 465.1 ps   479.1 to 666.4 ps, mean 536.2 ps
+``axil_clk`` insertion delay     374.9 to 476.6 ps, mean 410.1 ps   503.0 to 512.5 ps, mean 507.2 ps
+setup slack, slow corner         -29.6 ps                           -56.0 ps
+hold slack, worst corner         -65.3 ps                           -51.7 ps (fast corner)
+power, sign-off workload         145.7 mW (estimate)                145.5 mW (estimate)
+static drop, budget 21 mV (3%)   6.8% on ``VDD``, 6.6% on ``VSS``   1.63% on ``VDD``, 1.66% on ``VSS``
+                                 (estimate)                         (estimate)
+layer XOR, B against A           \-                                 not run on the second pass
+spare cells used, B stepping     \-                                 not run on the second pass
+===============================  =================================  ======================================
