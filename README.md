@@ -136,9 +136,9 @@ Icarus Verilog, KLayout and Python 3 with NumPy.
 
 `.ci/run` installs what is missing and runs `make ci`, which also runs
 coverage, the figure check, the spare clusters and the target check. A full
-run from a clean clone of commit 9b8b958 with an empty HOME passed in 24.7
-minutes (placement setup +45.7 ps); the commits after it change the repair
-and final stages, documentation and pictures, which `make ci` does not run.
+run from a clean clone of commit 388a398 with an empty HOME passed in 22.0
+minutes (placement setup +45.7 ps); the commits after it change the
+sign-off target's recipe and documentation, which `make ci` does not run.
 
 A build folder kept from an earlier checkout is adopted with
 `make adopt-hashes` (flow documentation), after which only stages whose
