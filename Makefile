@@ -70,7 +70,7 @@ $(HASH)/%.built: $(BUILD)/% | $(HASH)/%.sha
 .PRECIOUS: $(HASH)/%_cells.txt.sha $(HASH)/kafue_corr_%.lib.sha $(HASH)/%.built
 
 .PHONY: all synth floorplan place cts route eco final gds views report early check-floorplan \
-	check-flow check-targets check-figures clock-report scan-shift xcheck signoff ci clean \
+	check-flow check-targets check-figures clock-report scan-shift xcheck long-levels signoff ci clean \
 	adopt-hashes FORCE
 
 all: views
@@ -248,6 +248,11 @@ check-floorplan: $(BUILD)/3_place.odb
 check-flow: $(BUILD)/3_place.odb
 	scripts/check_flow.sh
 
+# the bench's long level at the largest frame heights and width
+long-levels:
+	rm -rf build/long_levels
+	tests/long_levels.sh build/long_levels
+
 xcheck:
 	scripts/xcheck.sh
 
@@ -298,6 +303,7 @@ SIGNOFF_CORES ?= 8
 ci:
 	signoff run signoff/kafue_corr.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_function
 	scripts/check_figures.py build/signoff/ci_function
+	$(MAKE) long-levels
 	$(MAKE) xcheck
 	$(MAKE) place
 	$(MAKE) check-flow

@@ -413,6 +413,24 @@ warp_seq      ``strip_end`` stores bits 23 to 4, and ``end_less_one`` is
               bit 4 with ``strip_end``, and its bits 3 to 0 are zero
 ============  ==============================================================
 
+A level of 8 columns by 2,046 to 2,048 rows failed the bench's long level,
+which checks every cost beat of a level whose streams follow from its size.
+At 2,048 rows ``warp_seq`` formed the strip's fill count (112 H) from bits 10
+to 0 of the height, which are 0 there, and the level hung; at 2,046 and 2,047
+the sum ``walk_row + k`` in ``corr_sched`` wrapped at 11 bits, so that rows
+2,045 and 2,046 read as rows above the frame and gave zero costs. Both sums
+are now one bit wider, and ``tests/long_levels.sh`` runs the long level at
+heights 2,045 to 2,048 and at a width of 2,048.
+
+============  ==============================================================
+Module        Change
+============  ==============================================================
+warp_seq      the fill count of a strip is 128 H - 16 H modulo 2^18 with the
+              whole 12-bit height in the second term
+corr_sched    the row test of the rotator, ``walk_row + k >= 3``, is 12 bits
+              wide
+============  ==============================================================
+
 B stepping
 ----------
 

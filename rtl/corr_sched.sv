@@ -247,7 +247,7 @@ module corr_sched #(
       beat_level_end <= walk_level_last;
       rotate_base <= row_base[2:0] + walk_row[2:0] - 3'd3;
       for (int k = 0; k < 7; k++)
-        rotate_rows[k] <= (walk_row + 11'(k) >= 11'd3) && (3'(k) <= {1'b0, rows_below} + 3'd3);
+        rotate_rows[k] <= ({1'b0, walk_row} + 12'(k) >= 12'd3) && (3'(k) <= {1'b0, rows_below} + 3'd3);
     end
   end
 

@@ -45,7 +45,9 @@ module warp_seq (
   logic [10:0] level_flow_rows;
   logic [15:0] level_strip_flow;
 
-  assign level_strip_fill = {cfg_height[10:0], 7'd0} - {3'd0, cfg_height[10:0], 4'd0};
+  // 112 H as 128 H - 16 H modulo 2^18: bit 11 of H times 128 is 2^18 and drops out, while 16 H keeps
+  // it, so that H = 2048 gives 229,376.
+  assign level_strip_fill = {cfg_height[10:0], 7'd0} - {2'd0, cfg_height, 4'd0};
   assign level_flow_rows = cfg_height[11:1] + {10'd0, cfg_height[0]};
   assign level_strip_flow = {level_flow_rows[10:0], 5'd0} + {5'd0, level_flow_rows};
 

@@ -33,7 +33,7 @@ nets open in its result, so the signed database is the one before it.
 | item | state |
 | --- | --- |
 | specification, interface, review table | written (`doc/`); the specification now derives the grid, states the outline as fixed numbers and the clock targets, and describes the B stepping |
-| reference model and testbench | 12 listed runs pass; 7 mutants survive, 3 of them proved equivalent; a long level run by hand shows frame heights 2046 to 2048 failing (Known weaknesses) |
+| reference model and testbench | 12 listed runs pass; 7 mutants survive, 3 of them proved equivalent; `tests/long_levels.sh` (in `make ci`) runs the long level at heights 2045 to 2048 and width 2048 |
 | RTL | frozen at c10d071, with the register-bit change of c94589c for the `rtl` check (specification, RTL freeze) |
 | synthesis, floorplan, grid, scan, spares, placement | run; outline fixed at 322.704 x 151.2 um; macro grids on M5 to M7 |
 | clock trees | trunks from the register trees' root buffers, balanced on the estimate and trimmed on global-route wires; the balance did not survive the last full route (Known weaknesses) |
@@ -75,15 +75,13 @@ run.
 
 ## Known weaknesses
 
-- Frame heights of 2046 to 2048 rows fail, although the interface allows up
-  to 2048: at 2048 `warp_seq` reads the strip fill from `cfg_height[10:0]`,
-  which is 0, and the level hangs; at 2046 and 2047 the row sum
-  `walk_row + k` in `corr_sched` overflows 11 bits and rows 2045 and 2046
-  come out as 0. The bench's long level shows it by hand
-  (`+test=long +long_width=8 +long_height=2046`, wrong cost at pixel
-  16,336; 2045 passes). It is not among the listed runs, which are at the
-  tool's limit of 12, and the RTL is not fixed: a fix needs a new synthesis
-  and layout.
+- Frame heights of 2046 to 2048 rows failed up to the RTL of c94589c, which
+  the layout figures above come from: at 2048 `warp_seq` read the strip fill
+  from `cfg_height[10:0]`, which is 0, and the level hung; at 2046 and 2047
+  the row sum `walk_row + k` in `corr_sched` wrapped at 11 bits. The RTL
+  now has both sums one bit wider (specification, RTL freeze), and
+  `tests/long_levels.sh` passes on it and fails on the old RTL (3 of 5
+  levels). A layout of the fixed RTL is a new pass.
 - Seven mutants survive the bench (the bars are met). Three are proved
   equivalent by `tests/mutants/prove.py` (the inverted `row_odd`, the reset
   value of `low_load`, the `width_last` condition). The two fill-counter bits
