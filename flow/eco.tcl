@@ -156,6 +156,20 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+# A net whose wire is gone although its pins are the same is routed too: the
+# repair of the second pass left two such nets, which sign-off's lvs found
+# open. In each, one load pin had been disconnected and connected again (it
+# came first in the net's pin list afterwards), and the wire had gone.
+set wireless {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && ![dict exists $touched $name] && [$net getWire] eq "NULL" &&
+      [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    dict set touched $name $net
+    lappend wireless $name
+  }
+}
+utl::info FLW 162 "[llength $wireless] nets with unchanged pins but no wire: [lrange $wireless 0 19]"
 set removed_nets {}
 dict for {name pins} $nets_before {
   if {[$block findNet $name] eq "NULL"} {

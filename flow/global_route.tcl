@@ -4,12 +4,16 @@ set ::clock_tree_built 1
 load_stage 4_cts.odb
 read_repair_constraints
 
-# Signal routing M2 to M7, the clock from M4. M2 and M3 carry the pin
+# Signal routing M2 to M7, the clock from M5. M2 and M3 carry the pin
 # access, and with the platform's flat 0.25 they were the busiest layers
 # (28 and 29% against 17% on M4 and M5) and the first detailed-routing pass
 # left 19,115 violations. Less of their capacity goes to the global route,
-# and more of the upper layers'.
-set_routing_layers -signal M2-M7 -clock M4-M7
+# and more of the upper layers'. With the clock from M4, the latest leaves of
+# the second pass (120 ps after the clock's mean) hung on a net of 231 um for
+# about 116 um between its pins, 73 um of it on M4, which the tile-cache
+# macros block; M5 to M7 pass over the macros, and M6 and M7 have 12 ohm/um
+# against 20 on M4.
+set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4-M7 0.2
@@ -49,6 +53,18 @@ repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/5_1_congestion_timing.rpt -verbose
+
+# That route moved the clock nets too: in the second pass 35 of 79 gate,
+# macro and leaf pins were then up to 117 ps off. Two more trim rounds on its
+# wires, each in an incremental route as above.
+foreach round {4 5} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  trim_round
+  estimate_parasitics -placement
+  detailed_placement
+  global_route -end_incremental
+}
 estimate_parasitics -global_routing
 trim_round 0
 
