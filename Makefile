@@ -330,3 +330,5 @@ adopt-hashes:
 
 clean:
 	rm -rf $(BUILD)
+
+include flow/respin.mk

@@ -1,0 +1,1 @@
+# B-stepping respin, its views and its sign-off
