@@ -43,11 +43,15 @@ foreach round {2 3} {
   global_route -end_incremental
 }
 
-# Timing against global-route parasitics, setup first. An incremental
+# Slew, then timing against global-route parasitics, setup first. The
+# repair of round 1 saw placement parasitics only, and a select net of the
+# fill stream's input registers (117 loads on one BUFx24, in the west column
+# beside the tile cache) came out at up to 394 ps after routing, against 320. An incremental
 # route around the detailed placer after timing repair crashed OpenROAD
 # (a segmentation fault in GlobalRouter::addDirtyNet), so the placer runs
 # on its own and the whole design is routed again.
 estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 10 -sequence "sizeup,swap,buffer"
 repair_timing -hold -hold_margin 15
 detailed_placement
