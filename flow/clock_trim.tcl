@@ -7,8 +7,15 @@
 # about 20 ps at the slow corner.
 set pad_master BUFx2_ASAP7_75t_L
 set pad_delay 20.0
+# Pads of an earlier session keep their names, and a second instance of the
+# same name crashed OpenROAD in make_instance.
 if {![info exists trim_index]} {
   set trim_index 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clock_pad_trim_(\d+)$} [$inst getName] -> index]} {
+      set trim_index [expr {max($trim_index, $index + 1)}]
+    }
+  }
 }
 source [file join [file dirname [info script]] clock_lib.tcl]
 
@@ -138,11 +145,20 @@ proc delay_tree {port} {
 
 # One round measures first and changes after, since the timer can't be asked
 # again on global-route parasitics once the netlist has changed. The caller
-# estimates the parasitics again after the next route.
+# estimates the parasitics again after the next route. A plan names pins, so
+# that a session on extracted wires can measure and another one apply it:
+# OpenROAD crashed in make_instance after read_spef.
 proc trim_round {{apply 1}} {
+  set plan [trim_measure]
+  if {!$apply} {
+    return 0
+  }
+  return [trim_apply $plan]
+}
+
+proc trim_measure {} {
   global pad_delay
 
-  # measure
   set pins {}
   foreach port {clk axil_clk} {
     set target($port) [register_mean $port]
@@ -185,18 +201,18 @@ proc trim_round {{apply 1}} {
       set error [expr {[dict get $errors [get_full_name $pin]] - $delays($port) * $pad_delay}]
       set worst [expr {max($worst, abs($error))}]
       if {abs($error) > 0.75 * $pad_delay} {
-        lappend moves [list $pin [expr {-round($error / $pad_delay)}]]
+        lappend moves [list [get_full_name $pin] [expr {-round($error / $pad_delay)}]]
         incr count
       }
     }
     utl::info FLW 170 [format "%s: %d of %d gate, macro and leaf pins off by %.1f ps at most" \
       $port $count [llength [dict get $pins $port]] $worst]
   }
-  if {!$apply} {
-    return 0
-  }
+  return [list delays [array get delays] moves $moves]
+}
 
-  # change
+proc trim_apply {plan} {
+  array set delays [dict get $plan delays]
   set changed 0
   foreach port {clk axil_clk} {
     for {set n 0} {$n < $delays($port)} {incr n} {
@@ -205,8 +221,9 @@ proc trim_round {{apply 1}} {
     }
   }
   set stuck 0
-  foreach move $moves {
-    lassign $move pin count
+  foreach move [dict get $plan moves] {
+    lassign $move name count
+    set pin [get_pins $name]
     for {set n 0} {$n < abs($count)} {incr n} {
       if {$count > 0} {
         add_pad $pin

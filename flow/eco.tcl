@@ -82,8 +82,8 @@ set steps {setup hold}
 if {[info exists ::env(ECO_STEPS)]} {
   set steps $::env(ECO_STEPS)
 }
-# Clock branches trimmed on the extracted wires, in a stage of its own: the
-# global route's balance moved when the design was routed again.
+# Clock branches trimmed on the extracted wires: the global route's balance
+# moved when the design was routed again.
 if {"clock" in $steps} {
   source $flow_dir/clock_trim.tcl
   trim_round
