@@ -363,8 +363,7 @@ early, the registers are delayed behind the root buffer instead. Both clocks
 share one target, so that paths between the two domains see the trees
 balanced against each other. The balance is made on the tree builder's wire
 estimate and trimmed again on global-route parasitics, because the estimate
-misjudged branches by up to 100 ps on the extracted wires. Clock nets route
-on M5 to M7 only, over the macros, since on M4 they must go round them.
+misjudged branches by up to 100 ps on the extracted wires.
 
 ==========================================  =====================================
 quantity (slow corner, extracted wires)     target

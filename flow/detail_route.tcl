@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 load_stage 5_1_grt.odb
 
-set_routing_layers -signal M2-M7 -clock M5-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $build_dir/reports/5_route_drc.rpt \
   -droute_end_iter 64 -verbose 1
 

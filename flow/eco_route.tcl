@@ -69,7 +69,7 @@ proc crowds_pins {x0 y0 x1 y1} {
 }
 
 # the routing stage's layers and adjustments
-set_routing_layers -signal M2-M7 -clock M5-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4-M7 0.2

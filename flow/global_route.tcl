@@ -4,16 +4,14 @@ set ::clock_tree_built 1
 load_stage 4_cts.odb
 read_repair_constraints
 
-# Signal routing M2 to M7, the clock from M5. M2 and M3 carry the pin
+# Signal routing M2 to M7, the clock from M4. M2 and M3 carry the pin
 # access, and with the platform's flat 0.25 they were the busiest layers
 # (28 and 29% against 17% on M4 and M5) and the first detailed-routing pass
 # left 19,115 violations. Less of their capacity goes to the global route,
-# and more of the upper layers'. With the clock from M4, the latest leaves of
-# the second pass (120 ps after the clock's mean) hung on a net of 231 um for
-# about 116 um between its pins, 73 um of it on M4, which the tile-cache
-# macros block; M5 to M7 pass over the macros, and M6 and M7 have 12 ohm/um
-# against 20 on M4.
-set_routing_layers -signal M2-M7 -clock M5-M7
+# and more of the upper layers'. Clocks on M5 to M7 alone, to pass over the
+# tile-cache macros where M4 must go round them, made the first trim round
+# find branches up to 184 ps off, against 67 ps from M4.
+set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4-M7 0.2
