@@ -44,6 +44,69 @@ one by default), runs make with three jobs and the tests one after the other,
 and ends with the line ``N passed, N failed``. It exits with 1 if any run ends
 otherwise than wanted, or without a verdict.
 
+Build and sign-off
+------------------
+
+The B stepping is built by make from the final database of the A stepping,
+in a build folder of its own, and every stage keeps the content hashes of the
+main flow (``flow/respin.mk``). The stages of synthesis, the final stage,
+GDS and views are those of the A stepping, run on the B folder.
+
+==================  ===========================================================================
+command             builds or runs
+==================  ===========================================================================
+``make b-rtl``      the patched RTL in ``BUILD_B/rtl`` (``eco/apply.sh``)
+``make b-synth``    ``1_synth.v`` of the patched RTL, which sign-off's ``equiv`` compares with
+``make b-respin``   ``5_respin.odb``, ``flow/respin.tcl`` on the base with ``ECO_CORES`` threads
+``make b-final``    ``6_final.odb`` from ``5_respin``, the final timing report in both modes
+                    and both rounding states, and ``reports/6_respin_timing_{slow,fast}.txt``
+``make b-gds``      ``6_final.gds``
+``make b-views``    ``views/`` as for the A stepping: GDS, LEF, Liberty at each corner,
+                    netlist, SPEF and the four hand-off SDC files
+``make respin``     all of the above
+``make b-checks``   cells and clock nets against the base (``scripts/respin_check.py``), the
+                    changed cones, the layer XOR of both GDS files, corner spacing around the
+                    routed nets (``flow/respin_markers.tcl``) and the spare map, each run
+                    whatever the others give, with their reports in ``BUILD_B/reports``
+``make signoff-b``  the full sign-off run of ``signoff/kafue_corr_b.toml``, then the checks of
+                    ``b-checks``
+==================  ===========================================================================
+
+=================  =============================  ===================================================
+variable           default                        meaning
+=================  =============================  ===================================================
+``BUILD_B``        ``$(BUILD)_b``                 the B folder
+``RESPIN_BASE``    ``$(BUILD)/6_final.odb``       the base; its DEF and GDS are read beside it
+``BASE_RTL``       (empty)                        the commit whose ``rtl/`` the base was built from,
+                                                  when it is not the working tree's
+``SIGNOFF_B_OUT``  ``build/signoff/kafue_corr_b``  the sign-off run's folder
+=================  =============================  ===================================================
+
+Make brings the default base up to date first. A base given in
+``RESPIN_BASE`` outside ``BUILD`` is read as it stands and is never rebuilt.
+Its hash is part of that of ``5_respin.odb``, so a new base runs the respin
+again. For a dry run on another base::
+
+   make BUILD_B=build/kafue_corr_bdry RESPIN_BASE=build/kafue_corr_p2/6_final.odb \
+        BASE_RTL=c94589c ECO_CORES=4 respin b-checks
+
+The final timing report runs its eight sessions four at a time with one
+thread each. The ECO routing takes about 9 GB at four threads.
+
+The sign-off configuration ``signoff/kafue_corr_b.toml`` includes the locked
+limits of the A stepping. Its design description ``design_b.json`` differs
+from that of the A stepping in the RTL, the patched copy in the B folder,
+which it takes from the environment variable ``BUILD_B``, and in the bench,
+the six tests above. The main bench's ``registers`` and ``coarsest`` serve as
+an extra bench for coverage and mutants. The ``frozen`` check compares the
+final database with the base (``-D base=``) and keeps the base layers, the
+placement, both clock trees, the pins and the outline. The spares are
+rewired where they stand, so it lists no exception. ``make signoff-b``
+passes both build folders::
+
+   BUILD_B=build/kafue_corr_b signoff run signoff/kafue_corr_b.toml \
+       -D build=build/kafue_corr_b -D base=build/kafue_corr/6_final.odb
+
 Tests
 -----
 

@@ -21,6 +21,8 @@ sdc = ["constraints/kafue_corr_func.sdc"]
 name = "shift"
 sdc = ["constraints/kafue_corr_shift.sdc"]
 
+# The respin rewires spares where they stand, so nothing is excepted: an
+# except entry that matches no change fails the check.
 [frozen]
 start = "$base"
 keep = ["base_layers", "placement", "clock_tree", "pins", "outline"]
