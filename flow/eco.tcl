@@ -82,6 +82,56 @@ set steps {setup hold}
 if {[info exists ::env(ECO_STEPS)]} {
   set steps $::env(ECO_STEPS)
 }
+# Tree buffers moved to the middle of their loads' box. The tree builder placed
+# some in the channels between the tile-cache macros, away from loads in the
+# column west of them, and their nets ran twice the span round the macros:
+# the leaves there arrived up to 90 ps after the others (second pass). On
+# that database the router left 18 violations against held wires after 15
+# such moves, so the flow does not ask for this step.
+if {"move" in $steps} {
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+    set y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+    # only a buffer well outside its loads' box: one between its loads is a
+    # branch point of the tree
+    lassign [$inst getLocation] x0 y0
+    set outside_x [expr {max(0, [lindex $xs 0] - $x0, $x0 - [lindex $xs end])}]
+    set outside_y [expr {max(0, [lindex $ys 0] - $y0, $y0 - [lindex $ys end])}]
+    set distance [expr {double($outside_x + $outside_y) / $dbu}]
+    if {$distance > 20.0} {
+      utl::info FLW 163 [format "%s moved to the middle of its %d loads' box, %.1f um outside it" \
+        [$inst getName] [llength $xs] $distance]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  utl::info FLW 164 "$moved tree buffers moved"
+}
+
 # Clock branches trimmed on the extracted wires: the global route's balance
 # moved when the design was routed again.
 if {"clock" in $steps} {

@@ -1,0 +1,99 @@
+Third pass
+==========
+
+The third pass runs every stage again on the RTL of commit ba93efa, which
+widens two sums so that frames of 2,046 to 2,048 rows work (specification,
+RTL freeze). The repair on the routed database was taken up again on the
+second pass's database in the meantime, and its fixes are part of this pass.
+
+Frame heights
+-------------
+
+The bench's long level forms its streams from the size of the level and
+checks every cost beat against a closed form. ``tests/long_levels.sh`` runs
+it at five sizes, on the RTL before and after the change::
+
+   size       RTL of c94589c                              RTL of ba93efa
+   8 x 2045   pass                                        pass
+   8 x 2046   BENCH FAIL cost beat 114355 (pixel 16336)   pass
+   8 x 2047   BENCH FAIL cost beat 114355 (pixel 16336)   pass
+   8 x 2048   watchdog: no transfer for too long          pass
+   2048 x 8   pass                                        pass
+
+The twelve listed runs, coverage and the mutants pass on the new RTL
+(``signoff run --only lock,design,bench,mutants,coverage``, 90% and 80%,
+the same seven survivors).
+
+Repair on the routed database
+-----------------------------
+
+Two nets of the second pass's repair had no wire afterwards although their
+pins were the same (``u_quantizer/_0108_`` and ``net8047``), which sign-off's
+``lvs`` found open. In both, one load pin came first in the net's pin list
+after the repair, so it had been disconnected and connected again. The
+stage now routes every net that has pins but no wire, and found exactly
+these two when it ran again on the second pass. ``signoff run --only
+lvs,slack,electrical`` on the result (final stage from ``5_eco``):
+
+=========================  ==========================  ===========================
+sign-off, second pass      routed database (75d26f8)   repaired database
+=========================  ==========================  ===========================
+lvs                        pass                        pass (was 2 nets open)
+setup, SS                  -56.0 ps (19 endpoints)     -42.6 ps (20), ``sm_valid`` to ``skid_data``
+hold, worst corner         -51.7 ps (FF, 245)          -6.8 ps (FF, 10), ``scan_in[1]`` to a bank word
+data slew over 320 ps, SS  108 pins                    89 pins
+=========================  ==========================  ===========================
+
+``drc``, ``routing`` and ``clocks`` were not run on it: that run was stopped
+to free memory for the layout run.
+
+The clock step of the repair had crashed OpenROAD in ``make_instance``. The
+cause was not the SPEF: a session on the routed database without it crashed
+in the same place, because the trim numbers its pads from 0 in every
+session, and ``clock_pad_trim_0`` was already there from the global route.
+New pads are now numbered after the highest one in the database, and the
+trim was split into a measuring and an applying part that exchange a plan
+by pin names. On the second pass's routed database the clock step added or
+took off 94 pads and routed 480 nets with no violations (123 of changed
+cells, 357 held nets near their pins). On its extracted wires:
+
+============================  ===================  ====================
+slow corner, ps               routed (75d26f8)     after the clock step
+============================  ===================  ====================
+clk sinks                     479.1 to 666.4       467.9 to 666.4
+clk mean                      536.2                542.7
+ungated clk registers         479.1 to 631.2       516.7 to 631.2
+gated branches' means         496 to 560           528 to 557
+macros                        503.4 to 599.8       467.9 to 557.5
+axil_clk mean minus clk mean  -29.0                +3.1
+============================  ===================  ====================
+
+The branches and the two clocks are now within the targets' reach, but two
+groups of leaves stay late, and the trim can't make a branch earlier than
+its tree. The fill stream's input registers in the column west of the tile
+cache hang on leaves behind ``clkbuf_5_0__f_clk`` and ``clkbuf_5_1__f_clk``,
+which the tree builder placed at x = 36 um in a channel between the macros.
+Their nets run 158 and 181 um for a span of about 56 um, round the macros
+on M4 and M5, and those leaves arrive 605 to 631 ps, against a mean of 543.
+The west bank words of the tile cache sit behind ``clkbuf_3_0_0`` of the
+bank gate's tree, at x = 79 um, whose net runs 231 um for a span of 116 um,
+and arrive at 656 to 666 ps.
+
+Clock layers
+------------
+
+Clock routing on M5 to M7 alone, over the macros, was tried in the third
+pass's global route: the first trim round found gate, macro and leaf pins
+up to 184 ps off (72 of 95 in the same round from M4 to M7, 97 ps at most)
+and delayed the register trees by eight pads, so the run was stopped in its
+second round and the clocks went back to M4 to M7.
+
+Moving those buffers on the routed database was tried as a repair step of
+its own (``ECO_STEPS=move``) on the second pass: a tree buffer more than
+20 um outside the box of its loads moves to the box's middle. It moved 15,
+``clkbuf_3_0_0`` of the bank gate's tree (65 um outside) and
+``clkbuf_5_1__f_clk`` (25 um) among them, and routed 136 nets, but the
+router's last iteration still had 18 violations against held wires, so the
+flow doesn't use the step. The repair runs as two stages: the clock trim
+(``5_eco_clock``) and, on its extracted wires, setup and hold (``5_eco``),
+which the final stage reads.
