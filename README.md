@@ -154,6 +154,7 @@ names a committed test:
 | `scripts/xcheck.sh` | a syntax error in the RTL; a ready register without reset; a harness that ends before its verdict; a missing root; a simulation that hangs |
 | `scripts/scan_shift.sh` | the netlist of a placement whose scan outputs kept a second driver (all 16 chains failed); one flop's SI tied low; one flop's SE tied low; a missing, a corrupt and a truncated input |
 | `scripts/check_targets.sh` | 2,500 cells swapped to SLVT (28.4%); a spare cluster moved 41.5 um from its cells; a spare flop's SI cut; a spare flop clocked from a tie; no spare flops on axil_clk; a cluster cut to three functions; the two clusters of `axil_regs` moved away; a missing or corrupt database |
+| `tests/long_levels.sh` | the RTL of c94589c, where the levels of 2046, 2047 and 2048 rows fail (`tests/long_levels.sh DIR OLD_RTL_DIR`) |
 | `scripts/check_figures.py` | a latency of 40 cycles; a missing run log; a run without its FIGURE line; an unparsed FIGURE line; 28.6 cycles a vector; the specification's bound changed to 40; `LANE_MULTS = 8` |
 | `scripts/clock_report.tcl` | a clock tree database with seven clock gates and two macros left off the trees (992 unclocked registers) |
 | `scripts/eco_compare.py` | a run without the list of nets the repair changed (3 unexpected nets); a truncated DEF; ten cases of its own (`--self-test`) |
