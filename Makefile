@@ -183,10 +183,12 @@ $(BUILD)/5_eco_clock.odb: $(BUILD)/5_route.odb $(HASH)/5_eco_clock.odb.sha
 	  | tee $(BUILD)/logs/5_3_eco_clock.log
 	test -f $@
 
-settings_5_eco.odb = ECO_STEPS=setup hold
+# Hold with 15 ps: with 5, sign-off still found 10 endpoints up to 6.8 ps
+# short at FF on the second pass's repaired database.
+settings_5_eco.odb = ECO_STEPS=setup hold ECO_HOLD_MARGIN=15
 $(HASH)/5_eco.odb.sha: flow/eco.tcl flow/eco_route.tcl $(SETUP) $(HASH)/5_eco_clock.odb.built
 $(BUILD)/5_eco.odb: $(BUILD)/5_eco_clock.odb $(HASH)/5_eco.odb.sha
-	ECO_FROM=5_eco_clock ECO_STAGE=5_eco ECO_STEPS="setup hold" $(OPENROAD_ECO) flow/eco.tcl 2>&1 \
+	ECO_FROM=5_eco_clock ECO_STAGE=5_eco ECO_STEPS="setup hold" ECO_HOLD_MARGIN=15 $(OPENROAD_ECO) flow/eco.tcl 2>&1 \
 	  | tee $(BUILD)/logs/5_3_eco.log
 	test -f $@
 
