@@ -94,7 +94,7 @@ RESPIN_CHECKS = \
 	scripts/respin_check.py $(BASE_DEF) $(BUILD_B)/6_final.def 2>&1 | tee $(B_REPORTS)/6_respin_check.txt || status=1; \
 	scripts/respin_check.py --cones $(BUILD_B)/6_final.v 2>&1 | tee $(B_REPORTS)/6_respin_cones.txt || status=1; \
 	scripts/layer_xor.py $(BASE_GDS) $(BUILD_B)/6_final.gds --threads 4 --out $(B_REPORTS)/6_layer_xor.txt \
-	  > $(BUILD_B)/logs/6_layer_xor.log 2>&1 || { tail -1 $(BUILD_B)/logs/6_layer_xor.log; status=1; }; \
+	  > $(BUILD_B)/logs/6_layer_xor.log 2>&1 || status=1; tail -1 $(BUILD_B)/logs/6_layer_xor.log; \
 	{ BUILD_DIR=$(abspath $(BUILD_B)) $(OPENROAD) flow/respin_markers.tcl > $(BUILD_B)/logs/6_respin_markers.log 2>&1 \
 	  && head -1 $(B_REPORTS)/5_respin_markers.txt; } || { grep -m1 'FLW-0217\|ERROR' $(BUILD_B)/logs/6_respin_markers.log; status=1; }; \
 	scripts/spare_map.py $(BUILD_B)/6_final.odb --table $(B_REPORTS)/6_spare_map.rst \
