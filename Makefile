@@ -297,7 +297,7 @@ SIGNOFF_FLAGS ?=
 
 # The own checks are called directly: a recipe line that names the make
 # command runs even under make -n, and this one would run sign-off.
-signoff: views $(BUILD)/reports/6_final_timing.txt
+signoff: views $(BUILD)/reports/6_final_timing.txt respin
 	status=0; \
 	signoff run signoff/kafue_corr.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	scripts/check_figures.py $(SIGNOFF_OUT) || status=1; \
@@ -306,6 +306,8 @@ signoff: views $(BUILD)/reports/6_final_timing.txt
 	    > $(BUILD)/logs/6_final_clock.log 2>&1 && cat $(BUILD)/reports/6_final_clock.txt; } || status=1; \
 	scripts/scan_shift.sh $(BUILD)/6_final.odb || status=1; \
 	scripts/xcheck.sh || status=1; \
+	$(RESPIN_SIGNOFF) \
+	$(RESPIN_CHECKS) \
 	exit $$status
 
 # continuous integration: the bench on the RTL with its mutants and coverage, then the flow
