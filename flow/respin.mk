@@ -64,15 +64,29 @@ b-views: $(RESPIN_BASE)
 respin: b-synth b-final b-views
 
 # respin on the base's final database, in the ECO's thread count
-$(HASH)/5_respin.odb.sha: flow/respin.tcl flow/respin_lib.tcl flow/eco_route.tcl eco/find_nets.py $(SETUP) \
+$(HASH)/5_respin.odb.sha: flow/respin.tcl flow/respin_lib.tcl flow/eco_route.tcl flow/respin_markers.tcl \
+	flow/eco_reroute.tcl eco/find_nets.py $(SETUP) \
 	$(RESPIN_BASE) FORCE
 	+@$(if $(shell $(hash_inputs)),,rm -f $@.new; false)
 
+# The router does not keep corner spacing against held wires: up to two
+# rounds route the nets of each marker again (flow/eco_reroute.tcl). The
+# respin's own checks look for markers once more afterwards.
 $(BUILD)/5_respin.odb: $(HASH)/5_respin.odb.sha
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
 	rm -f $@
 	RESPIN_BASE=$(RESPIN_BASE) $(OPENROAD_ECO) flow/respin.tcl 2>&1 | tee $(BUILD)/logs/5_respin.log
 	test -f $@
+	for round in 1 2; do \
+	  $(OPENROAD) flow/respin_markers.tcl > $(BUILD)/logs/5_respin_markers_$$round.log 2>&1 && break; \
+	  grep -q FLW-0217 $(BUILD)/logs/5_respin_markers_$$round.log \
+	    || { tail -5 $(BUILD)/logs/5_respin_markers_$$round.log; exit 1; }; \
+	  head -1 $(BUILD)/reports/5_respin_markers.txt; \
+	  cp $(BUILD)/reports/5_respin_markers.txt $(BUILD)/reports/5_respin_markers_$$round.txt; \
+	  ECO_FROM=5_respin ECO_STAGE=5_respin ECO_MARKERS=$(BUILD)/reports/5_respin_markers_$$round.txt \
+	    $(OPENROAD_ECO) flow/eco_reroute.tcl > $(BUILD)/logs/5_respin_reroute_$$round.log 2>&1 \
+	    || { tail -5 $(BUILD)/logs/5_respin_reroute_$$round.log; exit 1; }; \
+	done
 
 # the set path of the clamp flag and the read of IRQ_STATUS bit 1
 $(HASH)/6_respin_timing_%.txt.sha: flow/respin_report.tcl $(SETUP) $(HASH)/6_final.odb.built FORCE

@@ -97,3 +97,16 @@ router's last iteration still had 18 violations against held wires, so the
 flow doesn't use the step. The repair runs as two stages: the clock trim
 (``5_eco_clock``) and, on its extracted wires, setup and hold (``5_eco``),
 which the final stage reads.
+
+Corner spacing in the respin
+----------------------------
+
+The B stepping's dry run on the second pass's database (``flow/respin.mk``,
+base at ``build/kafue_corr_p2``) left 16 corner-spacing markers on M2 and M3,
+each between a routed net and a held one, which ``flow/respin_markers.tcl``
+finds in a session of its own. ``flow/eco_reroute.tcl`` routes the nets of
+each marker once more, the clock nets excepted, so that the router sees the
+pair as ordinary nets. One round on that database routed 27 nets with no
+router violations and left 10 markers: six new ones next to the rerouted
+nets, and two of the old ones, beside clock nets, in the same places. The
+respin stage now runs up to two such rounds.
