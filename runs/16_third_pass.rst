@@ -107,6 +107,6 @@ each between a routed net and a held one, which ``flow/respin_markers.tcl``
 finds in a session of its own. ``flow/eco_reroute.tcl`` routes the nets of
 each marker once more, the clock nets excepted, so that the router sees the
 pair as ordinary nets. One round on that database routed 27 nets with no
-router violations and left 10 markers: six new ones next to the rerouted
+router violations and left 10 markers: eight new ones next to the rerouted
 nets, and two of the old ones, beside clock nets, in the same places. The
 respin stage now runs up to two such rounds.
