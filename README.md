@@ -129,8 +129,8 @@ Icarus Verilog, KLayout and Python 3 with NumPy.
 | `make signoff` | every stage from a clean checkout, `signoff run` in full, then the project's own scripts; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make check-floorplan`, `make check-flow`, `make check-targets`, `make xcheck`, `make scan-shift`, `make clock-report`, `make check-figures` | the project's own checks |
 | `make adopt-hashes` | records the input hashes of a kept build folder's outputs, so that nothing runs again |
-| `eco/apply.sh DIR`, `eco/run_bench.sh` | the B-stepping RTL (the frozen RTL with the patches of `eco/`) and its bench, with `--bad` each check on its bad input |
-| `flow/respin.tcl`, `scripts/respin_check.py`, `scripts/layer_xor.py`, `scripts/spare_map.py` | the metal-only respin on a copy of the base database and its checks, run by hand so far (record Respin dry run; no make target yet) |
+| `eco/apply.sh DIR`, `eco/run_bench.sh` | the B-stepping RTL (the frozen RTL with the patches of `eco/`) and its benches (the port-level one that sign-off runs and the white-box one), with `--bad` each check on its bad input |
+| `make respin`, `make b-checks`, `make signoff-b` | the B stepping from the base's final database into `build/kafue_corr_b` (patched RTL and its synthesis, the respin by `flow/respin.tcl` with up to two rounds against corner-spacing markers, final stage, GDS and views), its own checks (`scripts/respin_check.py`, `scripts/layer_xor.py`, `flow/respin_markers.tcl`, `scripts/spare_map.py`) and `signoff run signoff/kafue_corr_b.toml`; `make signoff` runs all three after the base |
 
 `.ci/run` installs what is missing and runs `make ci`, which also runs
 coverage, the figure check, the spare clusters and the target check. A full
