@@ -45,7 +45,7 @@ SETUP = flow/setup.tcl constraints/kafue_corr_func.sdc
 HASH = $(BUILD)/hash
 HASHED = 1_synth.v 2_1_floorplan.odb 2_floorplan.odb reports/2_floorplan_cells.txt \
 	3_1_place_gp.odb 3_place.odb reports/3_place_cells.txt reports/3_place_timing.txt \
-	4_1_cts_gates.odb 4_cts.odb reports/4_cts_clock.txt 5_1_grt.odb 5_route.odb 5_eco_clock.odb 5_eco.odb \
+	4_1_cts_gates.odb 4_cts.odb reports/4_cts_clock.txt 5_1_grt.odb 5_route.odb 5_eco.odb \
 	6_final.odb reports/6_final_timing.txt 6_final.gds views/kafue_corr_slow.lib views/kafue_corr_fast.lib
 
 hash_inputs = { test -d $(HASH) || test -z "$$(ls $(BUILD)/1_synth.v $(BUILD)/*.odb 2> /dev/null)" \
@@ -164,31 +164,24 @@ $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(HASH)/5_route.odb.sha
 	$(OPENROAD_ROUTE) flow/detail_route.tcl 2>&1 | tee $(BUILD)/logs/5_2_route.log
 	test -f $@
 
-# Repair on the routed database with extracted parasitics, in two stages:
-# the clock branches are trimmed, and then, on the wires that gives, setup
-# and hold are repaired. repair_design stops there with RSZ-0074, and moving
-# tree buffers to their loads (ECO_STEPS=move) left 18 routing violations
-# against held wires. The final stage reads the database that FINAL_FROM
-# names.
+# Repair on the routed database with extracted parasitics: setup and hold.
+# repair_design stops there with RSZ-0074. The clock trim on the extracted
+# wires (ECO_STEPS=clock) runs, but on the third pass it brought the
+# tile-cache macros' clock 60 ps earlier, to the registers' mean, and the fill
+# stream's paths into them went from -56.9 to -135.3 ps; moving tree buffers
+# to their loads (ECO_STEPS=move) left 18 routing violations against held
+# wires. Neither is part of the stage. Hold is repaired with 15 ps, since
+# with 5 sign-off still found 10 endpoints up to 6.8 ps short at FF on the
+# second pass. The final stage reads the database that FINAL_FROM names.
 FINAL_FROM ?= 5_eco
 export FINAL_FROM
 
 eco: $(BUILD)/5_eco.odb
 
-settings_5_eco_clock.odb = ECO_STEPS=clock
-$(HASH)/5_eco_clock.odb.sha: flow/eco.tcl flow/eco_route.tcl flow/clock_trim.tcl flow/clock_lib.tcl $(SETUP) \
-	  $(HASH)/5_route.odb.built
-$(BUILD)/5_eco_clock.odb: $(BUILD)/5_route.odb $(HASH)/5_eco_clock.odb.sha
-	ECO_FROM=5_route ECO_STAGE=5_eco_clock ECO_STEPS=clock $(OPENROAD_ECO) flow/eco.tcl 2>&1 \
-	  | tee $(BUILD)/logs/5_3_eco_clock.log
-	test -f $@
-
-# Hold with 15 ps: with 5, sign-off still found 10 endpoints up to 6.8 ps
-# short at FF on the second pass's repaired database.
 settings_5_eco.odb = ECO_STEPS=setup hold ECO_HOLD_MARGIN=15
-$(HASH)/5_eco.odb.sha: flow/eco.tcl flow/eco_route.tcl $(SETUP) $(HASH)/5_eco_clock.odb.built
-$(BUILD)/5_eco.odb: $(BUILD)/5_eco_clock.odb $(HASH)/5_eco.odb.sha
-	ECO_FROM=5_eco_clock ECO_STAGE=5_eco ECO_STEPS="setup hold" ECO_HOLD_MARGIN=15 $(OPENROAD_ECO) flow/eco.tcl 2>&1 \
+$(HASH)/5_eco.odb.sha: flow/eco.tcl flow/eco_route.tcl $(SETUP) $(HASH)/5_route.odb.built
+$(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(HASH)/5_eco.odb.sha
+	ECO_FROM=5_route ECO_STAGE=5_eco ECO_STEPS="setup hold" ECO_HOLD_MARGIN=15 $(OPENROAD_ECO) flow/eco.tcl 2>&1 \
 	  | tee $(BUILD)/logs/5_3_eco.log
 	test -f $@
 
