@@ -8,13 +8,17 @@ set corners slow
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] respin_lib.tcl]
 
-read_db $build_dir/5_respin.odb
+set stage 5_respin
+if {[info exists ::env(MARKER_STAGE)]} {
+  set stage $::env(MARKER_STAGE)
+}
+read_db $build_dir/$stage.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set stream [open $build_dir/reports/5_respin_nets.txt]
+set stream [open $build_dir/reports/${stage}_nets.txt]
 set names [split [string trim [read $stream]] \n]
 close $stream
-set markers [routed_markers $names $build_dir/reports/5_respin_markers.txt]
+set markers [routed_markers $names $build_dir/reports/${stage}_markers.txt]
 if {[llength $markers] > 0} {
-  utl::error FLW 217 "[llength $markers] markers around the routed nets, see reports/5_respin_markers.txt"
+  utl::error FLW 217 "[llength $markers] markers around the routed nets, see reports/${stage}_markers.txt"
 }

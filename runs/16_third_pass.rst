@@ -44,8 +44,12 @@ hold, worst corner         -51.7 ps (FF, 245)          -6.8 ps (FF, 10), ``scan_
 data slew over 320 ps, SS  108 pins                    89 pins
 =========================  ==========================  ===========================
 
-``drc``, ``routing`` and ``clocks`` were not run on it: that run was stopped
-to free memory for the layout run.
+``routing`` and ``clocks`` were not run on it: that run was stopped to free
+memory for the layout run. ``drc``, run alone afterwards, failed on corner
+spacing: 7 markers of M2.S.6 and 22 of M3.S.6 in the 106 of 528 windows
+that it checks, against none on the routed database. The router does not
+keep that rule against the wires it holds (record Repair on the routed
+database).
 
 The clock step of the repair had crashed OpenROAD in ``make_instance``. The
 cause was not the SPEF: a session on the routed database without it crashed
@@ -110,3 +114,15 @@ pair as ordinary nets. One round on that database routed 27 nets with no
 router violations and left 10 markers: eight new ones next to the rerouted
 nets, and two of the old ones, beside clock nets, in the same places. The
 respin stage now runs up to two such rounds.
+
+Clock trim before the repair
+----------------------------
+
+The third pass's repair first ran as two stages, the clock trim and then
+setup and hold on its wires. The trim moved 60 pads and routed 94 nets
+cleanly, but setup went from -56.9 to -135.3 ps: it brought the clock pins
+of the tile-cache macros about 60 ps earlier, to the registers' mean, and
+the fill stream's paths from ``u_fill_in/out_data`` across the die to
+``g_macro[7]`` (an arrival of 1,394.9 ps through 14 wire buffers) had been
+living on that skew. That run was stopped, and the repair stage is setup
+and hold alone, from the routed database.
