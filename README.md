@@ -75,13 +75,6 @@ run.
 
 ## Known weaknesses
 
-- Frame heights of 2046 to 2048 rows failed up to the RTL of c94589c, which
-  the layout figures above come from: at 2048 `warp_seq` read the strip fill
-  from `cfg_height[10:0]`, which is 0, and the level hung; at 2046 and 2047
-  the row sum `walk_row + k` in `corr_sched` wrapped at 11 bits. The RTL
-  now has both sums one bit wider (specification, RTL freeze), and
-  `tests/long_levels.sh` passes on it and fails on the old RTL (3 of 5
-  levels). A layout of the fixed RTL is a new pass.
 - Seven mutants survive the bench (the bars are met). Three are proved
   equivalent by `tests/mutants/prove.py` (the inverted `row_odd`, the reset
   value of `low_load`, the `width_last` condition). The two fill-counter bits
@@ -93,20 +86,28 @@ run.
   one `axil_clk` cycle later than after a cost beat; the interface allows both.
 - Strips of four columns or fewer run slower than one pixel every 28 cycles,
   because the fill stream of 112 beats a row serves so few pixels.
-- The clock balance made on one set of parasitics does not hold on the next:
-  the tree stage balanced every branch within 17 ps on the wire estimate,
-  the global route found them up to 107 ps apart, its trim rounds delayed the
-  register trees and raised the insertion from 466 to 589 ps, and the full
-  route after hold repair moved the clock nets again. The trim on the
-  extracted wires of the routed design (`ECO_STEPS=clock`) crashed OpenROAD
-  in `make_instance` and is not part of the flow.
-- The repair of the second pass left two nets that it neither changed nor
-  routed (`u_quantizer/_0108_`, `net8047`) open in sign-off's `lvs`; the
-  cause was not found, and the final stage reads the database before it.
+- The clock balance made on one set of parasitics does not hold on the next.
+  The global route's trims now follow its last full route (within 13 ps on
+  its own parasitics in the third pass), but the routed wires differ again.
+  The trim on the extracted wires of the routed design (`ECO_STEPS=clock`)
+  runs since its crash was traced to a duplicate pad name, and on the second
+  pass it brought the gated branches within 29 ps and the clocks' means
+  within 3 ps; on the third pass it took setup from -56.9 to -135.3 ps,
+  because the fill stream's long paths into the tile-cache macros had lived
+  on the macros' late clock, so it is not part of the flow (record Third
+  pass). Two groups of leaves beside the tile cache stay 70 to 120 ps late,
+  behind tree buffers that stand in the channels between the macros.
 - The repair on the routed database routes only the nets it changed, but the
   router does not keep the corner spacing of M2 and M3 against the wires it
-  holds: a 39-buffer repair of the first pass left 24 markers in sign-off's
-  deck, and the respin dry run 11. `repair_design` there stops on RSZ-0074.
+  holds: the second pass's repair left 29 markers in the 106 of 528 windows
+  that sign-off's deck checked, and the project's own check found 92 around
+  its 1,708 routed nets. The respin reroutes the nets of each marker for up
+  to two rounds (16 to 10 markers in one round of its dry run); the base's
+  repair does not, since that check alone took 20 minutes there.
+- `repair_timing` on the routed database of the third pass stopped on a net
+  whose global route reached only one of its pins (RSZ-0074); the stage then
+  repeats the repair with the changed nets estimated from placement, which
+  is less exact. `repair_design` there stops the same way.
 - The `rst_n` paths to the ready registers meet their 470 ps budget only by
   tens of picoseconds at placement.
 - Timing repair inside an incremental global route crashed OpenROAD's
