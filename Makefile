@@ -172,8 +172,11 @@ $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(HASH)/5_route.odb.sha
 # to their loads (ECO_STEPS=move) left 18 routing violations against held
 # wires. Neither is part of the stage. Hold is repaired with 15 ps, since
 # with 5 sign-off still found 10 endpoints up to 6.8 ps short at FF on the
-# second pass. The final stage reads the database that FINAL_FROM names.
-FINAL_FROM ?= 5_eco
+# second pass. On the third pass the repair's router still had 25
+# violations after its third iteration (stopped for time), and its result
+# would carry corner-spacing markers, so the final stage reads the routed
+# database, and FINAL_FROM=5_eco takes the repaired one.
+FINAL_FROM ?= 5_route
 export FINAL_FROM
 
 eco: $(BUILD)/5_eco.odb

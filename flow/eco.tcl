@@ -141,15 +141,25 @@ if {"clock" in $steps} {
 if {"design" in $steps} {
   repair_design
 }
+# A net whose global route reaches only some of its pins stops the
+# resizer (RSZ-0074, on the third pass), so such a repair runs again with
+# the changed nets estimated from placement.
+proc eco_repair {args} {
+  if {[catch {repair_timing {*}$args} message]} {
+    utl::warn FLW 165 "repair_timing $args stopped ($message), again with placement estimates"
+    est::set_parasitics_src placement
+    repair_timing {*}$args
+  }
+}
 if {"setup" in $steps} {
-  repair_timing -setup -setup_margin 0 -sequence "sizeup,swap,buffer"
+  eco_repair -setup -setup_margin 0 -sequence "sizeup,swap,buffer"
 }
 if {"hold" in $steps} {
   set hold_margin 5
   if {[info exists ::env(ECO_HOLD_MARGIN)]} {
     set hold_margin $::env(ECO_HOLD_MARGIN)
   }
-  repair_timing -hold -hold_margin $hold_margin
+  eco_repair -hold -hold_margin $hold_margin
 }
 
 # Only new and resized cells move: the rest are locked while the detailed

@@ -83,6 +83,53 @@ The west bank words of the tile cache sit behind ``clkbuf_3_0_0`` of the
 bank gate's tree, at x = 79 um, whose net runs 231 um for a span of 116 um,
 and arrive at 656 to 666 ps.
 
+Stages
+------
+
+Synthesis through the tree stage ran with the scripts of ba93efa, the global route
+and detailed routing with those of 9e37335 (slew and capacitance repair on global-route
+parasitics ahead of timing repair, and two trim rounds on the wires of the
+last full route), the final stage and views with those of 13c1e8d from the routed
+database. Timing of the routed database is that of ``make final``, clocks
+those of ``scripts/clock_report.tcl`` on the final SPEF at the slow corner.
+
+=====================  ==================================================
+stage                  result
+=====================  ==================================================
+placement              setup +18.4 ps, hold -9.6 ps (46 endpoints)
+clock tree             skew 72.2 ps on the estimate, 5,318 hold buffers, setup +1.4 ps, hold +9.3 ps
+global route           135 slew misses repaired (250 buffers), 836 hold buffers; last trim round within 13.3 ps; setup -114.4 ps, hold -2.7 ps; no overflow, 777,261 um, 36 minutes
+detailed route         0 violations, 38 minutes, peak 30.9 GB at 12 threads
+routed, extracted      setup -56.9 ps (135 endpoints, TNS -1,992), hold -19.2 ps at FF (40)
+=====================  ==================================================
+
+The first detailed route was killed by the kernel for want of memory while
+two repair runs on the second pass's database held 24 GB, and ran again.
+
+============================  ====================  ====================
+slow corner, ps               second pass, routed   third pass, routed
+============================  ====================  ====================
+clk sinks                     479.1 to 666.4        461.8 to 574.6
+clk skew                      187.3                 112.8
+clk mean                      536.2                 512.3
+ungated clk registers         479.1 to 631.2        489.1 to 574.1
+gated branches' means         496 to 560            488 to 539
+macros                        503.4 to 599.8        514.4 to 574.6
+axil_clk mean minus clk mean  -29.0                 -28.1
+============================  ====================  ====================
+
+The trims on the wires of the last full route held better through
+detailed routing: the skew fell by 75 ps and the insertion by 24 ps, though
+the bank gate's tree still spreads from 461.8 to 563.2 ps.
+
+The repair stage (setup and hold from the routed database, hold margin
+15 ps) hit RSZ-0074 in its setup repair, on a net whose global route reached
+one of its two pins, and went on with placement estimates for the changed
+nets: setup 0.06 ps and hold +15.0 ps on its own estimate, 1,181 cells
+changed and 6,698 nets to route. Its router still had 25 violations after
+its third iteration, 42 minutes in, and the run was stopped for time; the
+final stage reads the routed database.
+
 Clock layers
 ------------
 
