@@ -1,15 +1,15 @@
 name,figure,value
 kafue_corr,bench_cycles_per_vector,28
 kafue_corr,bench_latency_cycles,26
-kafue_corr,cell_area_um2,9172.06
+kafue_corr,cell_area_um2,9192.18
 kafue_corr,core_area_um2,46764.2
 kafue_corr,die_area_um2,48792.8
 kafue_corr,excepted_endpoints,0
 kafue_corr,exceptions,2
-kafue_corr,hold_slack_ns,-0.051663
+kafue_corr,hold_slack_ns,-0.019192
 kafue_corr,period_ns,0.943
-kafue_corr,power_mw,145.481
-kafue_corr,setup_slack_ns,-0.056034
-kafue_corr,synth_cells,61265
+kafue_corr,power_mw,145.913
+kafue_corr,setup_slack_ns,-0.0569
+kafue_corr,synth_cells,61190
 kafue_corr,timed_endpoints,28168
-kafue_corr,wire_length_um,625089
+kafue_corr,wire_length_um,643690

@@ -9,68 +9,76 @@ partition in ASAP7 with 18 SRAM macros, clocked at 943 ps.
 
 ![routed layout](doc/layout_routed.png)
 
-The picture is the routed layout of the signed database of the second pass
-(RTL of commit c94589c, flow scripts of 1e051f6 through detailed routing,
-final stage of 51789c2), with units coloured and the supply grid left out,
-drawn by `flow/routed_picture.tcl`. `doc/layout.png` is the placement of the
-same run (`flow/picture.tcl`), and `runs/clock_tree.png` its clock trees on
-the final database (`flow/clock_picture.tcl`).
+The picture is the routed layout of the signed database of the third pass
+(RTL of commit ba93efa, flow scripts of ba93efa through the tree stage and of
+9e37335 for routing, final stage from the routed database), with units
+coloured and the supply grid left out, drawn by `flow/routed_picture.tcl`.
+`doc/layout.png` is the placement of the same run (`flow/picture.tcl`), and
+`runs/clock_tree.png` its clock trees on the final database
+(`flow/clock_picture.tcl`).
 
 ## Status
 
-The design is **not signed off**. A second full pass ran from a new
-synthesis (the RTL change of c94589c for the `rtl` check) through a new grid,
-clock trees with a common root, a global route with clock trimming and
-detailed routing to 0 violations. `signoff run` in full on its routed
-database at commit 75d26f8 gave **SIGNOFF OPEN**: 25 checks pass, `rtl`,
-`ir`, `drc`, `lvs` and `routing` among them, and three rows stay open in
-`signoff/pending`: setup and hold slack, clock port skew and one clock pin's
-slew, and data slew (record Second pass). The repair on the routed database,
-which routes only the nets it changed, took setup from -56.0 to -13.6 ps and
-hold from -39.4 to -18.9 ps in `make final`, but sign-off's `lvs` found two
-nets open in its result, so the signed database is the one before it.
+The design is **not signed off**. A third full pass ran on the RTL of
+ba93efa, which makes frames of 2046 to 2048 rows work, with slew repair on
+global-route parasitics and clock trims on the wires of the last global
+route. `signoff run` in full on its routed database at commit 192dc39
+(`--record`) gave **SIGNOFF OPEN**: 25 checks pass, `rtl`, `equiv`, `lvs`,
+`drc`, `routing`, `ir` and `gatesim` among them, and three rows stay open in
+`signoff/pending`: setup -56.9 ps (135 endpoints on the fill stream's paths
+into the tile-cache macros) and hold -19.2 ps at FF; port skew and clock pin
+slew at three spare flops only (2 of 714 port registers over, against 229
+of 713 in the second pass); and 31 pins over the slew limit, 27 of them on
+one scan-enable net (record Third pass). The repair on the routed database
+now leaves no net open, but its router does not keep corner spacing against
+the wires it holds, so the signed database is the one before it.
+
+The B stepping was built from that database by `make respin` (4 and 17
+cells, 40 nets routed, two rounds against corner-spacing markers) and
+signed off separately (`signoff/kafue_corr_b.toml`); see below.
 
 | item | state |
 | --- | --- |
-| specification, interface, review table | written (`doc/`); the specification now derives the grid, states the outline as fixed numbers and the clock targets, and describes the B stepping |
+| specification, interface, review table | written (`doc/`); the specification derives the grid, states the outline as fixed numbers and the clock targets, and describes the B stepping |
 | reference model and testbench | 12 listed runs pass; 7 mutants survive, 3 of them proved equivalent; `tests/long_levels.sh` (in `make ci`) runs the long level at heights 2045 to 2048 and width 2048 |
-| RTL | frozen at c10d071, with the register-bit change of c94589c for the `rtl` check (specification, RTL freeze) |
+| RTL | frozen at c10d071, with the register-bit change of c94589c for the `rtl` check and the frame-height fix of ba93efa (specification, RTL freeze) |
 | synthesis, floorplan, grid, scan, spares, placement | run; outline fixed at 322.704 x 151.2 um; macro grids on M5 to M7 |
-| clock trees | trunks from the register trees' root buffers, balanced on the estimate and trimmed on global-route wires; the balance did not survive the last full route (Known weaknesses) |
+| clock trees | trunks from the register trees' root buffers, balanced on the estimate and trimmed on global-route wires, last after the final full route; skew 112.8 ps on the final SPEF (187.3 in the second pass) |
 | global and detailed routing | no overflow, 0 violations |
-| repair on the routed database | runs: setup and hold repaired on extracted wires, 438 cells changed, 1,706 nets routed with every other net held, 0 router violations, but two held nets open in sign-off's `lvs`; slew repair and the clock trim there do not run (Known weaknesses) |
-| final stage, GDS, views | run; Liberty for both corners, LEF, netlist, SPEF, and a stand-alone SDC for each mode and corner |
-| full `signoff run` | SIGNOFF OPEN at 75d26f8: 25 checks pass, three open rows in `signoff/pending` (slack, clocks, electrical) |
-| metal-only respin | scripted and dry-run on the first pass's database (record Respin dry run): 4 and 17 cells, B bench passes on the respin netlist, layer XOR script ready; 11 corner-spacing markers at sign-off; not yet run on the new base |
+| repair on the routed database | `make eco`: setup and hold on extracted wires, routing only the nets it changed and nets that lost their wire; leaves corner-spacing markers against held wires, and stopped on the third pass with 25 router violations left (Known weaknesses) |
+| final stage, GDS, views | run; Liberty for both corners, each in a session of its own, LEF, netlist, SPEF, and a stand-alone SDC for each mode and corner |
+| full `signoff run` | SIGNOFF OPEN at 192dc39: 25 checks pass, three open rows in `signoff/pending` (slack, clocks, electrical) |
+| metal-only respin (B stepping) | `make respin`, `make b-checks`, `make signoff-b`; built on the third pass's routed database; see B stepping below |
 
 ## Results
 
 Figures from the full sign-off run are sign-off's own; the others come from
 the stage reports named in the last column, each recorded in `runs/` with its
-commit. The flow run is the RTL of c94589c with the scripts of 1e051f6
-through detailed routing, the repair of 51789c2 and the final stage and
-views of 51789c2, and the sign-off run at 75d26f8; the bench and coverage are those of the sign-off
-run.
+commit. The flow run is the third pass (record Third pass): the RTL of
+ba93efa, the scripts of ba93efa through the tree stage, of 9e37335 for the
+global and detailed route, the final stage and views from the routed
+database, and the sign-off run at 192dc39; the bench and coverage are those
+of the sign-off run.
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS with 5% derates | 943 ps, WNS >= 0 | -56.0 ps (19 endpoints) at sign-off; +45.7 ps at placement, +0.4 ps after the clock tree, -163.7 ps on global-route parasitics; -13.6 ps after the repair on the routed database (`make final`), whose database is not the one signed off | `signoff run`; records Clock trees with a common root, Second pass |
-| hold | WNS >= 0 | -51.7 ps at FF, -30.6 ps at TT, -3.0 ps at SS (most on scan and stream inputs); -18.9 ps after the repair | `signoff run`, `make final` |
-| AXI4-Lite clock | 1,886 ps | +477.5 ps setup on the routed database | `make final` |
-| clock trees | targets in the specification (Clock trees) | on extracted parasitics: clk 479.1 to 666.4 ps (mean 536.2), axil_clk 503.0 to 512.5 ps, means 29.0 ps apart; port registers up to 121 ps from the mean against 47.2; one clock pin's slew 70.2 ps against 60 | `make clock-report`, `signoff run` |
+| core clock, setup at SS with 5% derates | 943 ps, WNS >= 0 | -56.9 ps (135 endpoints, TNS -1.99 ns) at sign-off; +18.4 ps at placement, +1.4 ps after the clock tree, -114.4 ps on global-route parasitics; the second pass's repaired database reached -42.6 ps at sign-off but was not signed off (corner spacing) | `signoff run`; record Third pass |
+| hold | WNS >= 0 | -19.2 ps at FF (43 endpoints), -10.7 ps at TT, -8.8 ps at SS | `signoff run` |
+| AXI4-Lite clock | 1,886 ps | +463.0 ps setup on the routed database | `make final` |
+| clock trees | targets in the specification (Clock trees) | on extracted parasitics: clk 461.8 to 574.6 ps (mean 512.3, skew 112.8), axil_clk 477.3 to 489.4 ps, means 28.1 ps apart; port registers within 47.2 ps of the mean except two spare flops (61 ps); clock pin slew 107 ps at three spare flops against 60 | `make clock-report`, `signoff run` |
 | throughput | 7 x 16 / M cycles a vector | 28.0 at M = 4, the locked 28 | bench `workload`, `scripts/check_figures.py` |
 | latency, first beat after the completing beat | <= 36 cycles | 26 (worst of 12 runs) | `signoff run`, `scripts/check_figures.py` |
-| placed cells | about 48,000 | 63,384 at placement with 1,634 spares; 72,151 routed | `make check-targets`, `signoff run` |
-| SLVT share of cells | <= 28% | 24.8% at placement, 22.0% routed | `make check-targets` |
-| spare cells | >= 2% of cell area, every cell within 30 um | 2.41% at placement, 2.20% routed; worst cell 27.7 um from a cluster | `make check-targets` |
-| outline | fixed, die at most 48,800 um2 | die 322.704 x 151.2 um (48,792.8 um2), core 318.384 x 146.88 um, 48.5% at the floorplan | `make check-floorplan`, `signoff run` |
-| scan | 16 chains, 15 on clk within 10% | 15 of 393 to 394 flops, one of 121 on axil_clk; all 16 shift correctly on the final netlist | `make check-floorplan`, `scripts/scan_shift.sh` |
-| routing layers | M1 to M7, M8 and M9 for power | signal routing on M2 to M7, no overflow, 0 violations after detailed routing | record Second pass |
+| placed cells | about 48,000 | 71,918 routed (57,336 logic cells) | `make check-targets`, `signoff run` |
+| SLVT share of cells | <= 28% | 22.7% routed | `make check-targets` |
+| spare cells | >= 2% of cell area, every cell within 30 um | 2.19% routed; worst cell 27.9 um from a cluster | `make check-targets` |
+| outline | fixed, die at most 48,800 um2 | die 322.704 x 151.2 um (48,792.8 um2), core 318.384 x 146.88 um, 51.0% utilisation routed | `make check-floorplan`, `signoff run` |
+| scan | 16 chains, 15 on clk within 10% | all 16 shift correctly on the final netlist | `scripts/scan_shift.sh` |
+| routing layers | M1 to M7, M8 and M9 for power | signal routing on M2 to M7, no overflow, 0 violations after detailed routing, 643,690 um | `signoff run` |
 | DRC, LVS, antennas | clean | drc, lvs and routing pass (ASAP7 has no LVS deck, so pins are traced); the kit gives no antenna rules to sign-off, and the router's own check found none | `signoff run` |
 | mutants | 85% of 30, 70% of 20 in control | pass (90%, 80%) | `signoff run` |
 | coverage of the RTL | 90% of lines and branches | 99.9% and 99.8% | `signoff run` |
-| static IR drop | <= 3% per rail | 1.66% (11.6 mV); 6.8% in the first pass | `signoff run`, record Power grid over the macros |
-| power | measured | 145.5 mW on the workload, 120.0 mW of it in the macros (typical-only SRAM views, an estimate) | `signoff run` |
+| static IR drop | <= 3% per rail | 1.54% (10.8 mV) | `signoff run`, record Power grid over the macros |
+| power | measured | 145.9 mW on the workload, 120.0 mW of it in the macros (typical-only SRAM views, an estimate) | `signoff run` |
 | I/O budgets | 380 / 330 / 900 ps | in the SDC, and as numbers in the hand-off SDC of each mode and corner; timed in the sign-off run's slack | `signoff run`, `make views` |
 
 ## Known weaknesses
