@@ -31,6 +31,10 @@ record                     commit   stage      WNS (ps)  TNS (ps)  hold (ps)  ov
 14_power_grid              e7cf37d  grid       \-        \-        \-         \-        \-       \-            \-
 15_second_pass, repair     51789c2  eco        -13.6     -22       -18.9      0         lvs 2    \-            \-
 15_second_pass, sign-off   75d26f8  sign-off   -56.0     \-        -51.7      0         pass     72,151        9,172
+16_third_pass, repair 2nd  9ab559b  sign-off   -42.6     \-        -6.8       \-        29 drc   \-            \-
+16_third_pass, groute      9e37335  groute     -114.4    -2,044    -2.7       0         not run  \-            \-
+16_third_pass, droute      9e37335  final      -56.9     -1,992    -19.2      0         0        \-            \-
+16_third_pass, sign-off    192dc39  sign-off   -56.9     \-        -19.2      0         pass     71,918        9,192
 =========================  =======  =========  ========  ========  =========  ========  =======  ============  ==========
 
 Area is that of the standard cells, taps and macros, except in the last two
@@ -55,3 +59,11 @@ extracted wires as the repair stage read them. Row 14 changed only the grid
 15 are the same run: its repair, timed by ``make final``, with the two
 open nets that sign-off's ``lvs`` found, and the full sign-off run on the
 database before the repair, with sign-off's standard-cell area.
+
+Rows 16 are the third pass on the RTL of ba93efa, and first the repair of the
+second pass's routed database with the fix for nets that lost their wire,
+signed off for ``lvs``, ``slack``, ``electrical`` and, alone, ``drc`` (the
+markers are those in the deck's 106 windows). The third pass's global-route
+row is on its own parasitics after the last trim round, the detailed route's
+on the extracted wires (``make final``), and the sign-off row's hold is that
+of FF, its worst corner.
