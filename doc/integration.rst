@@ -66,7 +66,7 @@ that uncertainty. Cells and nets carry 5% derates, early and late, and the
 macros 10%.
 
 Each clock has its own tree, built from its pin (specification, Clock trees).
-The insertion delays of the first pass are given in 'Figures'. The Liberty
+The insertion delays of the third pass are given in 'Figures'. The Liberty
 views carry them as minimum and maximum clock tree path arcs on ``clk`` and
 ``axil_clk`` for the NPU's clock balancing.
 
@@ -128,7 +128,7 @@ Every register is a scan flop, the spare flops included. There are 16
 chains: chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, chains 0 to 14
 on ``clk`` and chain 15 on ``axil_clk``. ASAP7's scan flop has only an
 inverting output, so a chain with an odd number of flops delivers the inverse
-of what was shifted in. The lengths below are those of the first pass's final
+of what was shifted in. The lengths below are those of the third pass's final
 netlist, where a shift simulation passed on all 16 chains.
 
 ===========================================  ========  ========  ============
@@ -223,22 +223,23 @@ power therefore rests on that view and is an estimate: the slack of paths
 through the macros, the power, and the static drop computed from the power. The worst setup and
 hold paths of the first pass do not pass through a macro.
 
-The first pass's figures come from its sign-off run (run record 'Sign-off',
-timing at the slow corner on extracted parasitics), those of the second pass
-from its sign-off run at commit 75d26f8 and from ``make clock-report`` on its
-final SPEF (run record 'Second pass'). Neither is signed off. Power and the
-drop rest on the typical-only SRAM views and are estimates.
+The second pass's figures come from its sign-off run at commit 75d26f8 and
+from ``make clock-report`` on its final SPEF (run record 'Second pass'), those
+of the third pass, the RTL that this reference describes, from its sign-off
+run at commit 192dc39 and the same report (run record 'Third pass'). Neither
+is signed off. Power and the drop rest on the typical-only SRAM views and are
+estimates.
 
-===============================  =================================  ======================================
-figure                           first pass                         second pass
-===============================  =================================  ======================================
-``clk`` insertion delay          409.5 to 552.4 ps, mean 465.1 ps   479.1 to 666.4 ps, mean 536.2 ps
-``axil_clk`` insertion delay     374.9 to 476.6 ps, mean 410.1 ps   503.0 to 512.5 ps, mean 507.2 ps
-setup slack, slow corner         -29.6 ps                           -56.0 ps
-hold slack, worst corner         -65.3 ps                           -51.7 ps (fast corner)
-power, sign-off workload         145.7 mW (estimate)                145.5 mW (estimate)
-static drop, budget 21 mV (3%)   6.8% on ``VDD``, 6.6% on ``VSS``   1.63% on ``VDD``, 1.66% on ``VSS``
-                                 (estimate)                         (estimate)
-layer XOR, B against A           \-                                 not run on the second pass
-spare cells used, B stepping     \-                                 not run on the second pass
-===============================  =================================  ======================================
+===============================  ======================================  ======================================
+figure                           second pass                             third pass
+===============================  ======================================  ======================================
+``clk`` insertion delay          479.1 to 666.4 ps, mean 536.2 ps        461.8 to 574.6 ps, mean 512.3 ps
+``axil_clk`` insertion delay     503.0 to 512.5 ps, mean 507.2 ps        477.3 to 489.4 ps, mean 484.2 ps
+setup slack, slow corner         -56.0 ps                                -56.9 ps
+hold slack, worst corner         -51.7 ps (fast corner)                  -19.2 ps (fast corner)
+power, sign-off workload         145.5 mW (estimate)                     145.9 mW (estimate)
+static drop, budget 21 mV (3%)   1.63% on ``VDD``, 1.66% on ``VSS``      1.51% on ``VDD``, 1.54% on ``VSS``
+                                 (estimate)                              (estimate)
+layer XOR, B against A           \-                                      11 routing and via layers, no base layer
+spare cells used, B stepping     \-                                      18 cells in 7 of 38 clusters
+===============================  ======================================  ======================================
