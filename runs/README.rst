@@ -35,6 +35,7 @@ record                     commit   stage      WNS (ps)  TNS (ps)  hold (ps)  ov
 16_third_pass, groute      9e37335  groute     -114.4    -2,044    -2.7       0         not run  \-            \-
 16_third_pass, droute      9e37335  final      -56.9     -1,992    -19.2      0         0        \-            \-
 16_third_pass, sign-off    192dc39  sign-off   -56.9     \-        -19.2      0         pass     71,918        9,192
+17_respin, B sign-off      192dc39  sign-off   -56.9     \-        -19.2      0         7 route  71,918        \-
 =========================  =======  =========  ========  ========  =========  ========  =======  ============  ==========
 
 Area is that of the standard cells, taps and macros, except in the last two
@@ -67,3 +68,7 @@ markers are those in the deck's 106 windows). The third pass's global-route
 row is on its own parasitics after the last trim round, the detailed route's
 on the extracted wires (``make final``), and the sign-off row's hold is that
 of FF, its worst corner.
+
+Row 17 is the B stepping built on the third pass's signed database and
+signed off on its own; its DRC column counts the corner-spacing markers of
+sign-off's routing check.

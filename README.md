@@ -81,6 +81,29 @@ of the sign-off run.
 | power | measured | 145.9 mW on the workload, 120.0 mW of it in the macros (typical-only SRAM views, an estimate) | `signoff run` |
 | I/O budgets | 380 / 330 / 900 ps | in the SDC, and as numbers in the hand-off SDC of each mode and corner; timed in the sign-off run's slack | `signoff run`, `make views` |
 
+## B stepping
+
+The metal-only respin (specification, B stepping) was built by `make respin`
+from the third pass's signed database, with the scripts of 192dc39 (record
+B-stepping respin on the third pass). Its own checks (`make b-checks`):
+
+| check | result |
+| --- | --- |
+| gates a change, at most 30 | rounding 4, clamp flag 17 |
+| cells added, removed, moved or resized; clock nets changed | none of 813,450; none of 1,685 |
+| changed cones against the RTL functions | pass (19 of 19 coordinate flops, 4,096 vectors for the flag and its read) |
+| layer XOR against the base GDS | 11 routing and via layers differ (M1 to M6, V1 to V5), no base layer |
+| spare cells used | 18 in 7 of 38 clusters (`runs/spare_map_b.rst`) |
+| corner-spacing markers around the routed nets | 6 after two reroute rounds (13 before): fails |
+
+`signoff run signoff/kafue_corr_b.toml` in full at 192dc39 gave **SIGNOFF
+OPEN**: 24 checks pass, `frozen` (base layers, placement, clock trees, pins
+and outline against the base database), `equiv` against the patched RTL,
+`lvs` and the port-level bench among them. Open: `routing` and `drc` (7
+corner-spacing markers between rerouted and held wires, 2 in the deck's
+windows), and slack, clocks and electrical as in the base. Release 1.0 is
+not made, since neither stepping is signed off.
+
 ## Known weaknesses
 
 - Seven mutants survive the bench (the bars are met). Three are proved
