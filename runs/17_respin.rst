@@ -72,7 +72,7 @@ Spare map
 Sign-off
 --------
 
-``signoff run signoff/kafue_corr_b.toml`` in full at commit 192dc39 with
+``signoff run signoff/kafue_corr_b.toml`` in full at commit fe0632e with
 ``--record``, against the base database::
 
    PASS  equiv        6 of 6 items passed, 163 s

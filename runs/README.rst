@@ -35,7 +35,7 @@ record                     commit   stage      WNS (ps)  TNS (ps)  hold (ps)  ov
 16_third_pass, groute      9e37335  groute     -114.4    -2,044    -2.7       0         not run  \-            \-
 16_third_pass, droute      9e37335  final      -56.9     -1,992    -19.2      0         0        \-            \-
 16_third_pass, sign-off    192dc39  sign-off   -56.9     \-        -19.2      0         pass     71,918        9,192
-17_respin, B sign-off      192dc39  sign-off   -56.9     \-        -19.2      0         7 route  71,918        \-
+17_respin, B sign-off      fe0632e  sign-off   -56.9     \-        -19.2      0         7 route  71,918        \-
 =========================  =======  =========  ========  ========  =========  ========  =======  ============  ==========
 
 Area is that of the standard cells, taps and macros, except in the last two

@@ -96,7 +96,7 @@ B-stepping respin on the third pass). Its own checks (`make b-checks`):
 | spare cells used | 18 in 7 of 38 clusters (`runs/spare_map_b.rst`) |
 | corner-spacing markers around the routed nets | 6 after two reroute rounds (13 before): fails |
 
-`signoff run signoff/kafue_corr_b.toml` in full at 192dc39 gave **SIGNOFF
+`signoff run signoff/kafue_corr_b.toml` in full at fe0632e gave **SIGNOFF
 OPEN**: 24 checks pass, `frozen` (base layers, placement, clock trees, pins
 and outline against the base database), `equiv` against the patched RTL,
 `lvs` and the port-level bench among them. Open: `routing` and `drc` (7
