@@ -139,6 +139,10 @@ not made, since neither stepping is signed off.
   whose global route reached only one of its pins (RSZ-0074); the stage then
   repeats the repair with the changed nets estimated from placement, which
   is less exact. `repair_design` there stops the same way.
+- The B stepping's port-level bench repeats the stream drivers and level
+  loading of the white-box bench and of the main bench (about 150 lines
+  each) instead of sharing them, and the global-route stage writes its
+  incremental trim round out twice.
 - The `rst_n` paths to the ready registers meet their 470 ps budget only by
   tens of picoseconds at placement.
 - Timing repair inside an incremental global route crashed OpenROAD's
