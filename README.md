@@ -169,10 +169,11 @@ Icarus Verilog, KLayout and Python 3 with NumPy.
 | `make respin`, `make b-checks`, `make signoff-b` | the B stepping from the base's final database into `build/kafue_corr_b` (patched RTL and its synthesis, the respin by `flow/respin.tcl` with up to two rounds against corner-spacing markers, final stage, GDS and views), its own checks (`scripts/respin_check.py`, `scripts/layer_xor.py`, `flow/respin_markers.tcl`, `scripts/spare_map.py`) and `signoff run signoff/kafue_corr_b.toml`; `make signoff` runs all three after the base |
 
 `.ci/run` installs what is missing and runs `make ci`, which also runs
-coverage, the figure check, the spare clusters and the target check. A full
-run from a clean clone of commit 388a398 with an empty HOME passed in 22.0
-minutes (placement setup +45.7 ps); the commits after it change the
-sign-off target's recipe and documentation, which `make ci` does not run.
+coverage, the long levels, the figure check, the spare clusters and the
+target check. A full run from a clean clone of commit ec9faed with an empty
+HOME passed in 18.9 minutes (placement setup +18.4 ps, as in the third pass);
+the commits after it change documentation, records and the pending list,
+which `make ci` does not read.
 
 A build folder kept from an earlier checkout is adopted with
 `make adopt-hashes` (flow documentation), after which only stages whose
