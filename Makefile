@@ -33,6 +33,10 @@ OPENROAD_ROUTE = openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit
 # it took 35 GB, so it runs on fewer.
 ECO_CORES ?= 6
 OPENROAD_ECO = openroad -no_init -no_splash -threads $(ECO_CORES) -exit
+# The repair's full route runs on 8 threads (about 25 GB), so that a sign-off
+# run fits beside it.
+ECO_ROUTE_CORES ?= 8
+OPENROAD_ECO_ROUTE = openroad -no_init -no_splash -threads $(ECO_ROUTE_CORES) -exit
 SETUP = flow/setup.tcl constraints/kafue_corr_func.sdc
 
 # Stages run again on a change in the content of what they read, not in its
@@ -164,28 +168,34 @@ $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(HASH)/5_route.odb.sha
 	$(OPENROAD_ROUTE) flow/detail_route.tcl 2>&1 | tee $(BUILD)/logs/5_2_route.log
 	test -f $@
 
-# Repair on the routed database with extracted parasitics: setup and hold.
-# repair_design stops there with RSZ-0074. The clock trim on the extracted
-# wires (ECO_STEPS=clock) runs, but on the third pass it brought the
-# tile-cache macros' clock 60 ps earlier, to the registers' mean, and the fill
-# stream's paths into them went from -56.9 to -135.3 ps; moving tree buffers
-# to their loads (ECO_STEPS=move) left 18 routing violations against held
-# wires. Neither is part of the stage. Hold is repaired with 15 ps, since
-# with 5 sign-off still found 10 endpoints up to 6.8 ps short at FF on the
-# second pass. On the third pass the repair's router still had 25
-# violations after its third iteration (stopped for time), and its result
-# would carry corner-spacing markers, so the final stage reads the routed
-# database, and FINAL_FROM=5_eco takes the repaired one.
+# Repair on the routed database with extracted parasitics. Its steps edit at
+# the cause of each miss that the third pass left (flow/eco_steps.tcl), then
+# repair setup and hold (hold with 15 ps: with 5, sign-off still found 10
+# endpoints up to 6.8 ps short at FF on the second pass). repair_design
+# stops there with RSZ-0074 and is not run. The clock trim on the extracted
+# wires (ECO_STEPS=clock) brought the tile-cache macros' clock 60 ps earlier
+# on the third pass and the fill stream's paths into them went from -56.9 to
+# -135.3 ps, so it is not part of the stage. The result is routed again in
+# full from its guides: the router does not keep corner spacing against the
+# wires it holds (second pass: 29 markers at sign-off).
 FINAL_FROM ?= 5_route
 export FINAL_FROM
 
 eco: $(BUILD)/5_eco.odb
 
-settings_5_eco.odb = ECO_STEPS=setup hold ECO_HOLD_MARGIN=15
-$(HASH)/5_eco.odb.sha: flow/eco.tcl flow/eco_route.tcl $(SETUP) $(HASH)/5_route.odb.built
+# leaves: leaf buffers far from their parent or sinks far from their leaf;
+# drivers: buffers far from the loads of a net over the slew limit; split:
+# loads of hold chains that need no hold and lack setup; then setup and hold
+# repair. The result is routed again in full (ECO_ROUTE=full).
+ECO_STEPS ?= leaves drivers split setup hold
+settings_5_eco.odb = ECO_STEPS=$(ECO_STEPS) ECO_HOLD_MARGIN=15 ECO_ROUTE=full
+$(HASH)/5_eco.odb.sha: flow/eco.tcl flow/eco_steps.tcl flow/clock_lib.tcl flow/detail_route.tcl $(SETUP) $(HASH)/5_route.odb.built
 $(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(HASH)/5_eco.odb.sha
-	ECO_FROM=5_route ECO_STAGE=5_eco ECO_STEPS="setup hold" ECO_HOLD_MARGIN=15 $(OPENROAD_ECO) flow/eco.tcl 2>&1 \
-	  | tee $(BUILD)/logs/5_3_eco.log
+	ECO_FROM=5_route ECO_STAGE=5_eco ECO_STEPS="$(ECO_STEPS)" ECO_HOLD_MARGIN=15 ECO_ROUTE=full \
+	  $(OPENROAD_ECO) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_3_eco.log
+	test -f $(BUILD)/5_eco_grt.odb
+	DRT_FROM=5_eco_grt DRT_STAGE=5_eco $(OPENROAD_ECO_ROUTE) flow/detail_route.tcl 2>&1 \
+	  | tee $(BUILD)/logs/5_4_eco_route.log
 	test -f $@
 
 # final database, DEF, netlists, abstract and parasitics, then timing in both

@@ -45,6 +45,10 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators
+set slew_report $build_dir/reports/${eco_stage}_slew_before.rpt
+sta::redirect_file_begin $slew_report
+report_check_types -max_slew -violators
+sta::redirect_file_end
 
 # The resizer estimates the nets it changes with the incremental global
 # route, and keeps the extracted parasitics of the others.
@@ -138,27 +142,75 @@ if {"clock" in $steps} {
   source $flow_dir/clock_trim.tcl
   trim_round
 }
+source $flow_dir/clock_lib.tcl
+source $flow_dir/eco_steps.tcl
+set hold_margin 5
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
+if {"leaves" in $steps} {
+  eco_rehome_late_sinks 45 30
+  eco_reparent_leaves 60 20
+  eco_split_leaves 60 15
+}
+if {"drivers" in $steps} {
+  eco_repeat_far_nets $slew_report 10
+}
+if {"split" in $steps} {
+  eco_split_hold_chains $hold_margin 50
+}
 if {"design" in $steps} {
   repair_design
 }
 # A net whose global route reaches only some of its pins stops the
-# resizer (RSZ-0074, on the third pass), so such a repair runs again with
-# the changed nets estimated from placement.
+# resizer (RSZ-0074). On the third pass that net (u_fill_in/_0585_) lay on
+# the paths of 117 setup misses, from the warp address unit into the fill
+# stream, and the repair then ran on placement estimates and saw 25 misses
+# instead of 137. The net named in the message is therefore connected
+# again, which has the incremental global route make it anew, and the repair
+# runs again; placement estimates remain the last resort.
 proc eco_repair {args} {
-  if {[catch {repair_timing {*}$args} message]} {
-    utl::warn FLW 165 "repair_timing $args stopped ($message), again with placement estimates"
-    est::set_parasitics_src placement
-    repair_timing {*}$args
+  set block [ord::get_db_block]
+  for {set attempt 0} {$attempt < 8} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {repair_timing {*}$args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![regexp {RSZ-0074\][^\n]* net '([^']+)'} $output -> name]} {
+      break
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      utl::warn FLW 267 "net $name of RSZ-0074 not found"
+      break
+    }
+    set load {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        set load $iterm
+        break
+      }
+    }
+    if {$load eq {}} {
+      break
+    }
+    $load disconnect
+    $load connect $net
+    utl::warn FLW 268 "repair_timing $args stopped (RSZ-0074) on $name; its global route is made again"
   }
+  utl::warn FLW 165 "repair_timing $args stopped ($message), again with placement estimates"
+  est::set_parasitics_src placement
+  repair_timing {*}$args
 }
 if {"setup" in $steps} {
   eco_repair -setup -setup_margin 0 -sequence "sizeup,swap,buffer"
 }
 if {"hold" in $steps} {
-  set hold_margin 5
-  if {[info exists ::env(ECO_HOLD_MARGIN)]} {
-    set hold_margin $::env(ECO_HOLD_MARGIN)
-  }
   eco_repair -hold -hold_margin $hold_margin
 }
 
@@ -248,6 +300,47 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental -allow_congestion
+
+# ECO_ROUTE=full: every wire goes and the whole block is routed again from
+# its guides by flow/detail_route.tcl, since the router does not keep the
+# corner spacing of M2 and M3 against wires that it holds (second pass: 29
+# markers at sign-off). The guides of unchanged nets are those of the
+# global route, and the changed nets got theirs just now.
+if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "full"} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  # pin access is found again for every cell (see flow/eco_route.tcl)
+  set masters {}
+  set access_indices 0
+  foreach inst [$block getInsts] {
+    dict set masters [[$inst getMaster] getName] [$inst getMaster]
+    set access_indices [expr {max($access_indices, [$inst getPinAccessIdx] + 1)}]
+    $inst setPinAccessIdx -1
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+  }
+  dict for {name master} $masters {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for {set index 0} {$index < $access_indices} {incr index} {
+          $mpin clearPinAccess $index
+        }
+      }
+    }
+  }
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
+  utl::info FLW 262 "$destroyed wires destroyed for a full detailed route"
+  write_db $build_dir/${eco_stage}_grt.odb
+  exit
+}
 
 set eco_nets [dict keys $touched]
 set eco_cells $changed_cells
