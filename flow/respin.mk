@@ -9,9 +9,6 @@ BUILD_B ?= $(BUILD)_b
 RESPIN_BASE ?= $(BUILD)/6_final.odb
 BASE_RTL ?=
 SIGNOFF_B_OUT ?= build/signoff/kafue_corr_b
-# the rounds after the respin route again the nets of the cells within this
-# many um of each corner-spacing marker
-ECO_RADIUS ?= 2
 
 BASE_DEF = $(basename $(RESPIN_BASE)).def
 BASE_GDS = $(basename $(RESPIN_BASE)).gds
@@ -67,15 +64,13 @@ b-views: $(RESPIN_BASE)
 respin: b-synth b-final b-views
 
 # respin on the base's final database, in the ECO's thread count
-settings_5_respin.odb = ECO_RADIUS=$(ECO_RADIUS)
 $(HASH)/5_respin.odb.sha: flow/respin.tcl flow/respin_lib.tcl flow/eco_route.tcl flow/respin_markers.tcl \
 	flow/eco_reroute.tcl eco/find_nets.py $(SETUP) \
 	$(RESPIN_BASE) FORCE
 	+@$(if $(shell $(hash_inputs)),,rm -f $@.new; false)
 
 # The router does not keep corner spacing against held wires: up to two
-# rounds route the nets of each marker, and of the cells around it, again
-# (flow/eco_reroute.tcl). The
+# rounds route the nets of each marker again (flow/eco_reroute.tcl). The
 # respin's own checks look for markers once more afterwards.
 $(BUILD)/5_respin.odb: $(HASH)/5_respin.odb.sha
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -88,7 +83,7 @@ $(BUILD)/5_respin.odb: $(HASH)/5_respin.odb.sha
 	    || { tail -5 $(BUILD)/logs/5_respin_markers_$$round.log; exit 1; }; \
 	  head -1 $(BUILD)/reports/5_respin_markers.txt; \
 	  cp $(BUILD)/reports/5_respin_markers.txt $(BUILD)/reports/5_respin_markers_$$round.txt; \
-	  ECO_FROM=5_respin ECO_STAGE=5_respin ECO_RADIUS=$(ECO_RADIUS) ECO_MARKERS=$(BUILD)/reports/5_respin_markers_$$round.txt \
+	  ECO_FROM=5_respin ECO_STAGE=5_respin ECO_MARKERS=$(BUILD)/reports/5_respin_markers_$$round.txt \
 	    $(OPENROAD_ECO) flow/eco_reroute.tcl > $(BUILD)/logs/5_respin_reroute_$$round.log 2>&1 \
 	    || { tail -5 $(BUILD)/logs/5_respin_reroute_$$round.log; exit 1; }; \
 	done
