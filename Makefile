@@ -49,7 +49,7 @@ SETUP = flow/setup.tcl constraints/kafue_corr_func.sdc
 HASH = $(BUILD)/hash
 HASHED = 1_synth.v 2_1_floorplan.odb 2_floorplan.odb reports/2_floorplan_cells.txt \
 	3_1_place_gp.odb 3_place.odb reports/3_place_cells.txt reports/3_place_timing.txt \
-	4_1_cts_gates.odb 4_cts.odb reports/4_cts_clock.txt 5_1_grt.odb 5_route.odb 5_eco.odb \
+	4_1_cts_gates.odb 4_cts.odb reports/4_cts_clock.txt 5_1_grt.odb 5_route.odb 5_eco.odb 5_eco2.odb \
 	6_final.odb reports/6_final_timing.txt 6_final.gds views/kafue_corr_slow.lib views/kafue_corr_fast.lib
 
 hash_inputs = { test -d $(HASH) || test -z "$$(ls $(BUILD)/1_synth.v $(BUILD)/*.odb 2> /dev/null)" \
@@ -196,6 +196,19 @@ $(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(HASH)/5_eco.odb.sha
 	test -f $(BUILD)/5_eco_grt.odb
 	DRT_FROM=5_eco_grt DRT_STAGE=5_eco $(OPENROAD_ECO_ROUTE) flow/detail_route.tcl 2>&1 \
 	  | tee $(BUILD)/logs/5_4_eco_route.log
+	test -f $@
+
+# A second round on the first's routed database, setup and hold only, with a
+# setup margin for the full route that follows.
+ECO2_STEPS ?= setup hold
+settings_5_eco2.odb = ECO_STEPS=$(ECO2_STEPS) ECO_HOLD_MARGIN=15 ECO_SETUP_MARGIN=10 ECO_ROUTE=full
+$(HASH)/5_eco2.odb.sha: flow/eco.tcl flow/eco_steps.tcl flow/clock_lib.tcl flow/detail_route.tcl $(SETUP) $(HASH)/5_eco.odb.built
+$(BUILD)/5_eco2.odb: $(BUILD)/5_eco.odb $(HASH)/5_eco2.odb.sha
+	ECO_FROM=5_eco ECO_STAGE=5_eco2 ECO_STEPS="$(ECO2_STEPS)" ECO_HOLD_MARGIN=15 ECO_SETUP_MARGIN=10 ECO_ROUTE=full \
+	  $(OPENROAD_ECO) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_5_eco2.log
+	test -f $(BUILD)/5_eco2_grt.odb
+	DRT_FROM=5_eco2_grt DRT_STAGE=5_eco2 $(OPENROAD_ECO_ROUTE) flow/detail_route.tcl 2>&1 \
+	  | tee $(BUILD)/logs/5_6_eco2_route.log
 	test -f $@
 
 # final database, DEF, netlists, abstract and parasitics, then timing in both

@@ -208,7 +208,11 @@ proc eco_repair {args} {
   repair_timing {*}$args
 }
 if {"setup" in $steps} {
-  eco_repair -setup -setup_margin 0 -sequence "sizeup,swap,buffer"
+  set setup_margin 0
+  if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+    set setup_margin $::env(ECO_SETUP_MARGIN)
+  }
+  eco_repair -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer"
 }
 if {"hold" in $steps} {
   eco_repair -hold -hold_margin $hold_margin
