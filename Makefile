@@ -49,7 +49,7 @@ SETUP = flow/setup.tcl constraints/kafue_corr_func.sdc
 HASH = $(BUILD)/hash
 HASHED = 1_synth.v 2_1_floorplan.odb 2_floorplan.odb reports/2_floorplan_cells.txt \
 	3_1_place_gp.odb 3_place.odb reports/3_place_cells.txt reports/3_place_timing.txt \
-	4_1_cts_gates.odb 4_cts.odb reports/4_cts_clock.txt 5_1_grt.odb 5_route.odb 5_eco.odb 5_eco2.odb \
+	4_1_cts_gates.odb 4_cts.odb reports/4_cts_clock.txt 5_1_grt.odb 5_route.odb 5_eco.odb 5_eco2.odb 5_eco3.odb \
 	6_final.odb reports/6_final_timing.txt 6_final.gds views/kafue_corr_slow.lib views/kafue_corr_fast.lib
 
 hash_inputs = { test -d $(HASH) || test -z "$$(ls $(BUILD)/1_synth.v $(BUILD)/*.odb 2> /dev/null)" \
@@ -177,8 +177,10 @@ $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(HASH)/5_route.odb.sha
 # on the third pass and the fill stream's paths into them went from -56.9 to
 # -135.3 ps, so it is not part of the stage. The result is routed again in
 # full from its guides: the router does not keep corner spacing against the
-# wires it holds (second pass: 29 markers at sign-off).
-FINAL_FROM ?= 5_route
+# wires it holds (second pass: 29 markers at sign-off). A second round
+# (5_eco2) repairs what the first's route left, and the final stage reads it
+# (record Fourth pass).
+FINAL_FROM ?= 5_eco3
 export FINAL_FROM
 
 eco: $(BUILD)/5_eco.odb
@@ -210,6 +212,25 @@ $(BUILD)/5_eco2.odb: $(BUILD)/5_eco.odb $(HASH)/5_eco2.odb.sha
 	DRT_FROM=5_eco2_grt DRT_STAGE=5_eco2 $(OPENROAD_ECO_ROUTE) flow/detail_route.tcl 2>&1 \
 	  | tee $(BUILD)/logs/5_6_eco2_route.log
 	test -f $@
+
+# The last fixes by name (flow/eco_last.txt), routing only the changed nets,
+# with up to four rounds against corner-spacing markers as in the respin.
+$(HASH)/5_eco3.odb.sha: flow/eco_last.tcl flow/eco_last.txt flow/eco_route.tcl flow/eco_reroute.tcl \
+	flow/respin_markers.tcl flow/respin_lib.tcl $(SETUP) $(HASH)/5_eco2.odb.built
+$(BUILD)/5_eco3.odb: $(BUILD)/5_eco2.odb $(HASH)/5_eco3.odb.sha
+	rm -f $@
+	ECO_FROM=5_eco2 ECO_STAGE=5_eco3 $(OPENROAD_ECO) flow/eco_last.tcl 2>&1 | tee $(BUILD)/logs/5_7_eco3.log
+	test -f $@
+	for round in 1 2 3 4; do \
+	  MARKER_STAGE=5_eco3 $(OPENROAD) flow/respin_markers.tcl > $(BUILD)/logs/5_eco3_markers_$$round.log 2>&1 && break; \
+	  grep -q FLW-0217 $(BUILD)/logs/5_eco3_markers_$$round.log \
+	    || { tail -5 $(BUILD)/logs/5_eco3_markers_$$round.log; exit 1; }; \
+	  head -1 $(BUILD)/reports/5_eco3_markers.txt; \
+	  cp $(BUILD)/reports/5_eco3_markers.txt $(BUILD)/reports/5_eco3_markers_$$round.txt; \
+	  ECO_FROM=5_eco3 ECO_STAGE=5_eco3 ECO_MARKERS=$(BUILD)/reports/5_eco3_markers_$$round.txt \
+	    $(OPENROAD_ECO) flow/eco_reroute.tcl > $(BUILD)/logs/5_eco3_reroute_$$round.log 2>&1 \
+	    || { tail -5 $(BUILD)/logs/5_eco3_reroute_$$round.log; exit 1; }; \
+	done
 
 # final database, DEF, netlists, abstract and parasitics, then timing in both
 # modes and both states of the rounding ties

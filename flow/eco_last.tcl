@@ -1,0 +1,132 @@
+# The last fixes on the routed database, each named in flow/eco_last.txt
+# from sign-off's reports (record Fourth pass). A line "buffer PIN CELL
+# near|half" puts a new CELL in front of PIN alone, fed from PIN's net, next
+# to PIN's cell (near, for hold) or half-way from the net's driver (half, for
+# a long wire's slew). Every other cell is locked while the new ones are
+# legalised, and only the nets that change are routed (flow/eco_route.tcl),
+# with the rounds against corner-spacing markers after it, as in the respin.
+source [file join [file dirname [info script]] setup.tcl]
+
+set eco_from $::env(ECO_FROM)
+set eco_stage $::env(ECO_STAGE)
+set ::clock_tree_built 1
+load_stage $eco_from.odb
+set block [ord::get_db_block]
+remove_fillers
+
+set stream [open $flow_dir/eco_last.txt]
+set lines [split [read $stream] \n]
+close $stream
+set touched {}
+set new_cells {}
+set index 0
+foreach line $lines {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  if {[llength $line] != 4 || [lindex $line 0] ne "buffer" || [lindex $line 3] ni {near half}} {
+    utl::error FLW 275 "unparsed line of flow/eco_last.txt: $line"
+  }
+  lassign $line -> pin_name cell_name where
+  set slash [string last / $pin_name]
+  set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    # the database keeps the brackets of bus names escaped
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    utl::error FLW 276 "no cell for $pin_name"
+  }
+  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  set master [[ord::get_db] findMaster $cell_name]
+  if {$iterm eq "NULL" || $master eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 277 "no pin $pin_name on a net, or no cell $cell_name"
+  }
+  set net [$iterm getNet]
+  set driver {}
+  foreach other [$net getITerms] {
+    if {[$other getIoType] eq "OUTPUT"} {
+      set driver $other
+    }
+  }
+  if {$driver eq {}} {
+    utl::error FLW 278 "the net of $pin_name has no driving cell"
+  }
+  lassign [$iterm getAvgXY] ok x y
+  if {$where eq "half"} {
+    lassign [$driver getAvgXY] ok dx dy
+    set x [expr {($x + $dx) / 2}]
+    set y [expr {($y + $dy) / 2}]
+  }
+  set buffer [odb::dbInst_create $block $master eco_last_$index]
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+  $buffer setPlacementStatus PLACED
+  set new_net [odb::dbNet_create $block eco_last_net_$index]
+  $iterm disconnect
+  $iterm connect $new_net
+  set input {}
+  set output {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$mterm getIoType] eq "INPUT"} {
+      set input [$mterm getName]
+    } elseif {[$mterm getIoType] eq "OUTPUT"} {
+      set output [$mterm getName]
+    }
+  }
+  [$buffer findITerm $input] connect $net
+  [$buffer findITerm $output] connect $new_net
+  foreach changed [list $net $new_net] {
+    if {[$changed getWire] ne "NULL"} {
+      odb::dbWire_destroy [$changed getWire]
+    }
+    dict set touched [$changed getName] $changed
+  }
+  lappend new_cells eco_last_$index
+  utl::info FLW 279 "eco_last_$index ($cell_name, $where) in front of $pin_name, fed from [$net getName]"
+  incr index
+}
+if {$index == 0} {
+  utl::error FLW 280 "flow/eco_last.txt names no fix"
+}
+
+# only the new cells move
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $new_cells} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach name $new_cells {
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+
+set eco_nets [dict keys $touched]
+set eco_cells $new_cells
+source [file join [file dirname [info script]] eco_route.tcl]
+set stream [open $build_dir/reports/${eco_stage}_nets.txt w]
+puts $stream [join [lsort [dict keys $routed]] \n]
+close $stream
+if {[check_antennas -report_file $build_dir/reports/${eco_stage}_antennas.rpt] > 0} {
+  utl::error FLW 281 "antenna violations on the routed nets, see reports/${eco_stage}_antennas.rpt"
+}
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+write_db $build_dir/$eco_stage.odb
