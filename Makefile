@@ -183,7 +183,7 @@ $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(HASH)/5_route.odb.sha
 FINAL_FROM ?= 5_eco3
 export FINAL_FROM
 
-eco: $(BUILD)/5_eco.odb
+eco: $(BUILD)/5_eco3.odb
 
 # leaves: leaf buffers far from their parent or sinks far from their leaf;
 # drivers: buffers far from the loads of a net over the slew limit; split:

@@ -66,7 +66,7 @@ that uncertainty. Cells and nets carry 5% derates, early and late, and the
 macros 10%.
 
 Each clock has its own tree, built from its pin (specification, Clock trees).
-The insertion delays of the third pass are given in 'Figures'. The Liberty
+The insertion delays of the third and fourth passes are given in 'Figures'. The Liberty
 views carry them as minimum and maximum clock tree path arcs on ``clk`` and
 ``axil_clk`` for the NPU's clock balancing.
 
@@ -128,7 +128,7 @@ Every register is a scan flop, the spare flops included. There are 16
 chains: chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, chains 0 to 14
 on ``clk`` and chain 15 on ``axil_clk``. ASAP7's scan flop has only an
 inverting output, so a chain with an odd number of flops delivers the inverse
-of what was shifted in. The lengths below are those of the third pass's final
+of what was shifted in. The lengths below are those of the fourth pass's final
 netlist, where a shift simulation passed on all 16 chains.
 
 ===========================================  ========  ========  ============
@@ -223,23 +223,27 @@ power therefore rests on that view and is an estimate: the slack of paths
 through the macros, the power, and the static drop computed from the power. The worst setup and
 hold paths of the first pass do not pass through a macro.
 
-The second pass's figures come from its sign-off run at commit 75d26f8 and
-from ``make clock-report`` on its final SPEF (run record 'Second pass'), those
-of the third pass, the RTL that this reference describes, from its sign-off
-run at commit 192dc39 and the same report (run record 'Third pass'). Neither
-is signed off. Power and the drop rest on the typical-only SRAM views and are
-estimates.
+The third pass's figures come from its sign-off run at commit 192dc39 and
+from ``make clock-report`` on its final SPEF (run record 'Third pass'), those
+of the fourth pass, the repair of the third pass's routed database and the
+block as delivered, from its sign-off run with the configuration of 5b092ca
+and ``make clock-report`` on the SPEF of its second repair round, which the
+last two buffers do not touch (run record 'Fourth pass'). The fourth pass
+passes every check of sign-off's base configuration; the B stepping was built
+on its second repair round. Power and the drop rest on the typical-only SRAM
+views and are estimates.
 
 ===============================  ======================================  ======================================
-figure                           second pass                             third pass
+figure                           third pass                              fourth pass
 ===============================  ======================================  ======================================
-``clk`` insertion delay          479.1 to 666.4 ps, mean 536.2 ps        461.8 to 574.6 ps, mean 512.3 ps
-``axil_clk`` insertion delay     503.0 to 512.5 ps, mean 507.2 ps        477.3 to 489.4 ps, mean 484.2 ps
-setup slack, slow corner         -56.0 ps                                -56.9 ps
-hold slack, worst corner         -51.7 ps (fast corner)                  -19.2 ps (fast corner)
-power, sign-off workload         145.5 mW (estimate)                     145.9 mW (estimate)
-static drop, budget 21 mV (3%)   1.63% on ``VDD``, 1.66% on ``VSS``      1.51% on ``VDD``, 1.54% on ``VSS``
+``clk`` insertion delay          461.8 to 574.6 ps, mean 512.3 ps        462.3 to 571.6 ps, mean 511.9 ps
+``axil_clk`` insertion delay     477.3 to 489.4 ps, mean 484.2 ps        477.4 to 489.0 ps, mean 483.9 ps
+setup slack, slow corner         -56.9 ps                                +0.22 ps
+hold slack, worst corner         -19.2 ps (fast corner)                  +9.1 ps (fast corner)
+power, sign-off workload         145.9 mW (estimate)                     146.0 mW (estimate)
+static drop, budget 21 mV (3%)   1.51% on ``VDD``, 1.54% on ``VSS``      1.51% on ``VDD``, 1.54% on ``VSS``
                                  (estimate)                              (estimate)
-layer XOR, B against A           \-                                      11 routing and via layers, no base layer
-spare cells used, B stepping     \-                                      18 cells in 7 of 38 clusters
+layer XOR, B against A           11 routing and via layers, no base      11 routing and via layers, no base
+                                 layer                                   layer (second repair round)
+spare cells used, B stepping     18 cells in 7 of 38 clusters            18 cells in 7 of 38 clusters
 ===============================  ======================================  ======================================
