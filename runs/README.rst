@@ -36,6 +36,10 @@ record                     commit   stage      WNS (ps)  TNS (ps)  hold (ps)  ov
 16_third_pass, droute      9e37335  final      -56.9     -1,992    -19.2      0         0        \-            \-
 16_third_pass, sign-off    192dc39  sign-off   -56.9     \-        -19.2      0         pass     71,918        9,192
 17_respin, B sign-off      fe0632e  sign-off   -56.9     \-        -19.2      0         7 route  71,918        \-
+18_fourth_pass, round 1    8cbe5fd  final      -30.9     -36       -0.5       \-        0        \-            \-
+18_fourth_pass, round 2    2a1f7f7  sign-off   +0.3      \-        -1.2       \-        pass     73,299        9,297
+18_fourth_pass, last       e2cb1e5  sign-off   +0.2      \-        +9.1       \-        pass     73,301        9,297
+18_fourth_pass, B          e230f44  sign-off   +0.3      \-        -1.2       \-        1 route  \-            \-
 =========================  =======  =========  ========  ========  =========  ========  =======  ============  ==========
 
 Area is that of the standard cells, taps and macros, except in the last two
@@ -72,3 +76,9 @@ of FF, its worst corner.
 Row 17 is the B stepping built on the third pass's signed database and
 signed off on its own; its DRC column counts the corner-spacing markers of
 sign-off's routing check.
+
+Rows 18 are the repair of the third pass's routed database at the causes
+that sign-off reported (record Fourth pass): the first round timed by
+``make final``, its DRC the router's count after routing the block again;
+the second round and the last fixes by name signed off in full; and the B
+stepping built on the second round's database.

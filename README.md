@@ -9,33 +9,39 @@ partition in ASAP7 with 18 SRAM macros, clocked at 943 ps.
 
 ![routed layout](doc/layout_routed.png)
 
-The picture is the routed layout of the signed database of the third pass
-(RTL of commit ba93efa, flow scripts of ba93efa through the tree stage and of
-9e37335 for routing, final stage from the routed database), with units
-coloured and the supply grid left out, drawn by `flow/routed_picture.tcl`.
+The picture is the routed layout of the fourth pass's second repair round
+(RTL of ba93efa, the third pass's stages through routing, then the repair
+rounds of `make eco` with the scripts of 2a1f7f7), with units coloured and
+the supply grid left out, drawn by `flow/routed_picture.tcl`.
 `doc/layout.png` is the placement of the same run (`flow/picture.tcl`), and
-`runs/clock_tree.png` its clock trees on the final database
+`runs/clock_tree.png` its clock trees on the same database
 (`flow/clock_picture.tcl`).
 
 ## Status
 
-The design is **not signed off**. A third full pass ran on the RTL of
-ba93efa, which makes frames of 2046 to 2048 rows work, with slew repair on
-global-route parasitics and clock trims on the wires of the last global
-route. `signoff run` in full on its routed database at commit 192dc39
-(`--record`) gave **SIGNOFF OPEN**: 25 checks pass, `rtl`, `equiv`, `lvs`,
-`drc`, `routing`, `ir` and `gatesim` among them, and three rows stay open in
-`signoff/pending`: setup -56.9 ps (135 endpoints on the fill stream's paths
-into the tile-cache macros) and hold -19.2 ps at FF; port skew and clock pin
-slew at three spare flops only (2 of 714 port registers over, against 229
-of 713 in the second pass); and 31 pins over the slew limit, 27 of them on
-one scan-enable net (record Third pass). The repair on the routed database
-now leaves no net open, but its router does not keep corner spacing against
-the wires it holds, so the signed database is the one before it.
+The base (A stepping) is **signed off**: `signoff run` in full on the
+fourth pass's final database gave **SIGNOFF PASS** (29 checks pass, 5 not
+applicable), with the configuration and pending list of e2cb1e5, and
+`scripts/check_figures.py` passes on it. The B stepping is not signed off,
+so the design as a whole is not, and release 1.0 is not made. The fourth pass repaired the third pass's
+routed database (RTL of ba93efa) at the causes that sign-off's reports gave,
+and routed it again in full: a first round of steps (late clock sinks moved
+to leaves at the mean, leaves fed closer to their parents, repeaters on far
+nets, loads taken off shared hold-buffer chains, setup and hold repair), a
+second round of setup and hold repair, and a last stage that buffers two
+pins by name (record Fourth pass). `signoff run` in full on the second
+round (`--record`) gave 25 passing checks and every clock check passed:
+setup +0.25 ps, hold -1.2 ps at FF on one scan input, and one pin at
+320.13 ps of slew against 320. The last stage buffers exactly those two
+pins; on its database sign-off reported setup +0.22 ps at SS, hold +9.1 ps at
+FF and no pin over the slew limit, first with the two rows still pending
+(`--record`, the figures of `runs/signoff.csv`) and then, with them removed,
+SIGNOFF PASS, `record` included. It was not run from a clean checkout in one
+piece (Known weaknesses).
 
-The B stepping was built from that database by `make respin` (4 and 17
-cells, 40 nets routed, two rounds against corner-spacing markers) and
-signed off separately (`signoff/kafue_corr_b.toml`); see below.
+The B stepping was rebuilt on the second round's database by `make respin`
+(4 and 17 cells, four rounds against corner-spacing markers) and signed off
+separately (`signoff/kafue_corr_b.toml`); see below.
 
 | item | state |
 | --- | --- |
@@ -43,66 +49,74 @@ signed off separately (`signoff/kafue_corr_b.toml`); see below.
 | reference model and testbench | 12 listed runs pass; 7 mutants survive, 3 of them proved equivalent; `tests/long_levels.sh` (in `make ci`) runs the long level at heights 2045 to 2048 and width 2048 |
 | RTL | frozen at c10d071, with the register-bit change of c94589c for the `rtl` check and the frame-height fix of ba93efa (specification, RTL freeze) |
 | synthesis, floorplan, grid, scan, spares, placement | run; outline fixed at 322.704 x 151.2 um; macro grids on M5 to M7 |
-| clock trees | trunks from the register trees' root buffers, balanced on the estimate and trimmed on global-route wires, last after the final full route; skew 112.8 ps on the final SPEF (187.3 in the second pass) |
+| clock trees | trunks from the register trees' root buffers, balanced on the estimate and trimmed on global-route wires, last after the final full route, then mended on extracted wires by the repair (late sinks, far leaves); skew 109.3 ps on the final SPEF of the second repair round (112.8 in the third pass), every clock check of sign-off passes |
 | global and detailed routing | no overflow, 0 violations |
-| repair on the routed database | `make eco`: setup and hold on extracted wires, routing only the nets it changed and nets that lost their wire; leaves corner-spacing markers against held wires, and stopped on the third pass with 25 router violations left (Known weaknesses) |
+| repair on the routed database | `make eco`: steps at the causes and setup and hold repair on extracted wires, then the whole block routed again from its guides (5_eco, 5_eco2); the last fixes by name route only their nets, with marker rounds (5_eco3); 0 router violations, sign-off's `routing` and `drc` pass on the second round |
 | final stage, GDS, views | run; Liberty for both corners, each in a session of its own, LEF, netlist, SPEF, and a stand-alone SDC for each mode and corner |
-| full `signoff run` | SIGNOFF OPEN at 192dc39: 25 checks pass, three open rows in `signoff/pending` (slack, clocks, electrical) |
-| metal-only respin (B stepping) | `make respin`, `make b-checks`, `make signoff-b`; built on the third pass's routed database; see B stepping below |
+| full `signoff run` | second repair round: 25 checks pass, `clocks` among them; open slack (hold -1.2 ps, one endpoint) and electrical (one pin 0.13 ps over); last fixes by name: **SIGNOFF PASS**, 29 checks |
+| metal-only respin (B stepping) | `make respin`, `make b-checks`, `make signoff-b`; built on the second repair round's database; see B stepping below |
 
 ## Results
 
 Figures from the full sign-off run are sign-off's own; the others come from
 the stage reports named in the last column, each recorded in `runs/` with its
-commit. The flow run is the third pass (record Third pass): the RTL of
-ba93efa, the scripts of ba93efa through the tree stage, of 9e37335 for the
-global and detailed route, the final stage and views from the routed
-database, and the sign-off run at 192dc39; the bench and coverage are those
-of the sign-off run.
+commit. The flow run is the fourth pass (record Fourth pass): the third
+pass's stages through routing (RTL of ba93efa, scripts of ba93efa through
+the tree stage and of 9e37335 for routing), the repair rounds on the routed
+database with the scripts of 8cbe5fd and 2a1f7f7, the last fixes by name of
+5b092ca, and the sign-off runs with the configuration of 5b092ca (first run
+`--record`); the bench and coverage are those of the sign-off run.
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS with 5% derates | 943 ps, WNS >= 0 | -56.9 ps (135 endpoints, TNS -1.99 ns) at sign-off; +18.4 ps at placement, +1.4 ps after the clock tree, -114.4 ps on global-route parasitics; the second pass's repaired database reached -42.6 ps at sign-off but was not signed off (corner spacing) | `signoff run`; record Third pass |
-| hold | WNS >= 0 | -19.2 ps at FF (43 endpoints), -10.7 ps at TT, -8.8 ps at SS | `signoff run` |
-| AXI4-Lite clock | 1,886 ps | +463.0 ps setup on the routed database | `make final` |
-| clock trees | targets in the specification (Clock trees) | on extracted parasitics: clk 461.8 to 574.6 ps (mean 512.3, skew 112.8), axil_clk 477.3 to 489.4 ps, means 28.1 ps apart; port registers within 47.2 ps of the mean except two spare flops (61 ps); clock pin slew 107 ps at three spare flops against 60 | `make clock-report`, `signoff run` |
+| core clock, setup at SS with 5% derates | 943 ps, WNS >= 0 | +0.22 ps at sign-off (+127.6 ps at TT); -56.9 ps on 135 endpoints in the third pass | `signoff run`; record Fourth pass |
+| hold | WNS >= 0 | +9.1 ps at FF, +15.6 ps at TT, +14.8 ps at SS | `signoff run` |
+| AXI4-Lite clock | 1,886 ps | +462.1 ps setup on the final database | `make final` |
+| clock trees | targets in the specification (Clock trees) | on extracted parasitics: clk 462.3 to 571.6 ps (mean 511.9, skew 109.3), axil_clk 477.4 to 489.0 ps, means 28.0 ps apart (second repair round); at sign-off port registers within 44.3 ps of the mean against 47.2, clock pin slew 51.6 ps at TT against 60, skew 93.6 ps | `make clock-report`, `signoff run` |
 | throughput | 7 x 16 / M cycles a vector | 28.0 at M = 4, the locked 28 | bench `workload`, `scripts/check_figures.py` |
 | latency, first beat after the completing beat | <= 36 cycles | 26 (worst of 12 runs) | `signoff run`, `scripts/check_figures.py` |
-| placed cells | about 48,000 | 71,918 routed (57,336 logic cells) | `make check-targets`, `signoff run` |
-| SLVT share of cells | <= 28% | 22.7% routed | `make check-targets` |
-| spare cells | >= 2% of cell area, every cell within 30 um | 2.19% routed; worst cell 27.9 um from a cluster | `make check-targets` |
-| outline | fixed, die at most 48,800 um2 | die 322.704 x 151.2 um (48,792.8 um2), core 318.384 x 146.88 um, 51.0% utilisation routed | `make check-floorplan`, `signoff run` |
-| scan | 16 chains, 15 on clk within 10% | all 16 shift correctly on the final netlist | `scripts/scan_shift.sh` |
-| routing layers | M1 to M7, M8 and M9 for power | signal routing on M2 to M7, no overflow, 0 violations after detailed routing, 643,690 um | `signoff run` |
+| placed cells | about 48,000 | 73,301 routed (57,336 logic cells) | `signoff run` |
+| SLVT share of cells | <= 28% | 22.3% routed | `make check-targets CHECK_STAGE=6_final` |
+| spare cells | >= 2% of cell area, every cell within 30 um | 2.17% routed; worst cell 27.9 um from a cluster | `make check-targets CHECK_STAGE=6_final` |
+| outline | fixed, die at most 48,800 um2 | die 322.704 x 151.2 um (48,792.8 um2), core 318.384 x 146.88 um, 51.2% utilisation routed | `make check-floorplan`, `signoff run` |
+| scan | 16 chains, 15 on clk within 10% | all 16 shift correctly on the final netlist (6,022 scan flops) | `make scan-shift` |
+| routing layers | M1 to M7, M8 and M9 for power | signal routing on M2 to M7, 0 violations, 644,780 um | `signoff run` |
 | DRC, LVS, antennas | clean | drc, lvs and routing pass (ASAP7 has no LVS deck, so pins are traced); the kit gives no antenna rules to sign-off, and the router's own check found none | `signoff run` |
 | mutants | 85% of 30, 70% of 20 in control | pass (90%, 80%) | `signoff run` |
 | coverage of the RTL | 90% of lines and branches | 99.9% and 99.8% | `signoff run` |
 | static IR drop | <= 3% per rail | 1.54% (10.8 mV) | `signoff run`, record Power grid over the macros |
-| power | measured | 145.9 mW on the workload, 120.0 mW of it in the macros (typical-only SRAM views, an estimate) | `signoff run` |
+| power | measured | 146.0 mW on the workload, 120.0 mW of it in the macros (typical-only SRAM views, an estimate) | `signoff run` |
 | I/O budgets | 380 / 330 / 900 ps | in the SDC, and as numbers in the hand-off SDC of each mode and corner; timed in the sign-off run's slack | `signoff run`, `make views` |
 
 ## B stepping
 
 The metal-only respin (specification, B stepping) was built by `make respin`
-from the third pass's signed database, with the scripts of 192dc39 (record
-B-stepping respin on the third pass). Its own checks (`make b-checks`):
+from the fourth pass's second repair round (the database signed off just
+before the last fixes by name), with the scripts of e230f44 (record Fourth
+pass). The base of record then took two more buffers in that last stage;
+the B stepping was not rebuilt on it in this run. Its own checks
+(`make b-checks`):
 
 | check | result |
 | --- | --- |
 | gates a change, at most 30 | rounding 4, clamp flag 17 |
-| cells added, removed, moved or resized; clock nets changed | none of 813,450; none of 1,685 |
+| cells added, removed, moved or resized; clock nets changed | none of 811,298; none of 1,705 |
 | changed cones against the RTL functions | pass (19 of 19 coordinate flops, 4,096 vectors for the flag and its read) |
 | layer XOR against the base GDS | 11 routing and via layers differ (M1 to M6, V1 to V5), no base layer |
 | spare cells used | 18 in 7 of 38 clusters (`runs/spare_map_b.rst`) |
-| corner-spacing markers around the routed nets | 6 after two reroute rounds (13 before): fails |
+| corner-spacing markers around the routed nets | 1 after four reroute rounds (7, 3, 5, 2 before them), against a held clock net: fails |
 
-`signoff run signoff/kafue_corr_b.toml` in full at fe0632e gave **SIGNOFF
-OPEN**: 24 checks pass, `frozen` (base layers, placement, clock trees, pins
-and outline against the base database), `equiv` against the patched RTL,
-`lvs` and the port-level bench among them. Open: `routing` and `drc` (7
-corner-spacing markers between rerouted and held wires, 2 in the deck's
-windows), and slack, clocks and electrical as in the base. Release 1.0 is
-not made, since neither stepping is signed off.
+`signoff run signoff/kafue_corr_b.toml` in full on it (`--record`):
+24 checks pass, `frozen` (base layers, placement, clock trees, pins and
+outline against the second round's database), `equiv` against the patched
+RTL, `lvs`, `drc`, `clocks` and the port-level bench among them. Open:
+`routing` (the one corner-spacing marker above, between a rerouted net and
+a held clock net), and `slack` and `electrical` with the second round's two
+misses (hold -1.2 ps, one pin 0.13 ps over the slew limit), which the last
+fixes by name mend in the base but which the B stepping, built before them,
+still carries. `drc` and `clocks` were reported failed only because their
+pending rows had nothing under them; the rows are gone. Release 1.0 is not
+made: the B stepping is not signed off.
 
 ## Known weaknesses
 
@@ -118,27 +132,37 @@ not made, since neither stepping is signed off.
 - Strips of four columns or fewer run slower than one pixel every 28 cycles,
   because the fill stream of 112 beats a row serves so few pixels.
 - The clock balance made on one set of parasitics does not hold on the next.
-  The global route's trims now follow its last full route (within 13 ps on
-  its own parasitics in the third pass), but the routed wires differ again.
-  The trim on the extracted wires of the routed design (`ECO_STEPS=clock`)
-  runs since its crash was traced to a duplicate pad name, and on the second
-  pass it brought the gated branches within 29 ps and the clocks' means
-  within 3 ps; on the third pass it took setup from -56.9 to -135.3 ps,
-  because the fill stream's long paths into the tile-cache macros had lived
-  on the macros' late clock, so it is not part of the flow (record Third
-  pass). Two groups of leaves beside the tile cache stay 70 to 120 ps late,
-  behind tree buffers that stand in the channels between the macros.
-- The repair on the routed database routes only the nets it changed, but the
+  The global route's trims follow its last full route, and the repair on
+  the routed database then mends what the extracted wires show (late sinks
+  moved to leaves at the mean, far leaves fed through repeaters or moved to
+  a nearer parent, far sinks given a leaf of their own); the skew on the
+  final SPEF is still 109.3 ps (record Fourth pass). The trim on the
+  extracted wires (`ECO_STEPS=clock`) is not part of the flow: on the third
+  pass it took setup from -56.9 to -135.3 ps, because the fill stream's long
+  paths into the tile-cache macros had lived on the macros' late clock.
+- The repair on the routed database routes the whole block again from its
+  guides (about 50 minutes and 30 GB on 8 threads a round), because the
   router does not keep the corner spacing of M2 and M3 against the wires it
-  holds: the second pass's repair left 29 markers in the 106 of 528 windows
-  that sign-off's deck checked, and the project's own check found 92 around
-  its 1,708 routed nets. The respin reroutes the nets of each marker for up
-  to two rounds (16 to 10 markers in one round of its dry run); the base's
-  repair does not, since that check alone took 20 minutes there.
-- `repair_timing` on the routed database of the third pass stopped on a net
-  whose global route reached only one of its pins (RSZ-0074); the stage then
-  repeats the repair with the changed nets estimated from placement, which
-  is less exact. `repair_design` there stops the same way.
+  holds; two routers at once exceed the machine's 47 GB, and one such route
+  was killed. The last fixes by name and the respin route only their nets
+  among held wires, and rely on the marker rounds: the base's last stage
+  needed none, the respin's rounds are described under B stepping.
+- The last fixes by name (`flow/eco_last.txt`) come from one sign-off run's
+  reports; a change upstream of them needs a new list.
+- Setup closes with +0.22 ps at SS, on the tile-cache paths of the bank
+  registers (`u_cache/lower_taken` to `bank_word`), which still cross 100 um
+  of wire buffers: the bank registers' placement by their macros (review
+  class 3) was not done, and any change of extraction or tool can open it.
+- `make signoff` has not been run from a clean checkout in one piece: the
+  stages of the fourth pass were run by target on a kept build folder (the
+  third pass's stages through routing, then the repair rounds), and the B
+  stepping was built on the second repair round, not on the last stage's
+  database.
+- `repair_timing` on the routed database stops on a net whose global route
+  reaches only one of its pins (RSZ-0074); the stage now connects that net
+  again so that the incremental route makes it anew, and retries, with
+  placement estimates as the last resort. `repair_design` stops the same
+  way and is not run; slew is mended by the repeaters of the repair's steps.
 - The B stepping's port-level bench repeats the stream drivers and level
   loading of the white-box bench and of the main bench (about 150 lines
   each) instead of sharing them, and the global-route stage writes its
@@ -161,12 +185,12 @@ Icarus Verilog, KLayout and Python 3 with NumPy.
 | `make ci` | the test command: lock, design, bench and mutants, the four-state check, synthesis through placement, the flow and floorplan checks, and the early sign-off run |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saving a database under `build/kafue_corr/` |
 | `make early` | `signoff run --early` on the placed database |
-| `make cts`, `make route`, `make eco`, `make final`, `make gds`, `make views` | clock trees, routing, repair on the routed database, the final database and reports, GDS, and the hand-off views |
+| `make cts`, `make route`, `make eco`, `make final`, `make gds`, `make views` | clock trees, routing, repair on the routed database (two rounds, each routed again in full, and the last fixes by name: `5_eco`, `5_eco2`, `5_eco3`), the final database and reports, GDS, and the hand-off views |
 | `make signoff` | every stage from a clean checkout, `signoff run` in full, then the project's own scripts; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make check-floorplan`, `make check-flow`, `make check-targets`, `make xcheck`, `make scan-shift`, `make clock-report`, `make check-figures` | the project's own checks |
 | `make adopt-hashes` | records the input hashes of a kept build folder's outputs, so that nothing runs again |
 | `eco/apply.sh DIR`, `eco/run_bench.sh` | the B-stepping RTL (the frozen RTL with the patches of `eco/`) and its benches (the port-level one that sign-off runs and the white-box one), with `--bad` each check on its bad input |
-| `make respin`, `make b-checks`, `make signoff-b` | the B stepping from the base's final database into `build/kafue_corr_b` (patched RTL and its synthesis, the respin by `flow/respin.tcl` with up to two rounds against corner-spacing markers, final stage, GDS and views), its own checks (`scripts/respin_check.py`, `scripts/layer_xor.py`, `flow/respin_markers.tcl`, `scripts/spare_map.py`) and `signoff run signoff/kafue_corr_b.toml`; `make signoff` runs all three after the base |
+| `make respin`, `make b-checks`, `make signoff-b` | the B stepping from the base's final database into `build/kafue_corr_b` (patched RTL and its synthesis, the respin by `flow/respin.tcl` with up to four rounds against corner-spacing markers, final stage, GDS and views), its own checks (`scripts/respin_check.py`, `scripts/layer_xor.py`, `flow/respin_markers.tcl`, `scripts/spare_map.py`) and `signoff run signoff/kafue_corr_b.toml`; `make signoff` runs all three after the base |
 
 `.ci/run` installs what is missing and runs `make ci`, which also runs
 coverage, the long levels, the figure check, the spare clusters and the
