@@ -194,10 +194,9 @@ Icarus Verilog, KLayout and Python 3 with NumPy.
 
 `.ci/run` installs what is missing and runs `make ci`, which also runs
 coverage, the long levels, the figure check, the spare clusters and the
-target check. A full run from a clean clone of commit ec9faed with an empty
-HOME passed in 18.9 minutes (placement setup +18.4 ps, as in the third pass);
-the commits after it change documentation, records and the pending list
-only, none of which a check of `make ci` fails on.
+target check. A full run from a clean clone of commit e2cb1e5 with an empty
+HOME passed in 22.4 minutes (placement setup +18.4 ps, as in the third
+pass); the commits after it change documentation and records only.
 
 A build folder kept from an earlier checkout is adopted with
 `make adopt-hashes` (flow documentation), after which only stages whose
