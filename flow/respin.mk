@@ -69,16 +69,18 @@ $(HASH)/5_respin.odb.sha: flow/respin.tcl flow/respin_lib.tcl flow/eco_route.tcl
 	$(RESPIN_BASE) FORCE
 	+@$(if $(shell $(hash_inputs)),,rm -f $@.new; false)
 
-# The router does not keep corner spacing against held wires: up to four
+# The router does not keep corner spacing against held wires: up to six
 # rounds route the nets of each marker again (flow/eco_reroute.tcl). On the
-# fourth pass's first round the markers went 7, 2, 1 in the first two. The
-# respin's own checks look for markers once more afterwards.
+# fourth pass's databases the markers went 7, 2, 1 (first round), 7, 3, 5,
+# 2, 1 (second round) and 7, 3, 5, 2, 2 (last fixes by name, before the read
+# strobe moved to pin B). The respin's own checks look for markers once more
+# afterwards.
 $(BUILD)/5_respin.odb: $(HASH)/5_respin.odb.sha
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
 	rm -f $@
 	RESPIN_BASE=$(RESPIN_BASE) $(OPENROAD_ECO) flow/respin.tcl 2>&1 | tee $(BUILD)/logs/5_respin.log
 	test -f $@
-	for round in 1 2 3 4; do \
+	for round in 1 2 3 4 5 6; do \
 	  $(OPENROAD) flow/respin_markers.tcl > $(BUILD)/logs/5_respin_markers_$$round.log 2>&1 && break; \
 	  grep -q FLW-0217 $(BUILD)/logs/5_respin_markers_$$round.log \
 	    || { tail -5 $(BUILD)/logs/5_respin_markers_$$round.log; exit 1; }; \

@@ -199,8 +199,13 @@ set low_zero [add_gate clamp_flag NOR2x1 ${regs}read_bits_3_2_zero $read_point \
 set first read
 set second {read address bits 11:5 zero}
 if {[has_function $first 0] && [has_function $second 0]} {
+  # The read strobe goes to pin B. On the fourth pass's last database, its
+  # wire to pin A of the chosen NOR2 ended at corner spacing from a held
+  # axil_clk leaf wire over that pin, which the router does not check
+  # against held wires; four marker rounds left it (record B stepping on
+  # the base of record). The two inputs are alike.
   set high_zero [add_gate clamp_flag NOR2x1 ${regs}read_high_zero $read_point \
-    [list A [function_net $first 0 $read_point] B [function_net $second 0 $read_point]]]
+    [list B [function_net $first 0 $read_point] A [function_net $second 0 $read_point]]]
 } else {
   set high_zero [add_gate clamp_flag AND2x2 ${regs}read_high_zero $read_point \
     [list A [literal clamp_flag $first 1 $read_point] B [literal clamp_flag $second 1 $read_point]]]
