@@ -335,9 +335,15 @@ SIGNOFF_OUT ?= build/signoff/kafue_corr
 # compares each later run with
 SIGNOFF_FLAGS ?=
 
-# The own checks are called directly: a recipe line that names the make
-# command runs even under make -n, and this one would run sign-off.
-signoff: views $(BUILD)/reports/6_final_timing.txt respin
+# The base is signed off first, then the B stepping is built on it and
+# signed off, so that the base's verdict does not wait for the respin. Each
+# sign-off line notes its status in a file and goes on, and the last line
+# fails the target if either failed. The own checks are called directly:
+# a recipe line that names the make command runs even under make -n, so
+# only the line that builds the respin names it.
+SIGNOFF_STATUS = $(BUILD)/signoff_status
+signoff: views $(BUILD)/reports/6_final_timing.txt
+	rm -f $(SIGNOFF_STATUS).base $(SIGNOFF_STATUS).b
 	status=0; \
 	signoff run signoff/kafue_corr.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	scripts/check_figures.py $(SIGNOFF_OUT) || status=1; \
@@ -346,9 +352,14 @@ signoff: views $(BUILD)/reports/6_final_timing.txt respin
 	    > $(BUILD)/logs/6_final_clock.log 2>&1 && cat $(BUILD)/reports/6_final_clock.txt; } || status=1; \
 	scripts/scan_shift.sh $(BUILD)/6_final.odb || status=1; \
 	scripts/xcheck.sh || status=1; \
+	echo $$status > $(SIGNOFF_STATUS).base
+	$(MAKE) --no-print-directory respin
+	status=0; \
 	$(RESPIN_SIGNOFF) \
 	$(RESPIN_CHECKS) \
-	exit $$status
+	echo $$status > $(SIGNOFF_STATUS).b
+	@echo "base: $$(cat $(SIGNOFF_STATUS).base), B stepping: $$(cat $(SIGNOFF_STATUS).b) (0 passed)"; \
+	test "$$(cat $(SIGNOFF_STATUS).base)$$(cat $(SIGNOFF_STATUS).b)" = 00
 
 # continuous integration: the bench on the RTL with its mutants and coverage, then the flow
 # through placement with its own checks and the early sign-off run

@@ -123,9 +123,9 @@ b-checks: respin $(BASE_GDS)
 	exit $$status
 
 # Sign-off of the B stepping, with the patched RTL from the B folder and the
-# base as the start of the frozen check. The make signoff of the base runs
-# $(RESPIN_SIGNOFF) $(RESPIN_CHECKS) in its own recipe, with respin among its
-# prerequisites.
+# base as the start of the frozen check. make signoff runs
+# $(RESPIN_SIGNOFF) $(RESPIN_CHECKS) in its own recipe, after the base's
+# sign-off and the respin's build.
 RESPIN_SIGNOFF = \
 	BUILD_B=$(BUILD_B) signoff run signoff/kafue_corr_b.toml -D build=$(BUILD_B) -D base=$(RESPIN_BASE) \
 	  -j $(SIGNOFF_CORES) --out $(SIGNOFF_B_OUT) $(SIGNOFF_FLAGS) || status=1;

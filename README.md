@@ -186,11 +186,11 @@ Icarus Verilog, KLayout and Python 3 with NumPy.
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saving a database under `build/kafue_corr/` |
 | `make early` | `signoff run --early` on the placed database |
 | `make cts`, `make route`, `make eco`, `make final`, `make gds`, `make views` | clock trees, routing, repair on the routed database (two rounds, each routed again in full, and the last fixes by name: `5_eco`, `5_eco2`, `5_eco3`), the final database and reports, GDS, and the hand-off views |
-| `make signoff` | every stage from a clean checkout, `signoff run` in full, then the project's own scripts; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | every stage from a clean checkout, `signoff run` in full on the base, then the project's own scripts; then the B stepping is built on the base's database and signed off with its own checks; it fails if either stepping fails; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make check-floorplan`, `make check-flow`, `make check-targets`, `make xcheck`, `make scan-shift`, `make clock-report`, `make check-figures` | the project's own checks |
 | `make adopt-hashes` | records the input hashes of a kept build folder's outputs, so that nothing runs again |
 | `eco/apply.sh DIR`, `eco/run_bench.sh` | the B-stepping RTL (the frozen RTL with the patches of `eco/`) and its benches (the port-level one that sign-off runs and the white-box one), with `--bad` each check on its bad input |
-| `make respin`, `make b-checks`, `make signoff-b` | the B stepping from the base's final database into `build/kafue_corr_b` (patched RTL and its synthesis, the respin by `flow/respin.tcl` with up to four rounds against corner-spacing markers, final stage, GDS and views), its own checks (`scripts/respin_check.py`, `scripts/layer_xor.py`, `flow/respin_markers.tcl`, `scripts/spare_map.py`) and `signoff run signoff/kafue_corr_b.toml`; `make signoff` runs all three after the base |
+| `make respin`, `make b-checks`, `make signoff-b` | the B stepping from the base's final database into `build/kafue_corr_b` (patched RTL and its synthesis, the respin by `flow/respin.tcl` with up to four rounds against corner-spacing markers, final stage, GDS and views), its own checks (`scripts/respin_check.py`, `scripts/layer_xor.py`, `flow/respin_markers.tcl`, `scripts/spare_map.py`) and `signoff run signoff/kafue_corr_b.toml`; `make signoff` runs all three after the base's sign-off |
 
 `.ci/run` installs what is missing and runs `make ci`, which also runs
 coverage, the long levels, the figure check, the spare clusters and the
