@@ -40,10 +40,14 @@ record                     commit   stage      WNS (ps)  TNS (ps)  hold (ps)  ov
 18_fourth_pass, round 2    2a1f7f7  sign-off   +0.3      \-        -1.2       \-        pass     73,299        9,297
 18_fourth_pass, last       e2cb1e5  sign-off   +0.2      \-        +9.1       \-        pass     73,301        9,297
 18_fourth_pass, B          e230f44  sign-off   +0.3      \-        -1.2       \-        1 route  \-            \-
+19_b_on_final_base, B      9e8a6a6  respin     \-        \-        \-         \-        2 route  \-            \-
+19_b_on_final_base, grt    5e4eec1  groute     -88.6     -1,866     -56.7      0         not run  \-            \-
+19_b_on_final_base, final  5e4eec1  final      -10.4     -10        +11.7      \-        0        \-            \-
+19_b_on_final_base, s/o    5e4eec1  sign-off   -10.4     \-        +3.5       \-        pass     72,765        9,256
 =========================  =======  =========  ========  ========  =========  ========  =======  ============  ==========
 
-Area is that of the standard cells, taps and macros, except in the last two
-rows, where it is sign-off's standard-cell area. The placed count leaves
+Area is that of the standard cells, taps and macros, except in the sign-off
+rows from row 15 on, where it is sign-off's standard-cell area. The placed count leaves
 out taps and macros. The second route's timing is that of its global route,
 before detailed routing, and its DRC count that of the router after its
 third iteration; the run was stopped in the fourth.
@@ -82,3 +86,10 @@ that sign-off reported (record Fourth pass): the first round timed by
 ``make final``, its DRC the router's count after routing the block again;
 the second round and the last fixes by name signed off in full; and the B
 stepping built on the second round's database.
+
+Rows 19 are the B stepping rebuilt on the base of record, its DRC column
+the corner-spacing markers left after the marker rounds, and the flow run
+again from a clean checkout on a new machine: its global route on its own
+parasitics, its final database timed by ``make final``, and the full
+sign-off run on it (``make signoff``), whose slew check also failed (six
+pins over 320 ps).

@@ -19,29 +19,31 @@ the supply grid left out, drawn by `flow/routed_picture.tcl`.
 
 ## Status
 
-The base (A stepping) is **signed off**: `signoff run` in full on the
-fourth pass's final database gave **SIGNOFF PASS** (29 checks pass, 5 not
-applicable), with the configuration and pending list of e2cb1e5, and
-`scripts/check_figures.py` passes on it. The B stepping is not signed off,
-so the design as a whole is not, and release 1.0 is not made. The fourth pass repaired the third pass's
-routed database (RTL of ba93efa) at the causes that sign-off's reports gave,
-and routed it again in full: a first round of steps (late clock sinks moved
-to leaves at the mean, leaves fed closer to their parents, repeaters on far
-nets, loads taken off shared hold-buffer chains, setup and hold repair), a
-second round of setup and hold repair, and a last stage that buffers two
-pins by name (record Fourth pass). `signoff run` in full on the second
-round (`--record`) gave 25 passing checks and every clock check passed:
-setup +0.25 ps, hold -1.2 ps at FF on one scan input, and one pin at
-320.13 ps of slew against 320. The last stage buffers exactly those two
-pins; on its database sign-off reported setup +0.22 ps at SS, hold +9.1 ps at
-FF and no pin over the slew limit, first with the two rows still pending
-(`--record`, the figures of `runs/signoff.csv`) and then, with them removed,
-SIGNOFF PASS, `record` included. It was not run from a clean checkout in one
-piece (Known weaknesses).
+**The design is not signed off today, and release 1.0 is not made.**
 
-The B stepping was rebuilt on the second round's database by `make respin`
-(4 and 17 cells, four rounds against corner-spacing markers) and signed off
-separately (`signoff/kafue_corr_b.toml`); see below.
+The base (A stepping) was signed off on the fourth pass's final database:
+`signoff run` in full gave **SIGNOFF PASS** (29 checks pass, 5 not
+applicable) with the configuration and pending list of e2cb1e5, and
+`scripts/check_figures.py` passed on it (record Fourth pass). That database,
+with every build folder, was lost when the machine was replaced, and the
+flow does not build it again: on the new machine `make signoff` from a clean
+checkout reproduced synthesis, placement and the clock tree exactly but not
+the global route (954 hold buffers against 836, 784,388 um against 777,261),
+although the global route repeats itself on the new machine at 12 and at 4
+threads; the cause was not found (record B stepping on the base of record,
+and the flow from a clean checkout). Sign-off of the database that it built
+(commit 5e4eec1) gave **SIGNOFF FAIL**: 26 checks pass, `record` among them;
+setup -10.4 ps at SS on one tile-cache bank path and six pins over the
+slew limit (worst 477.5 ps) fail. The last fixes by name
+(`flow/eco_last.txt`) now name that database's pins as well (1d8e95e);
+with them the last stage routes cleanly, but the final stage and sign-off
+on that database were not run to the end, so the base is open.
+
+The B stepping was signed off on neither base. Built on the base of record
+by `make respin`, it left two corner-spacing markers after four rounds, one
+against a held axil_clk leaf wire; the read strobe now drives the other
+input of that NOR2 and the rounds go up to six (28801a1), which has not been
+run to the end.
 
 | item | state |
 | --- | --- |
@@ -53,8 +55,8 @@ separately (`signoff/kafue_corr_b.toml`); see below.
 | global and detailed routing | no overflow, 0 violations |
 | repair on the routed database | `make eco`: steps at the causes and setup and hold repair on extracted wires, then the whole block routed again from its guides (5_eco, 5_eco2); the last fixes by name route only their nets, with marker rounds (5_eco3); 0 router violations, sign-off's `routing` and `drc` pass on the second round |
 | final stage, GDS, views | run; Liberty for both corners, each in a session of its own, LEF, netlist, SPEF, and a stand-alone SDC for each mode and corner |
-| full `signoff run` | second repair round: 25 checks pass, `clocks` among them; open slack (hold -1.2 ps, one endpoint) and electrical (one pin 0.13 ps over); last fixes by name: **SIGNOFF PASS**, 29 checks |
-| metal-only respin (B stepping) | `make respin`, `make b-checks`, `make signoff-b`; built on the second repair round's database; see B stepping below |
+| full `signoff run` | base of record: second repair round 25 checks pass; last fixes by name **SIGNOFF PASS**, 29 checks (database lost with its machine); rebuilt from a clean checkout on the new machine (5e4eec1): **SIGNOFF FAIL**, 26 pass, slack (setup -10.4 ps) and electrical (six pins) fail |
+| metal-only respin (B stepping) | `make respin`, `make b-checks`, `make signoff-b`; signed off with three open rows on the second repair round's database; rebuilt on the base of record with two markers left; not signed off; see B stepping below |
 
 ## Results
 
@@ -65,7 +67,12 @@ pass's stages through routing (RTL of ba93efa, scripts of ba93efa through
 the tree stage and of 9e37335 for routing), the repair rounds on the routed
 database with the scripts of 8cbe5fd and 2a1f7f7, the last fixes by name of
 5b092ca, and the sign-off runs with the configuration of 5b092ca (first run
-`--record`); the bench and coverage are those of the sign-off run.
+`--record`); the bench and coverage are those of the sign-off run. That
+database was lost with its machine; the database rebuilt from a clean
+checkout on the new machine has its own figures in record B stepping on the
+base of record, and the flow from a clean checkout (setup -10.4 ps at SS,
+hold +3.5 ps at FF, 72,765 cells, 651,276 um of wire, 145.9 mW, IR drop
+1.54%).
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
@@ -93,9 +100,7 @@ database with the scripts of 8cbe5fd and 2a1f7f7, the last fixes by name of
 The metal-only respin (specification, B stepping) was built by `make respin`
 from the fourth pass's second repair round (the database signed off just
 before the last fixes by name), with the scripts of e230f44 (record Fourth
-pass). The base of record then took two more buffers in that last stage;
-the B stepping was not rebuilt on it in this run. Its own checks
-(`make b-checks`):
+pass). Its own checks (`make b-checks`) on that build:
 
 | check | result |
 | --- | --- |
@@ -115,8 +120,17 @@ a held clock net), and `slack` and `electrical` with the second round's two
 misses (hold -1.2 ps, one pin 0.13 ps over the slew limit), which the last
 fixes by name mend in the base but which the B stepping, built before them,
 still carries. `drc` and `clocks` were reported failed only because their
-pending rows had nothing under them; the rows are gone. Release 1.0 is not
-made: the B stepping is not signed off.
+pending rows had nothing under them; the rows are gone.
+
+Rebuilt on the base of record (scripts of 9e8a6a6), the respin changed the
+same 4 and 17 cells and routed 40 nets with no router violation, but the
+marker rounds went 7, 3, 5, 2 and 2, leaving the marker against the held
+axil_clk leaf at pin A of the read path's NOR2 and one between two signal
+nets. Since 28801a1 the read strobe drives that NOR2's pin B and the rounds
+go up to six; the repeat had 10 markers between signal nets only at its
+first check when its machine was shut down, and it has not been run to the
+end (record B stepping on the base of record, and the flow from a clean
+checkout). Release 1.0 is not made: the B stepping is not signed off.
 
 ## Known weaknesses
 
@@ -147,17 +161,30 @@ made: the B stepping is not signed off.
   was killed. The last fixes by name and the respin route only their nets
   among held wires, and rely on the marker rounds: the base's last stage
   needed none, the respin's rounds are described under B stepping.
-- The last fixes by name (`flow/eco_last.txt`) come from one sign-off run's
-  reports; a change upstream of them needs a new list.
+- The last fixes by name (`flow/eco_last.txt`) come from sign-off runs'
+  reports; a change upstream of them needs a new list. The flow does not
+  give the same database on every machine (below), so the list had to grow
+  for the new machine's database, and one of its misses (3.7 ps of slew on
+  the scan enable of spare cluster 13) has no fix that routes cleanly yet.
+- On the new machine the global route and everything after it differ from
+  the base of record's, while synthesis, placement and the clock tree
+  repeat exactly; the global route repeats itself there at 12 and 4
+  threads. The cause is not known; the stage hashes cover the platform's
+  path but not its files.
 - Setup closes with +0.22 ps at SS, on the tile-cache paths of the bank
   registers (`u_cache/lower_taken` to `bank_word`), which still cross 100 um
   of wire buffers: the bank registers' placement by their macros (review
   class 3) was not done, and any change of extraction or tool can open it.
-- `make signoff` has not been run from a clean checkout in one piece: the
-  stages of the fourth pass were run by target on a kept build folder (the
-  third pass's stages through routing, then the repair rounds), and the B
-  stepping was built on the second repair round, not on the last stage's
-  database.
+  On the database rebuilt on the new machine it opened: -10.4 ps.
+- `make signoff` ran from a clean checkout on the new machine with one
+  restart (at the start of detailed routing, to take a Makefile that only
+  reorders the sign-off steps) and reached the base's verdict in 4.6 hours
+  (synthesis to clock tree 30 minutes, global route 33, detailed route 44,
+  the two repair rounds 62 and 52, last fixes 5, final stage and views 20,
+  sign-off 23); the B stepping's part was stopped as it began. The base of
+  record itself was built by target on a kept build folder. A clone outside
+  the project's home has no locked limits beside it, so sign-off's `lock`
+  check is not applicable there.
 - `repair_timing` on the routed database stops on a net whose global route
   reaches only one of its pins (RSZ-0074); the stage now connects that net
   again so that the incremental route makes it anew, and retries, with
@@ -194,9 +221,11 @@ Icarus Verilog, KLayout and Python 3 with NumPy.
 
 `.ci/run` installs what is missing and runs `make ci`, which also runs
 coverage, the long levels, the figure check, the spare clusters and the
-target check. A full run from a clean clone of commit e2cb1e5 with an empty
-HOME passed in 22.4 minutes (placement setup +18.4 ps, as in the third
-pass); the commits after it change documentation and records only.
+target check. A full run from a clean clone of commit 28801a1 with an empty
+HOME passed in 23 minutes on the new machine (placement setup +18.4 ps and
+hold -9.6 ps, as in the third pass); the commits after it change the
+sign-off order of `make signoff`, the last fixes by name and the records,
+none of which `make ci` runs.
 
 A build folder kept from an earlier checkout is adopted with
 `make adopt-hashes` (flow documentation), after which only stages whose
