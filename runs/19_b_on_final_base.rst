@@ -29,9 +29,9 @@ the flow then ran:
   base that the marker rounds had rerouted; neither is a clock net.
 
 Change (28801a1): the read strobe goes to pin B of that NOR2, whose two
-inputs are alike, so its wire no longer ends over the clock leaf; and the
-marker rounds go up to six, since the second marker moved between signal
-nets from round to round rather than staying. The repeat with that change
+inputs are alike, so its wire no longer ends over the clock leaf; and up
+to six marker rounds, two more than before, for the markers between signal
+nets. The repeat with that change
 changed the same 4 and 17 cells and routed 40 nets with no router
 violation; its first marker check found 10 markers, every one between two
 signal nets and none against a clock net. The run was cut in its marker
@@ -154,4 +154,8 @@ found 1 marker (between the port nets ``bank_data[64]`` and
 ``bank_data[70]`` on M3), routed those two again with no router violation,
 and then found none.
 
-The final stage and sign-off on that database were not run to the end.
+``make final`` on that database: setup +9.8 ps at SS (the buffer before
+``wire8103`` took 20 ps off the bank path), hold +11.7 ps at FF, and two
+pins over the slew limit, the scan-enable pins of spare cluster 13 (323.7 ps
+at SS, 325.3 ps at FF); the other four pins are under it. Its full sign-off
+was not run to the end.

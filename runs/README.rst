@@ -44,6 +44,7 @@ record                     commit   stage      WNS (ps)  TNS (ps)  hold (ps)  ov
 19_b_on_final_base, grt    5e4eec1  groute     -88.6     -1,866     -56.7      0         not run  \-            \-
 19_b_on_final_base, final  5e4eec1  final      -10.4     -10        +11.7      \-        0        \-            \-
 19_b_on_final_base, s/o    5e4eec1  sign-off   -10.4     \-        +3.5       \-        pass     72,765        9,256
+19_b_on_final_base, last   1d8e95e  final      +9.8      0          +11.7      \-        0        \-            \-
 =========================  =======  =========  ========  ========  =========  ========  =======  ============  ==========
 
 Area is that of the standard cells, taps and macros, except in the sign-off
@@ -92,4 +93,5 @@ the corner-spacing markers left after the marker rounds, and the flow run
 again from a clean checkout on a new machine: its global route on its own
 parasitics, its final database timed by ``make final``, and the full
 sign-off run on it (``make signoff``), whose slew check also failed (six
-pins over 320 ps).
+pins over 320 ps); then the last fixes by name for that database, timed by
+``make final``, with two pins still over the slew limit.

@@ -36,8 +36,12 @@ and the flow from a clean checkout). Sign-off of the database that it built
 setup -10.4 ps at SS on one tile-cache bank path and six pins over the
 slew limit (worst 477.5 ps) fail. The last fixes by name
 (`flow/eco_last.txt`) now name that database's pins as well (1d8e95e);
-with them the last stage routes cleanly, but the final stage and sign-off
-on that database were not run to the end, so the base is open.
+with them the last stage routes cleanly, and `make final` on its database
+gives setup +9.8 ps at SS and hold +11.7 ps at FF, with two pins still over
+the slew limit: the scan-enable pins of spare cluster 13 (323.7 ps at SS,
+325.3 ps at FF), whose fix failed to route cleanly. Its full sign-off was
+not run to the end, and with that slew miss it cannot pass, so the base is
+open.
 
 The B stepping was signed off on neither base. Built on the base of record
 by `make respin`, it left two corner-spacing markers after four rounds, one
