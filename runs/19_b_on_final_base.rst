@@ -157,5 +157,9 @@ and then found none.
 ``make final`` on that database: setup +9.8 ps at SS (the buffer before
 ``wire8103`` took 20 ps off the bank path), hold +11.7 ps at FF, and two
 pins over the slew limit, the scan-enable pins of spare cluster 13 (323.7 ps
-at SS, 325.3 ps at FF); the other four pins are under it. Its full sign-off
-was not run to the end.
+at SS, 325.3 ps at FF); the other four pins are under it. ``signoff run``
+in full on it (``make signoff``, 1d8e95e): **SIGNOFF FAIL**, 27 checks pass,
+``slack`` (setup +9.8 ps at SS, hold +3.5 ps at FF) and ``record`` among
+them; ``electrical`` fails on those two pins alone (323.7 ps at SS). 72,769
+cells, 9,256.9 um2, 650,850 um of wire. The run was stopped after the
+verdict, before the B stepping's part.

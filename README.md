@@ -39,9 +39,10 @@ slew limit (worst 477.5 ps) fail. The last fixes by name
 with them the last stage routes cleanly, and `make final` on its database
 gives setup +9.8 ps at SS and hold +11.7 ps at FF, with two pins still over
 the slew limit: the scan-enable pins of spare cluster 13 (323.7 ps at SS,
-325.3 ps at FF), whose fix failed to route cleanly. Its full sign-off was
-not run to the end, and with that slew miss it cannot pass, so the base is
-open.
+325.3 ps at FF), whose fix failed to route cleanly. `make signoff` on it
+gave **SIGNOFF FAIL** with 27 checks passing, `slack` (setup +9.8 ps, hold
++3.5 ps) and `record` among them; only `electrical` fails, on those two
+pins, so the base is open.
 
 The B stepping was signed off on neither base. Built on the base of record
 by `make respin`, it left two corner-spacing markers after four rounds, one
