@@ -5,6 +5,10 @@
 # a long wire's slew). Every other cell is locked while the new ones are
 # legalised, and only the nets that change are routed (flow/eco_route.tcl),
 # with the rounds against corner-spacing markers after it, as in the respin.
+# A line "move PIN NET" takes PIN off its net onto NET, another branch of
+# the same buffer tree (both nets must reach one root net through buffers
+# alone, or the stage stops): a load that hangs at the far end of one branch
+# goes to a nearer one, and no cell is added.
 source [file join [file dirname [info script]] setup.tcl]
 
 set eco_from $::env(ECO_FROM)
@@ -17,18 +21,40 @@ remove_fillers
 set stream [open $flow_dir/eco_last.txt]
 set lines [split [read $stream] \n]
 close $stream
+# the net at the top of a net's chain of buffers
+proc buffer_tree_root {net} {
+  while {1} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq {} || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      utl::error FLW 283 "a buffer with an unconnected input on the way to the root"
+    }
+  }
+}
+
 set touched {}
 set new_cells {}
+set rewired_cells {}
 set index 0
+set moves 0
 foreach line $lines {
   set line [string trim $line]
   if {$line eq "" || [string index $line 0] eq "#"} {
     continue
   }
-  if {[llength $line] != 4 || [lindex $line 0] ne "buffer" || [lindex $line 3] ni {near half}} {
+  if {!([llength $line] == 4 && [lindex $line 0] eq "buffer" && [lindex $line 3] in {near half})
+      && !([llength $line] == 3 && [lindex $line 0] eq "move")} {
     utl::error FLW 275 "unparsed line of flow/eco_last.txt: $line"
   }
-  lassign $line -> pin_name cell_name where
+  set pin_name [lindex $line 1]
   set slash [string last / $pin_name]
   set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
   set inst [$block findInst $inst_name]
@@ -40,6 +66,34 @@ foreach line $lines {
     utl::error FLW 276 "no cell for $pin_name"
   }
   set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  if {[lindex $line 0] eq "move"} {
+    set to_net [$block findNet [lindex $line 2]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || $to_net eq "NULL"
+        || [$iterm getIoType] ne "INPUT"} {
+      utl::error FLW 284 "no input pin $pin_name on a net, or no net [lindex $line 2]"
+    }
+    set net [$iterm getNet]
+    set root [buffer_tree_root $net]
+    set to_root [buffer_tree_root $to_net]
+    if {$root ne $to_root} {
+      utl::error FLW 285 "$pin_name: [$net getName] (from [$root getName]) and\
+        [$to_net getName] (from [$to_root getName]) are not one buffer tree"
+    }
+    $iterm disconnect
+    $iterm connect $to_net
+    foreach changed [list $net $to_net] {
+      if {[$changed getWire] ne "NULL"} {
+        odb::dbWire_destroy [$changed getWire]
+      }
+      dict set touched [$changed getName] $changed
+    }
+    lappend rewired_cells [$inst getName]
+    utl::info FLW 286 "$pin_name moved from [$net getName] to [$to_net getName], both from [$root getName]"
+    incr moves
+    continue
+  }
+  set cell_name [lindex $line 2]
+  set where [lindex $line 3]
   set master [[ord::get_db] findMaster $cell_name]
   if {$iterm eq "NULL" || $master eq "NULL" || [$iterm getNet] eq "NULL"} {
     utl::error FLW 277 "no pin $pin_name on a net, or no cell $cell_name"
@@ -90,7 +144,7 @@ foreach line $lines {
   utl::info FLW 279 "eco_last_$index ($cell_name, $where) in front of $pin_name, fed from [$net getName]"
   incr index
 }
-if {$index == 0} {
+if {$index + $moves == 0} {
   utl::error FLW 280 "flow/eco_last.txt names no fix"
 }
 
@@ -117,7 +171,7 @@ foreach name $new_cells {
 }
 
 set eco_nets [dict keys $touched]
-set eco_cells $new_cells
+set eco_cells [concat $new_cells $rewired_cells]
 source [file join [file dirname [info script]] eco_route.tcl]
 set stream [open $build_dir/reports/${eco_stage}_nets.txt w]
 puts $stream [join [lsort [dict keys $routed]] \n]
