@@ -66,7 +66,8 @@ that uncertainty. Cells and nets carry 5% derates, early and late, and the
 macros 10%.
 
 Each clock has its own tree, built from its pin (specification, Clock trees).
-The insertion delays of the third and fourth passes are given in 'Figures'. The Liberty
+The insertion delays of the fourth pass and of the block as delivered are given in
+'Figures'. The Liberty
 views carry them as minimum and maximum clock tree path arcs on ``clk`` and
 ``axil_clk`` for the NPU's clock balancing.
 
@@ -128,8 +129,9 @@ Every register is a scan flop, the spare flops included. There are 16
 chains: chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, chains 0 to 14
 on ``clk`` and chain 15 on ``axil_clk``. ASAP7's scan flop has only an
 inverting output, so a chain with an odd number of flops delivers the inverse
-of what was shifted in. The lengths below are those of the fourth pass's final
-netlist, where a shift simulation passed on all 16 chains.
+of what was shifted in. The lengths below are those of the final netlist as
+delivered (the chains are stitched at placement, which came out the same in
+every run so far), where a shift simulation passed on all 16 chains.
 
 ===========================================  ========  ========  ============
 chains                                       clock     flops     output
@@ -170,7 +172,8 @@ spare cells                  all free                              those of the 
 any layer outside M1 to M9 and V0 to V9 differs. ``scripts/spare_map.py``
 lists the spare clusters of a database with the cells that are used, and
 ``runs/spare_map_base.rst`` holds the map of the first pass, where all 38
-clusters are free.
+clusters are free, and ``runs/spare_map_b.rst`` (with its picture) that of
+the B stepping as delivered.
 
 Views
 -----
@@ -223,27 +226,27 @@ power therefore rests on that view and is an estimate: the slack of paths
 through the macros, the power, and the static drop computed from the power. The worst setup and
 hold paths of the first pass do not pass through a macro.
 
-The third pass's figures come from its sign-off run at commit 192dc39 and
-from ``make clock-report`` on its final SPEF (run record 'Third pass'), those
-of the fourth pass, the repair of the third pass's routed database and the
-block as delivered, from its sign-off run with the configuration of 5b092ca
-and ``make clock-report`` on the SPEF of its second repair round, which the
-last two buffers do not touch (run record 'Fourth pass'). The fourth pass
-passes every check of sign-off's base configuration; the B stepping was built
-on its second repair round. Power and the drop rest on the typical-only SRAM
-views and are estimates.
+The block as delivered is the base signed off at 9f5329e: its figures come
+from that sign-off run (run record 'The base signed off on the rebuilt
+database'), its clock figures from the clock report that ``make signoff``
+runs on the final SPEF, and the B stepping's from its own sign-off run and
+checks on that base. The fourth pass's figures (run record 'Fourth pass')
+are those of the database signed off before the machine that held it was
+replaced; the flow does not build that database again. Power and the drop
+rest on the typical-only SRAM views and are estimates.
 
 ===============================  ======================================  ======================================
-figure                           third pass                              fourth pass
+figure                           fourth pass                             as delivered (9f5329e)
 ===============================  ======================================  ======================================
-``clk`` insertion delay          461.8 to 574.6 ps, mean 512.3 ps        462.3 to 571.6 ps, mean 511.9 ps
-``axil_clk`` insertion delay     477.3 to 489.4 ps, mean 484.2 ps        477.4 to 489.0 ps, mean 483.9 ps
-setup slack, slow corner         -56.9 ps                                +0.22 ps
-hold slack, worst corner         -19.2 ps (fast corner)                  +9.1 ps (fast corner)
-power, sign-off workload         145.9 mW (estimate)                     146.0 mW (estimate)
-static drop, budget 21 mV (3%)   1.51% on ``VDD``, 1.54% on ``VSS``      1.51% on ``VDD``, 1.54% on ``VSS``
+``clk`` insertion delay          462.3 to 571.6 ps, mean 511.9 ps        475.9 to 577.8 ps, mean 522.9 ps
+``axil_clk`` insertion delay     477.4 to 489.0 ps, mean 483.9 ps        496.1 to 509.2 ps, mean 503.5 ps
+setup slack, slow corner         +0.22 ps                                +9.8 ps (B stepping +9.5 ps)
+hold slack, worst corner         +9.1 ps (fast corner)                   +3.5 ps (fast corner), the same in
+                                                                         the B stepping
+power, sign-off workload         146.0 mW (estimate)                     145.9 mW (estimate)
+static drop, budget 21 mV (3%)   1.51% on ``VDD``, 1.54% on ``VSS``      1.40% on ``VDD``, 1.54% on ``VSS``
                                  (estimate)                              (estimate)
-layer XOR, B against A           11 routing and via layers, no base      11 routing and via layers, no base
-                                 layer                                   layer (second repair round)
+layer XOR, B against A           11 routing and via layers, no base      11 routing and via layers (M1 to M6,
+                                 layer (second repair round)             V1 to V5), no base layer
 spare cells used, B stepping     18 cells in 7 of 38 clusters            18 cells in 7 of 38 clusters
 ===============================  ======================================  ======================================

@@ -41,10 +41,13 @@ record                     commit   stage      WNS (ps)  TNS (ps)  hold (ps)  ov
 18_fourth_pass, last       e2cb1e5  sign-off   +0.2      \-        +9.1       \-        pass     73,301        9,297
 18_fourth_pass, B          e230f44  sign-off   +0.3      \-        -1.2       \-        1 route  \-            \-
 19_b_on_final_base, B      9e8a6a6  respin     \-        \-        \-         \-        2 route  \-            \-
-19_b_on_final_base, grt    5e4eec1  groute     -88.6     -1,866     -56.7      0         not run  \-            \-
-19_b_on_final_base, final  5e4eec1  final      -10.4     -10        +11.7      \-        0        \-            \-
+19_b_on_final_base, grt    5e4eec1  groute     -88.6     -1,866    -56.7      0         not run  \-            \-
+19_b_on_final_base, final  5e4eec1  final      -10.4     -10       +11.7      \-        0        \-            \-
 19_b_on_final_base, s/o    5e4eec1  sign-off   -10.4     \-        +3.5       \-        pass     72,765        9,256
-19_b_on_final_base, last   1d8e95e  final      +9.8      0          +11.7      \-        0        \-            \-
+19_b_on_final_base, last   1d8e95e  final      +9.8      0         +11.7      \-        0        \-            \-
+20_base_signed_off, last   9f5329e  final      +9.8      0         +11.7      \-        0        \-            \-
+20_base_signed_off, s/o    9f5329e  sign-off   +9.8      \-        +3.5       \-        pass     72,769        9,257
+20_base_signed_off, B      ddc9678  sign-off   +9.5      \-        +3.5       \-        pass     72,769        9,257
 =========================  =======  =========  ========  ========  =========  ========  =======  ============  ==========
 
 Area is that of the standard cells, taps and macros, except in the sign-off
@@ -95,3 +98,10 @@ parasitics, its final database timed by ``make final``, and the full
 sign-off run on it (``make signoff``), whose slew check also failed (six
 pins over 320 ps); then the last fixes by name for that database, timed by
 ``make final``, with two pins still over the slew limit.
+
+Rows 20 are the same database with the scan-enable pins of spare cluster 13
+moved to a nearer branch of their tree: the last stage timed by
+``make final`` (its DRC the marker count after its one round), the base's
+full sign-off run (``make signoff``, SIGNOFF PASS) and the B stepping built
+on it in the same run and signed off in full (SIGNOFF PASS); its row's
+commit is that of the pending list it was judged with.

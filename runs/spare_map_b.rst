@@ -15,7 +15,7 @@ OAI22x1 2, OR2x2 2, SDFHx1 2, TIEHIx1 1, TIELOx1 2, XNOR2x1 2, XOR2x1 2.
 =======  =====  =====  ==========  ==========  =====  ====  ===============================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 cluster  x um   y um   extent um   flop clock  cells  free  used cells
 =======  =====  =====  ==========  ==========  =====  ====  ===============================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
-0        15.4   20.8   2.1 x 4.9   clk         43     43    -
+0        15.4   21.1   2.1 x 4.9   clk         43     43    -
 1        61.1   20.9   38.9 x 3.5  clk         43     43    -
 2        103.8  20.8   38.6 x 4.9  clk         43     43    -
 3        129.1  20.9   2.4 x 4.6   clk         43     43    -
@@ -30,7 +30,7 @@ cluster  x um   y um   extent um   flop clock  cells  free  used cells
 12       182.9  57.4   21.7 x 4.6  clk         43     43    -
 13       220.5  57.4   5.0 x 2.4   clk         43     43    -
 14       260.9  57.8   6.5 x 2.7   clk         43     43    -
-15       300.5  58.0   6.3 x 2.7   clk         43     43    -
+15       300.5  58.0   6.2 x 2.7   clk         43     43    -
 16       21.7   94.8   6.7 x 2.7   clk         43     42    tiehix1_0: H to u_warp/u_addr/_1379_/A2, H to u_warp/u_addr/_1343_/C
 17       61.9   94.4   6.0 x 1.4   clk         43     42    tiehix1_0: H to u_warp/u_addr/_1371_/A2, H to u_warp/u_addr/_1365_/C, H to u_warp/u_addr/_0986_/E
 18       101.3  94.8   6.6 x 3.2   clk         43     43    -
@@ -48,9 +48,9 @@ cluster  x um   y um   extent um   flop clock  cells  free  used cells
 30       254.5  130.9  2.1 x 4.3   clk         43     43    -
 31       300.5  131.2  6.2 x 1.6   clk         43     43    -
 32       76.6   95.7   6.6 x 2.4   clk         43     43    -
-33       84.9   96.3   6.5 x 3.5   clk         43     43    -
+33       84.9   96.1   6.5 x 3.2   clk         43     43    -
 34       76.5   103.5  6.6 x 2.4   clk         43     41    nor2x1_0: A from u_warp/u_addr/_0507_, B from u_warp/u_addr/_0525_, Y to spare_26_aoi21x1_0/A1; aoi22x1_1: A1 from u_warp/flow_valid, A2 from u_warp/u_addr/held_in_frame, B1 from u_warp/u_addr/coordinate_valid, B2 from u_warp/u_addr/tap_in_frame, Y to spare_26_aoi21x1_0/B
-35       84.2   103.8  7.3 x 4.0   clk         43     43    -
-36       148.2  146.9  6.3 x 2.7   axil_clk    43     34    ao22x1_0: A1 from spare_36_sdfhx1_0_q, A2 from u_regs/read_irq_status, B1 from u_regs/_0207_, B2 from u_regs/_0207_, Y to u_regs/rdata\[1\]$_SDFFCE_PN0P_/D; invx2_1: A from u_regs/read_irq_status_n, Y to spare_36_ao22x1_0/A2; invx2_3: A from u_regs/_0336_, Y to spare_36_nand2x1_0/B; sdfhx1_0: D from u_regs/clamp_status_next_n, QN to spare_36_ao22x1_0/A1; nand2x1_0: A from u_regs/_0540_, B from u_regs/write_data_bit_1, Y to spare_36_and2x2_1/B; nand3x1_0: A from u_regs/read_bits_3_2_zero, B from u_regs/read_high_zero, C from net11561, Y to spare_36_invx2_1/A; nor2x1_1: A from u_regs/_0447_, B from u_regs/_0452_, Y to spare_36_nand3x1_0/B; nor2x1_0: A from u_regs/_0450_, B from net11743, Y to spare_36_nand3x1_0/A; and2x2_1: A from spare_36_sdfhx1_0_q, B from u_regs/clamp_clear_n, Y to spare_27_oai21x1_0/A2
+35       84.1   103.8  7.6 x 4.0   clk         43     43    -
+36       148.2  146.9  6.3 x 2.7   axil_clk    43     34    ao22x1_0: A1 from spare_36_sdfhx1_0_q, A2 from u_regs/read_irq_status, B1 from u_regs/_0207_, B2 from u_regs/_0207_, Y to u_regs/rdata\[1\]$_SDFFCE_PN0P_/D; invx2_1: A from u_regs/read_irq_status_n, Y to spare_36_ao22x1_0/A2; invx2_3: A from u_regs/_0336_, Y to spare_36_nand2x1_0/B; sdfhx1_0: D from u_regs/clamp_status_next_n, QN to spare_36_ao22x1_0/A1; nand2x1_0: A from u_regs/_0540_, B from u_regs/write_data_bit_1, Y to spare_36_and2x2_1/B; nand3x1_0: A from u_regs/read_bits_3_2_zero, B from u_regs/read_high_zero, C from net11561, Y to spare_36_invx2_1/A; nor2x1_1: A from u_regs/_0452_, B from u_regs/_0447_, Y to spare_36_nand3x1_0/B; nor2x1_0: A from u_regs/_0450_, B from net11743, Y to spare_36_nand3x1_0/A; and2x2_1: A from spare_36_sdfhx1_0_q, B from u_regs/clamp_clear_n, Y to spare_27_oai21x1_0/A2
 37       156.2  146.3  6.4 x 3.2   axil_clk    43     43    -
 =======  =====  =====  ==========  ==========  =====  ====  ===============================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================

@@ -9,46 +9,48 @@ partition in ASAP7 with 18 SRAM macros, clocked at 943 ps.
 
 ![routed layout](doc/layout_routed.png)
 
-The picture is the routed layout of the fourth pass's second repair round
-(RTL of ba93efa, the third pass's stages through routing, then the repair
-rounds of `make eco` with the scripts of 2a1f7f7), with units coloured and
-the supply grid left out, drawn by `flow/routed_picture.tcl`.
-`doc/layout.png` is the placement of the same run (`flow/picture.tcl`), and
-`runs/clock_tree.png` its clock trees on the same database
-(`flow/clock_picture.tcl`).
+The picture is the routed layout of the base signed off at 9f5329e (record
+The base signed off on the rebuilt database), with units coloured and the
+supply grid left out, drawn by `flow/routed_picture.tcl`. `doc/layout.png`
+is the placement of the same run (`flow/picture.tcl`; that placement is
+identical in every clean run so far), and `runs/clock_tree.png` the clock
+trees of the final database (`flow/clock_picture.tcl`).
 
 ## Status
 
-**The design is not signed off today, and release 1.0 is not made.**
+**Both steppings are signed off on the database that `make signoff` built
+in a clone that began as a clean checkout; release 1.0 is not made,
+because the flow does not give the same database twice, so that one clean
+`make signoff` cannot yet be relied on to repeat this.**
 
-The base (A stepping) was signed off on the fourth pass's final database:
-`signoff run` in full gave **SIGNOFF PASS** (29 checks pass, 5 not
-applicable) with the configuration and pending list of e2cb1e5, and
-`scripts/check_figures.py` passed on it (record Fourth pass). That database,
-with every build folder, was lost when the machine was replaced, and the
-flow does not build it again: on the new machine `make signoff` from a clean
-checkout reproduced synthesis, placement and the clock tree exactly but not
-the global route (954 hold buffers against 836, 784,388 um against 777,261),
-although the global route repeats itself on the new machine at 12 and at 4
-threads; the cause was not found (record B stepping on the base of record,
-and the flow from a clean checkout). Sign-off of the database that it built
-(commit 5e4eec1) gave **SIGNOFF FAIL**: 26 checks pass, `record` among them;
-setup -10.4 ps at SS on one tile-cache bank path and six pins over the
-slew limit (worst 477.5 ps) fail. The last fixes by name
-(`flow/eco_last.txt`) now name that database's pins as well (1d8e95e);
-with them the last stage routes cleanly, and `make final` on its database
-gives setup +9.8 ps at SS and hold +11.7 ps at FF, with two pins still over
-the slew limit: the scan-enable pins of spare cluster 13 (323.7 ps at SS,
-325.3 ps at FF), whose fix failed to route cleanly. `make signoff` on it
-gave **SIGNOFF FAIL** with 27 checks passing, `slack` (setup +9.8 ps, hold
-+3.5 ps) and `record` among them; only `electrical` fails, on those two
-pins, so the base is open.
+`make signoff` at 9f5329e (the last fixes, final stage, views and both
+sign-offs run again in that clone on a change of their inputs; the stages
+through the second repair round were its clean run's at 5e4eec1) gave:
 
-The B stepping was signed off on neither base. Built on the base of record
-by `make respin`, it left two corner-spacing markers after four rounds, one
-against a held axil_clk leaf wire; the read strobe now drives the other
-input of that NOR2 and the rounds go up to six (28801a1), which has not been
-run to the end.
+- base (A stepping): **SIGNOFF PASS**, 28 checks passed, `lock`, `frozen`,
+  `antenna`, `rebuilt`, `levels` and `faults` not applicable; setup +9.8 ps
+  at SS, hold +3.5 ps at FF, no pin over the slew limit; the project's own
+  scripts passed (figures, targets, clock report, scan shift of all 16
+  chains, the four-state check). The last miss before it, 3.7 ps of slew on
+  the scan-enable pins of spare cluster 13, was fixed by moving them to a
+  nearer branch of the scan-enable tree (record The base signed off on the
+  rebuilt database).
+- B stepping, built on that base in the same run: **SIGNOFF PASS**, 29
+  checks passed, `frozen` against the base's database and `equiv` against
+  the patched RTL among them; `lock`, `antenna`, `rebuilt`, `levels` and
+  `faults` not applicable. Its own checks passed (see B stepping below).
+- `lock` is not applicable in a clone outside the project's home, which has
+  no locked limits beside it; `signoff lock` in the project's home passes.
+
+A second clean checkout of 9f5329e built synthesis, floorplan, placement
+and the clock gates' trees identically but a different clock tree stage
+(OpenROAD's `optimize_mirroring` mirrors one to three cells differently on
+identical input), and therefore another global route and database, on
+which the last fixes by name are not drawn. That run was stopped in
+detailed routing to leave memory for the B stepping's sign-off. The base
+of record (fourth pass, signed off before the machine was replaced and
+lost with it) differed from the clean run on the new machine in the same
+way.
 
 | item | state |
 | --- | --- |
@@ -56,86 +58,76 @@ run to the end.
 | reference model and testbench | 12 listed runs pass; 7 mutants survive, 3 of them proved equivalent; `tests/long_levels.sh` (in `make ci`) runs the long level at heights 2045 to 2048 and width 2048 |
 | RTL | frozen at c10d071, with the register-bit change of c94589c for the `rtl` check and the frame-height fix of ba93efa (specification, RTL freeze) |
 | synthesis, floorplan, grid, scan, spares, placement | run; outline fixed at 322.704 x 151.2 um; macro grids on M5 to M7 |
-| clock trees | trunks from the register trees' root buffers, balanced on the estimate and trimmed on global-route wires, last after the final full route, then mended on extracted wires by the repair (late sinks, far leaves); skew 109.3 ps on the final SPEF of the second repair round (112.8 in the third pass), every clock check of sign-off passes |
+| clock trees | trunks from the register trees' root buffers, balanced on the estimate and trimmed on global-route wires, last after the final full route, then mended on extracted wires by the repair (late sinks, far leaves); skew 101.9 ps on the final SPEF of the base signed off at 9f5329e (89.4 ps at sign-off), every clock check of sign-off passes |
 | global and detailed routing | no overflow, 0 violations |
-| repair on the routed database | `make eco`: steps at the causes and setup and hold repair on extracted wires, then the whole block routed again from its guides (5_eco, 5_eco2); the last fixes by name route only their nets, with marker rounds (5_eco3); 0 router violations, sign-off's `routing` and `drc` pass on the second round |
+| repair on the routed database | `make eco`: steps at the causes and setup and hold repair on extracted wires, then the whole block routed again from its guides (5_eco, 5_eco2); the last fixes by name route only their nets, with marker rounds (5_eco3); 0 router violations; on the base signed off at 9f5329e the last stage routed 30 nets, with one marker round |
 | final stage, GDS, views | run; Liberty for both corners, each in a session of its own, LEF, netlist, SPEF, and a stand-alone SDC for each mode and corner |
-| full `signoff run` | base of record: second repair round 25 checks pass; last fixes by name **SIGNOFF PASS**, 29 checks (database lost with its machine); rebuilt from a clean checkout on the new machine (5e4eec1): **SIGNOFF FAIL**, 26 pass, slack (setup -10.4 ps) and electrical (six pins) fail |
-| metal-only respin (B stepping) | `make respin`, `make b-checks`, `make signoff-b`; signed off with three open rows on the second repair round's database; rebuilt on the base of record with two markers left; not signed off; see B stepping below |
+| full `signoff run` | 9f5329e: **SIGNOFF PASS**, 28 checks (base); earlier: the fourth pass's base of record **SIGNOFF PASS**, 29 checks (database lost with its machine), the rebuilt database at 5e4eec1 **SIGNOFF FAIL** (26 pass) and at 1d8e95e **SIGNOFF FAIL** (27 pass, electrical) |
+| metal-only respin (B stepping) | `make respin`, `make b-checks`, `make signoff-b`; on the base signed off at 9f5329e: markers 7, 3, 1, 1, 0 in five rounds, own checks pass, **SIGNOFF PASS**, 29 checks; see B stepping below |
 
 ## Results
 
 Figures from the full sign-off run are sign-off's own; the others come from
-the stage reports named in the last column, each recorded in `runs/` with its
-commit. The flow run is the fourth pass (record Fourth pass): the third
-pass's stages through routing (RTL of ba93efa, scripts of ba93efa through
-the tree stage and of 9e37335 for routing), the repair rounds on the routed
-database with the scripts of 8cbe5fd and 2a1f7f7, the last fixes by name of
-5b092ca, and the sign-off runs with the configuration of 5b092ca (first run
-`--record`); the bench and coverage are those of the sign-off run. That
-database was lost with its machine; the database rebuilt from a clean
-checkout on the new machine has its own figures in record B stepping on the
-base of record, and the flow from a clean checkout (setup -10.4 ps at SS,
-hold +3.5 ps at FF, 72,765 cells, 651,276 um of wire, 145.9 mW, IR drop
-1.54%).
+the stage reports named in the last column. The run is `make signoff` with
+the scripts of 9f5329e in a clone that began as a clean checkout with an
+empty build folder: synthesis through the second repair round ran there at
+5e4eec1, and the last fixes, the final stage, the views and sign-off ran
+again at 9f5329e because their inputs changed (record The base signed off
+on the rebuilt database). The bench and coverage are those of that sign-off
+run. The fourth pass's database, signed off before it and lost with its
+machine, has its figures in record Fourth pass.
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS with 5% derates | 943 ps, WNS >= 0 | +0.22 ps at sign-off (+127.6 ps at TT); -56.9 ps on 135 endpoints in the third pass | `signoff run`; record Fourth pass |
-| hold | WNS >= 0 | +9.1 ps at FF, +15.6 ps at TT, +14.8 ps at SS | `signoff run` |
-| AXI4-Lite clock | 1,886 ps | +462.1 ps setup on the final database | `make final` |
-| clock trees | targets in the specification (Clock trees) | on extracted parasitics: clk 462.3 to 571.6 ps (mean 511.9, skew 109.3), axil_clk 477.4 to 489.0 ps, means 28.0 ps apart (second repair round); at sign-off port registers within 44.3 ps of the mean against 47.2, clock pin slew 51.6 ps at TT against 60, skew 93.6 ps | `make clock-report`, `signoff run` |
+| core clock, setup at SS with 5% derates | 943 ps, WNS >= 0 | +9.8 ps at sign-off (+129.3 ps at TT, +186.2 ps at FF) | `signoff run` |
+| hold | WNS >= 0 | +3.5 ps at FF, +15.5 ps at TT, +16.4 ps at SS | `signoff run` |
+| AXI4-Lite clock | 1,886 ps | +457.1 ps setup at SS on the final database | `make final` |
+| clock trees | targets in the specification (Clock trees) | on the flow's SPEF at SS: clk 475.9 to 577.8 ps (mean 522.9, skew 101.9), axil_clk 496.1 to 509.2 ps (skew 13.1), means 19.5 ps apart; at sign-off skew 89.4 ps, port registers within 43.2 ps of the mean against 47.2, clock pin slew 37.5 ps against 60 | `make signoff` (clock report), `signoff run` |
 | throughput | 7 x 16 / M cycles a vector | 28.0 at M = 4, the locked 28 | bench `workload`, `scripts/check_figures.py` |
 | latency, first beat after the completing beat | <= 36 cycles | 26 (worst of 12 runs) | `signoff run`, `scripts/check_figures.py` |
-| placed cells | about 48,000 | 73,301 routed (57,336 logic cells) | `signoff run` |
-| SLVT share of cells | <= 28% | 22.3% routed | `make check-targets CHECK_STAGE=6_final` |
-| spare cells | >= 2% of cell area, every cell within 30 um | 2.17% routed; worst cell 27.9 um from a cluster | `make check-targets CHECK_STAGE=6_final` |
-| outline | fixed, die at most 48,800 um2 | die 322.704 x 151.2 um (48,792.8 um2), core 318.384 x 146.88 um, 51.2% utilisation routed | `make check-floorplan`, `signoff run` |
-| scan | 16 chains, 15 on clk within 10% | all 16 shift correctly on the final netlist (6,022 scan flops) | `make scan-shift` |
-| routing layers | M1 to M7, M8 and M9 for power | signal routing on M2 to M7, 0 violations, 644,780 um | `signoff run` |
+| placed cells | about 48,000 | 72,769 routed (57,336 logic cells) | `signoff run` |
+| SLVT share of cells | <= 28% | 22.4% routed | `scripts/check_targets.sh` on the final database |
+| spare cells | >= 2% of cell area, every cell within 30 um | 2.18% routed; worst cell 27.9 um from a cluster | `scripts/check_targets.sh` on the final database |
+| outline | fixed, die at most 48,800 um2 | die 322.704 x 151.2 um (48,792.8 um2), core 318.384 x 146.88 um, 51.1% utilisation routed | `make check-floorplan`, `signoff run` |
+| scan | 16 chains, 15 on clk within 10% | all 16 shift correctly on the final netlist (6,022 scan flops) | `scripts/scan_shift.sh` in `make signoff` |
+| routing layers | M1 to M7, M8 and M9 for power | signal routing on M2 to M7, 0 violations, 650,766 um | `signoff run` |
 | DRC, LVS, antennas | clean | drc, lvs and routing pass (ASAP7 has no LVS deck, so pins are traced); the kit gives no antenna rules to sign-off, and the router's own check found none | `signoff run` |
+| slew | 320 ps | no pin over it at any corner (`electrical`) | `signoff run` |
 | mutants | 85% of 30, 70% of 20 in control | pass (90%, 80%) | `signoff run` |
 | coverage of the RTL | 90% of lines and branches | 99.9% and 99.8% | `signoff run` |
 | static IR drop | <= 3% per rail | 1.54% (10.8 mV) | `signoff run`, record Power grid over the macros |
-| power | measured | 146.0 mW on the workload, 120.0 mW of it in the macros (typical-only SRAM views, an estimate) | `signoff run` |
+| power | measured | 145.9 mW on the workload, 120.1 mW of it in the macros (typical-only SRAM views, an estimate) | `signoff run` |
 | I/O budgets | 380 / 330 / 900 ps | in the SDC, and as numbers in the hand-off SDC of each mode and corner; timed in the sign-off run's slack | `signoff run`, `make views` |
 
 ## B stepping
 
-The metal-only respin (specification, B stepping) was built by `make respin`
-from the fourth pass's second repair round (the database signed off just
-before the last fixes by name), with the scripts of e230f44 (record Fourth
-pass). Its own checks (`make b-checks`) on that build:
+The metal-only respin (specification, B stepping) was built by
+`make signoff` on the base signed off at 9f5329e, in the same run, with the
+scripts of 9f5329e and the pending list of ddc9678 (record The base signed
+off on the rebuilt database). Its own checks on that build:
 
 | check | result |
 | --- | --- |
-| gates a change, at most 30 | rounding 4, clamp flag 17 |
-| cells added, removed, moved or resized; clock nets changed | none of 811,298; none of 1,705 |
-| changed cones against the RTL functions | pass (19 of 19 coordinate flops, 4,096 vectors for the flag and its read) |
+| gates a change, at most 30 | rounding 4 (2 spare), clamp flag 17 |
+| cells added, removed, moved or resized; clock nets changed | none of 812,118; none of 1,598 |
+| changed cones against the RTL functions | pass (19 of 19 coordinate flops, 4,096 vectors each for the flag and its read) |
 | layer XOR against the base GDS | 11 routing and via layers differ (M1 to M6, V1 to V5), no base layer |
-| spare cells used | 18 in 7 of 38 clusters (`runs/spare_map_b.rst`) |
-| corner-spacing markers around the routed nets | 1 after four reroute rounds (7, 3, 5, 2 before them), against a held clock net: fails |
+| spare cells used | 18 in 7 of 38 clusters (`runs/spare_map_b.rst`, `runs/spare_map_b.png`) |
+| corner-spacing markers around the routed nets | 7, 3, 1, 1, then none after four reroute rounds: pass |
 
-`signoff run signoff/kafue_corr_b.toml` in full on it (`--record`):
-24 checks pass, `frozen` (base layers, placement, clock trees, pins and
-outline against the second round's database), `equiv` against the patched
-RTL, `lvs`, `drc`, `clocks` and the port-level bench among them. Open:
-`routing` (the one corner-spacing marker above, between a rerouted net and
-a held clock net), and `slack` and `electrical` with the second round's two
-misses (hold -1.2 ps, one pin 0.13 ps over the slew limit), which the last
-fixes by name mend in the base but which the B stepping, built before them,
-still carries. `drc` and `clocks` were reported failed only because their
-pending rows had nothing under them; the rows are gone.
+`signoff run signoff/kafue_corr_b.toml` in full on it: **SIGNOFF PASS**,
+29 checks passed, `frozen` (base layers, placement, clock trees, pins and
+outline against the base's database), `equiv` against the patched RTL,
+`lvs`, `drc`, `routing`, `slack` (setup +9.5 ps at SS, hold +3.5 ps at FF)
+and `electrical` among them. The flag's set path has +194.4 ps of setup
+at SS and the `IRQ_STATUS` read path +17.8 ps of hold at FF (`make
+b-final`).
 
-Rebuilt on the base of record (scripts of 9e8a6a6), the respin changed the
-same 4 and 17 cells and routed 40 nets with no router violation, but the
-marker rounds went 7, 3, 5, 2 and 2, leaving the marker against the held
-axil_clk leaf at pin A of the read path's NOR2 and one between two signal
-nets. Since 28801a1 the read strobe drives that NOR2's pin B and the rounds
-go up to six; the repeat had 10 markers between signal nets only at its
-first check when its machine was shut down, and it has not been run to the
-end (record B stepping on the base of record, and the flow from a clean
-checkout). Release 1.0 is not made: the B stepping is not signed off.
+Earlier builds of the B stepping, on the fourth pass's databases, left one
+or two corner-spacing markers against a held axil_clk leaf at the read
+NOR2 (records Fourth pass, and B stepping on the base of record); the read
+strobe has driven that NOR2's other input since 28801a1, and the marker did
+not come back.
 
 ## Known weaknesses
 
@@ -165,31 +157,38 @@ checkout). Release 1.0 is not made: the B stepping is not signed off.
   holds; two routers at once exceed the machine's 47 GB, and one such route
   was killed. The last fixes by name and the respin route only their nets
   among held wires, and rely on the marker rounds: the base's last stage
-  needed none, the respin's rounds are described under B stepping.
-- The last fixes by name (`flow/eco_last.txt`) come from sign-off runs'
-  reports; a change upstream of them needs a new list. The flow does not
-  give the same database on every machine (below), so the list had to grow
-  for the new machine's database, and one of its misses (3.7 ps of slew on
-  the scan enable of spare cluster 13) has no fix that routes cleanly yet.
-- On the new machine the global route and everything after it differ from
-  the base of record's, while synthesis, placement and the clock tree
-  repeat exactly; the global route repeats itself there at 12 and 4
-  threads. The cause is not known; the stage hashes cover the platform's
-  path but not its files.
-- Setup closes with +0.22 ps at SS, on the tile-cache paths of the bank
-  registers (`u_cache/lower_taken` to `bank_word`), which still cross 100 um
-  of wire buffers: the bank registers' placement by their macros (review
-  class 3) was not done, and any change of extraction or tool can open it.
-  On the database rebuilt on the new machine it opened: -10.4 ps.
-- `make signoff` ran from a clean checkout on the new machine with one
-  restart (at the start of detailed routing, to take a Makefile that only
-  reorders the sign-off steps) and reached the base's verdict in 4.6 hours
+  needed one round on the database signed off today, the respin's rounds
+  are described under B stepping.
+- The flow does not give the same database twice. OpenROAD's
+  `optimize_mirroring` in the clock tree stage (`flow/cts.tcl`) mirrors
+  different cells on identical input (one to three cells of about 20,000
+  in four runs of the stage), and each difference moves pins, so that the global route
+  and every stage after it differ; synthesis, floorplan, placement and the
+  clock gates' trees repeated exactly (record The base signed off on the
+  rebuilt database). This explains why the new machine did not rebuild the
+  base of record. Taking mirroring out of that stage, or making it
+  repeatable, is not done.
+- The last fixes by name (`flow/eco_last.txt`) name cells and nets of one
+  database, drawn from sign-off runs' reports. Since the flow does not
+  repeat itself, a clean run builds a database that the list does not
+  describe, and the list grew for each database so far. Last fixes drawn
+  by a script from the stage's own extracted timing are not written.
+- Setup closes with +9.8 ps at SS on the database signed off today, on
+  the tile-cache paths of the bank registers (`u_cache/lower_taken` to
+  `bank_word`), with a half-way buffer by name on the worst of them: the
+  bank registers' placement by their macros (review class 3) was not done,
+  and any change of extraction, tool or database can open it (-10.4 ps on
+  the same database before the last fixes).
+- The base signed off today was built by `make signoff` in a clone that
+  began as a clean checkout with an empty build folder, and was brought to
+  later commits by `git pull`, after which make ran again only the stages
+  whose inputs changed: it is not one uninterrupted run from a clean
+  checkout. A clean run takes about 4.6 hours to the base's verdict
   (synthesis to clock tree 30 minutes, global route 33, detailed route 44,
-  the two repair rounds 62 and 52, last fixes 5, final stage and views 20,
-  sign-off 23); the B stepping's part was stopped as it began. The base of
-  record itself was built by target on a kept build folder. A clone outside
-  the project's home has no locked limits beside it, so sign-off's `lock`
-  check is not applicable there.
+  the two repair rounds 62 and 52, last fixes 5 to 22, final stage and
+  views 20, sign-off 26) and about 1.5 hours more for the B stepping. A
+  clone outside the project's home has no locked limits beside it, so
+  sign-off's `lock` check is not applicable there.
 - `repair_timing` on the routed database stops on a net whose global route
   reaches only one of its pins (RSZ-0074); the stage now connects that net
   again so that the incremental route makes it anew, and retries, with
@@ -222,7 +221,7 @@ Icarus Verilog, KLayout and Python 3 with NumPy.
 | `make check-floorplan`, `make check-flow`, `make check-targets`, `make xcheck`, `make scan-shift`, `make clock-report`, `make check-figures` | the project's own checks |
 | `make adopt-hashes` | records the input hashes of a kept build folder's outputs, so that nothing runs again |
 | `eco/apply.sh DIR`, `eco/run_bench.sh` | the B-stepping RTL (the frozen RTL with the patches of `eco/`) and its benches (the port-level one that sign-off runs and the white-box one), with `--bad` each check on its bad input |
-| `make respin`, `make b-checks`, `make signoff-b` | the B stepping from the base's final database into `build/kafue_corr_b` (patched RTL and its synthesis, the respin by `flow/respin.tcl` with up to four rounds against corner-spacing markers, final stage, GDS and views), its own checks (`scripts/respin_check.py`, `scripts/layer_xor.py`, `flow/respin_markers.tcl`, `scripts/spare_map.py`) and `signoff run signoff/kafue_corr_b.toml`; `make signoff` runs all three after the base's sign-off |
+| `make respin`, `make b-checks`, `make signoff-b` | the B stepping from the base's final database into `build/kafue_corr_b` (patched RTL and its synthesis, the respin by `flow/respin.tcl` with up to six rounds against corner-spacing markers, final stage, GDS and views), its own checks (`scripts/respin_check.py`, `scripts/layer_xor.py`, `flow/respin_markers.tcl`, `scripts/spare_map.py`) and `signoff run signoff/kafue_corr_b.toml`; `make signoff` runs all three after the base's sign-off |
 
 `.ci/run` installs what is missing and runs `make ci`, which also runs
 coverage, the long levels, the figure check, the spare clusters and the
@@ -255,6 +254,7 @@ names a committed test:
 | `scripts/respin_check.py` | 31 gates in one change; a moved, an added, a resized and a removed cell; two changes to clock nets (`tests/cases/respin_check/`); the base netlist and six mutants against the B-stepping cones |
 | `scripts/layer_xor.py` | one cell moved 0.054 um; one cell added; a corrupt and a missing GDS (`tests/layer_xor_test.sh`, which also passes a GDS with only a wire and a via added) |
 | `scripts/check_handoff_sdc.py` | both flow SDC files; a generated file without one `-min`, without `set_propagated_clock`, with a misspelt port and with a `set` line; a missing SDC or LEF |
+| `flow/eco_last.tcl`, its `move` lines | a move of a spare flop's scan-enable pin onto its cluster's tie net, which is no branch of the scan-enable tree (FLW-0285) |
 | `tests/mutants/prove.py` | a control for each proof that must fail, and does |
 
 ## Layout of the repository
