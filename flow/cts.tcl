@@ -46,8 +46,12 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10 -sequence "unbuffer,sizeup,swap,buffer"
 repair_timing -hold -hold_margin 15
+# No optimize_mirroring here: on identical input it mirrored one to three
+# different cells in each of four runs, which moved pins and gave every
+# later stage another database; without it the stage repeats exactly (two
+# runs, identical databases; record The base signed off on the rebuilt
+# database).
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -144,10 +144,18 @@ that it always will.
 
 The last fixes by name (``flow/eco_last.txt``) name cells and nets of one
 database, so a clean run that builds another one cannot rely on them; the
-list grew for each database so far. The lasting fixes are a flow that
-repeats itself (no ``optimize_mirroring`` after the clock tree, or a
-repeatable one) and last fixes drawn by a script from the stage's own
-extracted timing rather than by name; neither is done.
+list grew for each database so far.
+
+The clock tree stage without ``optimize_mirroring`` was run twice more side
+by side on the same clock-gate database, at 4 threads as in the flow: the
+two databases were identical (MD5). The stage no longer mirrors (commit
+after 214eccd). That makes the database that the flow builds a different
+one from the one signed off at 9f5329e, so the last fixes by name have to
+be drawn again for it; whether the global route, detailed route and repair
+rounds repeat exactly on their own is shown only for the global route's
+first part so far (record B stepping on the base of record, and the flow
+from a clean checkout). Last fixes drawn by a script from the stage's own
+extracted timing, rather than by name, are not written.
 
 The B stepping on the signed-off base
 -------------------------------------
