@@ -149,7 +149,7 @@ list grew for each database so far.
 The clock tree stage without ``optimize_mirroring`` was run twice more side
 by side on the same clock-gate database, at 4 threads as in the flow: the
 two databases were identical (MD5). The stage no longer mirrors (commit
-after 214eccd). That makes the database that the flow builds a different
+9da8251). That makes the database that the flow builds a different
 one from the one signed off at 9f5329e, so the last fixes by name have to
 be drawn again for it; whether the global route, detailed route and repair
 rounds repeat exactly on their own is shown only for the global route's
@@ -214,6 +214,25 @@ applicable: ``lock`` (as for the base), ``antenna``, ``rebuilt``,
 at FF, 72,769 cells, 651,305 um of wire and 733,445 vias, 0 DRC
 violations in the deck's windows, 145.9 mW, IR drop 1.54%, clock skew
 89.4 ps.
+
+Sign-off from the project's home
+--------------------------------
+
+Both sign-offs above ran in a clone outside the project's home, where
+``lock`` has nothing to compare. ``signoff run`` was therefore run again
+from the project's home, on the same two databases and build folders, with
+the checkout at 214eccd for the base and at 9da8251 for the B stepping.
+Neither commit changes a file that sign-off reads against 9f5329e (RTL,
+constraints, design files, benches and models, and the sign-off
+configuration) but the pending list, emptied at ddc9678:
+
+- base, ``signoff/kafue_corr.toml``: **SIGNOFF PASS**, 29 checks passed,
+  ``lock`` among them; not applicable: ``frozen``, ``antenna``,
+  ``rebuilt``, ``levels``, ``faults``. The figures are those of the run
+  above (setup +9.8 ps at SS, hold +3.5 ps at FF, 72,769 cells, 650,766 um).
+- B stepping, ``signoff/kafue_corr_b.toml`` with the base's database for
+  ``frozen``: **SIGNOFF PASS**, 30 checks passed, ``lock`` among them; not
+  applicable: ``antenna``, ``rebuilt``, ``levels``, ``faults``.
 
 The second clean checkout
 -------------------------

@@ -40,14 +40,21 @@ through the second repair round were its clean run's at 5e4eec1) gave:
   the patched RTL among them; `lock`, `antenna`, `rebuilt`, `levels` and
   `faults` not applicable. Its own checks passed (see B stepping below).
 - `lock` is not applicable in a clone outside the project's home, which has
-  no locked limits beside it; `signoff lock` in the project's home passes.
+  no locked limits beside it. `signoff run` from the project's home (commits
+  214eccd and 9da8251, whose design files, constraints and sign-off
+  configuration are those of 9f5329e but for the emptied pending list) on
+  the same two databases gave **SIGNOFF PASS** with `lock` passing: base 29 checks, B
+  stepping 30.
 
 A second clean checkout of 9f5329e built synthesis, floorplan, placement
 and the clock gates' trees identically but a different clock tree stage
 (OpenROAD's `optimize_mirroring` mirrors one to three cells differently on
 identical input), and therefore another global route and database, on
 which the last fixes by name are not drawn. That run was stopped in
-detailed routing to leave memory for the B stepping's sign-off. The base
+detailed routing to leave memory for the B stepping's sign-off. Since
+9da8251 the clock tree stage does not mirror and repeats exactly; the
+database that the flow builds now has not been built to the end, and the
+last fixes by name do not describe it. The base
 of record (fourth pass, signed off before the machine was replaced and
 lost with it) differed from the clean run on the new machine in the same
 way.
@@ -159,20 +166,23 @@ not come back.
   among held wires, and rely on the marker rounds: the base's last stage
   needed one round on the database signed off today, the respin's rounds
   are described under B stepping.
-- The flow does not give the same database twice. OpenROAD's
-  `optimize_mirroring` in the clock tree stage (`flow/cts.tcl`) mirrors
-  different cells on identical input (one to three cells of about 20,000
-  in four runs of the stage), and each difference moves pins, so that the global route
-  and every stage after it differ; synthesis, floorplan, placement and the
-  clock gates' trees repeated exactly (record The base signed off on the
-  rebuilt database). This explains why the new machine did not rebuild the
-  base of record. Taking mirroring out of that stage, or making it
-  repeatable, is not done.
-- The last fixes by name (`flow/eco_last.txt`) name cells and nets of one
-  database, drawn from sign-off runs' reports. Since the flow does not
-  repeat itself, a clean run builds a database that the list does not
-  describe, and the list grew for each database so far. Last fixes drawn
-  by a script from the stage's own extracted timing are not written.
+- The flow did not give the same database twice. OpenROAD's
+  `optimize_mirroring` in the clock tree stage mirrored different cells on
+  identical input (one to three cells of about 20,000 in four runs of the
+  stage), and each difference moved pins, so that the global route and
+  every stage after it differed; synthesis, floorplan, placement and the
+  clock gates' trees repeated exactly. This explains why the new machine
+  did not rebuild the base of record. Since 9da8251 the stage does not
+  mirror, and two runs of it gave identical databases; whether the stages
+  after it repeat exactly is shown only for the global route's first part
+  (record The base signed off on the rebuilt database).
+- The last fixes by name (`flow/eco_last.txt`) name cells and nets of the
+  database built with the clock tree stage of 9f5329e, drawn from sign-off
+  runs' reports. Since 9da8251 the flow builds another database, which has
+  not yet been built to the end, so `make signoff` at the newest commit is
+  not known to pass: the list has to be drawn again from that database's
+  reports. Last fixes drawn by a script from the stage's own extracted
+  timing are not written.
 - Setup closes with +9.8 ps at SS on the database signed off today, on
   the tile-cache paths of the bank registers (`u_cache/lower_taken` to
   `bank_word`), with a half-way buffer by name on the worst of them: the
@@ -225,11 +235,11 @@ Icarus Verilog, KLayout and Python 3 with NumPy.
 
 `.ci/run` installs what is missing and runs `make ci`, which also runs
 coverage, the long levels, the figure check, the spare clusters and the
-target check. A full run from a clean clone of commit 28801a1 with an empty
-HOME passed in 23 minutes on the new machine (placement setup +18.4 ps and
-hold -9.6 ps, as in the third pass); the commits after it change the
-sign-off order of `make signoff`, the last fixes by name and the records,
-none of which `make ci` runs.
+target check. A full run from a clean clone of commit 214eccd with an empty
+HOME passed in 22 minutes on the new machine (placement setup +18.4 ps and
+hold -9.6 ps, as in every run since the third pass); the commit after it changes
+the clock tree stage, the last fixes by name and the records, none of which
+`make ci` runs.
 
 A build folder kept from an earlier checkout is adopted with
 `make adopt-hashes` (flow documentation), after which only stages whose
