@@ -243,3 +243,29 @@ from there; it was stopped in its detailed route, at the third
 optimisation iteration after 50 minutes, because with the B stepping's
 sign-off beside it the machine's 47 GB would not have sufficed. Nothing of
 it was judged.
+
+The flow without mirroring, first stages
+----------------------------------------
+
+``make`` at 9da8251, in the second clone's build folder (synthesis through
+the clock gates' trees kept, since their inputs were unchanged), ran the
+clock tree stage again and went on:
+
+- Clock tree stage: the same database (MD5) as the two runs of the stage
+  without mirroring above, a third identical run.
+- Global route (12 threads, 18 minutes): first route 774,221 um; 719 hold
+  buffers; 786,377 um after the last full route; last trim round within
+  14.0 ps; setup -85.3 ps at SS, hold -13.3 ps at FF, on its own
+  parasitics (the clean run with mirroring: -88.6 and -56.7 ps). The same
+  stage run once more beside it at 4 threads on the same clock tree
+  database gave a log identical but for times, and a database whose cells,
+  placement, orientation, connectivity and global-route guides are the
+  same, in the same object order; the two files still differ in their
+  bytes, in something that these dumps do not show.
+- Detailed route: 29 minutes, no antenna violation. On its extracted
+  wires, at the start of the first repair round: setup -126.6 ps, hold
+  -51.9 ps (the clean run with mirroring: -101.2 and -67.8 ps). The first
+  round changed 1,414 cells and routed the block again.
+
+This run was stopped when the session's time ran out; its database was
+not signed off, and the last fixes by name were not drawn for it.
