@@ -43,21 +43,25 @@ through the second repair round were its clean run's at 5e4eec1) gave:
   no locked limits beside it. `signoff run` from the project's home (commits
   214eccd and 9da8251, whose design files, constraints and sign-off
   configuration are those of 9f5329e but for the emptied pending list) on
-  the same two databases gave **SIGNOFF PASS** with `lock` passing: base 29 checks, B
-  stepping 30.
+  the same two databases gave **SIGNOFF PASS** with `lock` passing:
+  base 29 checks, B stepping 30.
 
 A second clean checkout of 9f5329e built synthesis, floorplan, placement
-and the clock gates' trees identically but a different clock tree stage
-(OpenROAD's `optimize_mirroring` mirrors one to three cells differently on
-identical input), and therefore another global route and database, on
-which the last fixes by name are not drawn. That run was stopped in
-detailed routing to leave memory for the B stepping's sign-off. Since
-9da8251 the clock tree stage does not mirror and repeats exactly; the
-database that the flow builds now has not been built to the end, and the
-last fixes by name do not describe it. The base
-of record (fourth pass, signed off before the machine was replaced and
-lost with it) differed from the clean run on the new machine in the same
-way.
+and the clock gates' trees identically, but its clock tree stage came out
+different (OpenROAD's `optimize_mirroring` mirrors one to three cells
+differently on identical input), and so did the global route and every
+stage after it; the last fixes by name do not describe such a database.
+That run was stopped in detailed routing to leave memory for the B
+stepping's sign-off. The base of record (fourth pass, signed off before
+the machine was replaced and lost with it) differed from the clean run on
+the new machine in the same way. Since 9da8251 the clock tree stage does
+not mirror, and it repeats exactly. The database that the flow builds now
+was run through detailed routing (setup -126.6 ps and hold -51.9 ps on
+its extracted wires) and into the first repair round, then stopped when
+the time ran out; it is not signed off, and its last fixes by name are not
+drawn. The signed-off databases are therefore those of 9f5329e, and
+`make signoff` at the newest commit is not known to pass. The pending list
+is empty.
 
 | item | state |
 | --- | --- |
