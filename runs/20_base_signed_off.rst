@@ -265,7 +265,11 @@ clock tree stage again and went on:
 - Detailed route: 29 minutes, no antenna violation. On its extracted
   wires, at the start of the first repair round: setup -126.6 ps, hold
   -51.9 ps (the clean run with mirroring: -101.2 and -67.8 ps). The first
-  round changed 1,414 cells and routed the block again.
+  round changed 1,414 cells and routed the block again (40 minutes on 8
+  threads); on its extracted wires, at the start of the second round:
+  setup -6.2 ps, hold -16.3 ps (the clean run with mirroring: -17.3 and
+  +2.4 ps).
 
-This run was stopped when the session's time ran out; its database was
-not signed off, and the last fixes by name were not drawn for it.
+This run was stopped in the second repair round when the time ran out;
+its database was not signed off, and the last fixes by name were not drawn
+for it.

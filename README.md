@@ -57,8 +57,9 @@ the machine was replaced and lost with it) differed from the clean run on
 the new machine in the same way. Since 9da8251 the clock tree stage does
 not mirror, and it repeats exactly. The database that the flow builds now
 was run through detailed routing (setup -126.6 ps and hold -51.9 ps on
-its extracted wires) and into the first repair round, then stopped when
-the time ran out; it is not signed off, and its last fixes by name are not
+its extracted wires) and the first repair round (setup -6.2 ps, hold
+-16.3 ps, 0 router violations), then stopped in the second when the time
+ran out; it is not signed off, and its last fixes by name are not
 drawn. The signed-off databases are therefore those of 9f5329e, and
 `make signoff` at the newest commit is not known to pass. The pending list
 is empty.
