@@ -62,6 +62,13 @@ hash_inputs = { test -d $(HASH) || test -z "$$(ls $(BUILD)/1_synth.v $(BUILD)/*.
 	&& { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; } \
 	&& echo recorded
 
+# OpenSTA reads a parasitics file whose names it does not find in the design
+# with a warning for each (STA-1648, STA-1650) and times those nets as if
+# they had no wire. A stage that reads parasitics fails on such a warning,
+# and on a missing log.
+spef_names = test -f $(1) && ! grep -m 3 -E 'STA-16(48|50)' $(1) \
+	|| { echo "$(1): names of the parasitics file not found in the design, or no log" >&2; false; }
+
 # the cell reports and views have pattern rules of their own below
 STAGE_HASHES = $(filter-out %_cells.txt.sha $(HASH)/kafue_corr_%.lib.sha,$(addprefix $(HASH)/,$(addsuffix .sha,$(notdir $(HASHED)))))
 
@@ -195,6 +202,7 @@ $(HASH)/5_eco.odb.sha: flow/eco.tcl flow/eco_steps.tcl flow/clock_lib.tcl flow/d
 $(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(HASH)/5_eco.odb.sha
 	ECO_FROM=5_route ECO_STAGE=5_eco ECO_STEPS="$(ECO_STEPS)" ECO_HOLD_MARGIN=15 ECO_ROUTE=full \
 	  $(OPENROAD_ECO) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_3_eco.log
+	$(call spef_names,$(BUILD)/logs/5_3_eco.log)
 	test -f $(BUILD)/5_eco_grt.odb
 	DRT_FROM=5_eco_grt DRT_STAGE=5_eco $(OPENROAD_ECO_ROUTE) flow/detail_route.tcl 2>&1 \
 	  | tee $(BUILD)/logs/5_4_eco_route.log
@@ -208,6 +216,7 @@ $(HASH)/5_eco2.odb.sha: flow/eco.tcl flow/eco_steps.tcl flow/clock_lib.tcl flow/
 $(BUILD)/5_eco2.odb: $(BUILD)/5_eco.odb $(HASH)/5_eco2.odb.sha
 	ECO_FROM=5_eco ECO_STAGE=5_eco2 ECO_STEPS="$(ECO2_STEPS)" ECO_HOLD_MARGIN=15 ECO_SETUP_MARGIN=10 ECO_ROUTE=full \
 	  $(OPENROAD_ECO) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_5_eco2.log
+	$(call spef_names,$(BUILD)/logs/5_5_eco2.log)
 	test -f $(BUILD)/5_eco2_grt.odb
 	DRT_FROM=5_eco2_grt DRT_STAGE=5_eco2 $(OPENROAD_ECO_ROUTE) flow/detail_route.tcl 2>&1 \
 	  | tee $(BUILD)/logs/5_6_eco2_route.log
@@ -250,6 +259,7 @@ $(BUILD)/reports/6_final_timing.txt: $(BUILD)/6_final.odb $(HASH)/6_final_timing
 	printf '%s\n' $(FINAL_RUNS) | xargs -P 4 -I RUN sh -c 'set -- $$(echo RUN | tr _ " "); \
 	  TIMING_MODE=$$1 TIMING_CORNER=$$2 ROUNDING_STATE=$$3 $(OPENROAD) flow/final_report.tcl \
 	    > $(BUILD)/logs/6_timing_RUN.log 2>&1'
+	$(foreach run,$(FINAL_RUNS),{ $(call spef_names,$(BUILD)/logs/6_timing_$(run).log); } && ) true
 	cat $(foreach run,$(FINAL_RUNS),$(BUILD)/reports/6_final_$(run).txt) | grep '^summary' > $@
 	cat $@
 
@@ -277,6 +287,7 @@ $(HASH)/kafue_corr_%.lib.sha: flow/views.tcl $(SETUP) $(HASH)/6_final.odb.built 
 
 $(VIEWS)/kafue_corr_%.lib: $(BUILD)/6_final.odb $(HASH)/kafue_corr_%.lib.sha
 	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(BUILD)/logs/6_view_$*.log 2>&1
+	$(call spef_names,$(BUILD)/logs/6_view_$*.log)
 	test -f $@
 
 # The flow's constraints with the port budgets as numbers, one file for each
@@ -289,6 +300,7 @@ $(HASH)/kafue_corr_%.sdc.sha: flow/handoff_sdc.tcl scripts/check_handoff_sdc.py 
 
 $(VIEWS)/kafue_corr_%.sdc: $(BUILD)/6_final.odb $(HASH)/kafue_corr_%.sdc.sha
 	HANDOFF_VIEW=$* $(OPENROAD) flow/handoff_sdc.tcl > $(BUILD)/logs/6_handoff_$*.log 2>&1
+	$(call spef_names,$(BUILD)/logs/6_handoff_$*.log)
 	scripts/check_handoff_sdc.py $(BUILD)/6_final.lef $@ || { rm -f $@; false; }
 
 early: $(BUILD)/3_place.odb
@@ -349,7 +361,8 @@ signoff: views $(BUILD)/reports/6_final_timing.txt
 	scripts/check_figures.py $(SIGNOFF_OUT) || status=1; \
 	CHECK_STAGE=6_final scripts/check_targets.sh || status=1; \
 	{ CLOCK_STAGE=6_final CLOCK_SPEF=$(BUILD)/6_final.spef $(OPENROAD) scripts/clock_report.tcl \
-	    > $(BUILD)/logs/6_final_clock.log 2>&1 && cat $(BUILD)/reports/6_final_clock.txt; } || status=1; \
+	    > $(BUILD)/logs/6_final_clock.log 2>&1 && { $(call spef_names,$(BUILD)/logs/6_final_clock.log); } \
+	    && cat $(BUILD)/reports/6_final_clock.txt; } || status=1; \
 	scripts/scan_shift.sh $(BUILD)/6_final.odb || status=1; \
 	scripts/xcheck.sh || status=1; \
 	echo $$status > $(SIGNOFF_STATUS).base

@@ -135,10 +135,18 @@ proc eco_reparent_leaves {slew_limit min_gain_um} {
       }
       set parent_inst [sta::sta_to_db_inst [get_cells -of_objects $parent_pin]]
       set master [$parent_inst getMaster]
-      set repeater [odb::dbInst_create $block $master [get_full_name $cell]_feed]
+      # New names are made from the database's name of the leaf, which keeps
+      # the tree builder's escaped slashes (clkbuf_leaf_0_u_warp\/u_cache\/...).
+      # The timing name has plain slashes: a cell or net named from it is
+      # written to the parasitics file as a path into modules that do not
+      # exist, and the timing reads that follow found no parasitics for it
+      # (7 fed leaves of the tile-cache bank clock, 592 warnings STA-1650 and
+      # STA-1648 in the second repair round, where sign-off, which renames
+      # such names before it extracts, saw them).
+      set repeater [odb::dbInst_create $block $master [$leaf getName]_feed]
       $repeater setLocation [expr {($px + $x) / 2 - [$master getWidth] / 2}] [expr {($py + $y) / 2}]
       $repeater setPlacementStatus PLACED
-      set feed_net [odb::dbNet_create $block clknet_[string range [get_full_name $cell] 7 end]_feed]
+      set feed_net [odb::dbNet_create $block clknet_[string range [$leaf getName] 7 end]_feed]
       $feed_net setSigType CLOCK
       set iterm [sta::sta_to_db_pin $input]
       set parent_net [$iterm getNet]
@@ -197,7 +205,8 @@ proc eco_split_leaves {slew_limit min_distance_um} {
       incr sum_x $sx
       incr sum_y $sy
     }
-    set name [get_full_name $cell]_split
+    # from the database's name, as for the repeaters above
+    set name [$leaf getName]_split
     set master [$leaf getMaster]
     set inst [odb::dbInst_create $block $master $name]
     $inst setLocation [expr {$sum_x / [llength $far] - [$master getWidth] / 2}] \

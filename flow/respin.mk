@@ -99,6 +99,7 @@ $(HASH)/6_respin_timing_%.txt.sha: flow/respin_report.tcl $(SETUP) $(HASH)/6_fin
 
 $(BUILD)/reports/6_respin_timing_%.txt: $(BUILD)/6_final.odb $(HASH)/6_respin_timing_%.txt.sha
 	TIMING_CORNER=$* $(OPENROAD) flow/respin_report.tcl > $(BUILD)/logs/6_respin_timing_$*.log 2>&1
+	$(call spef_names,$(BUILD)/logs/6_respin_timing_$*.log)
 	grep '^summary' $@
 
 # The respin's own checks against the base, each of which runs whatever the
