@@ -222,24 +222,42 @@ $(BUILD)/5_eco2.odb: $(BUILD)/5_eco.odb $(HASH)/5_eco2.odb.sha
 	  | tee $(BUILD)/logs/5_6_eco2_route.log
 	test -f $@
 
-# The last fixes by name (flow/eco_last.txt), routing only the changed nets,
-# with up to four rounds against corner-spacing markers as in the respin.
-$(HASH)/5_eco3.odb.sha: flow/eco_last.tcl flow/eco_last.txt flow/eco_route.tcl flow/eco_reroute.tcl \
-	flow/respin_markers.tcl flow/respin_lib.tcl $(SETUP) $(HASH)/5_eco2.odb.built
+# The last fixes, drawn from the second round's own extracted timing in each
+# mode (flow/eco_draw.tcl), merged (flow/eco_draw_merge.py) and applied by
+# flow/eco_last.tcl, which routes only the changed nets, with up to four
+# rounds against corner-spacing markers as in the respin. With nothing to
+# fix the second round's database goes on unchanged.
+DRAW_MODES = func shift
+$(HASH)/5_eco3.odb.sha: flow/eco_draw.tcl flow/eco_draw_merge.py flow/eco_last.tcl flow/eco_route.tcl \
+	flow/eco_reroute.tcl flow/respin_markers.tcl flow/respin_lib.tcl constraints/kafue_corr_shift.sdc \
+	$(SETUP) $(HASH)/5_eco2.odb.built
 $(BUILD)/5_eco3.odb: $(BUILD)/5_eco2.odb $(HASH)/5_eco3.odb.sha
-	rm -f $@
-	ECO_FROM=5_eco2 ECO_STAGE=5_eco3 $(OPENROAD_ECO) flow/eco_last.tcl 2>&1 | tee $(BUILD)/logs/5_7_eco3.log
-	test -f $@
-	for round in 1 2 3 4; do \
-	  MARKER_STAGE=5_eco3 $(OPENROAD) flow/respin_markers.tcl > $(BUILD)/logs/5_eco3_markers_$$round.log 2>&1 && break; \
-	  grep -q FLW-0217 $(BUILD)/logs/5_eco3_markers_$$round.log \
-	    || { tail -5 $(BUILD)/logs/5_eco3_markers_$$round.log; exit 1; }; \
-	  head -1 $(BUILD)/reports/5_eco3_markers.txt; \
-	  cp $(BUILD)/reports/5_eco3_markers.txt $(BUILD)/reports/5_eco3_markers_$$round.txt; \
-	  ECO_FROM=5_eco3 ECO_STAGE=5_eco3 ECO_MARKERS=$(BUILD)/reports/5_eco3_markers_$$round.txt \
-	    $(OPENROAD_ECO) flow/eco_reroute.tcl > $(BUILD)/logs/5_eco3_reroute_$$round.log 2>&1 \
-	    || { tail -5 $(BUILD)/logs/5_eco3_reroute_$$round.log; exit 1; }; \
+	rm -f $@ $(BUILD)/reports/5_eco3_fixes.txt
+	for mode in $(DRAW_MODES); do \
+	  DRAW_MODE=$$mode DRAW_FROM=5_eco2 DRAW_STAGE=5_eco3 $(OPENROAD) flow/eco_draw.tcl \
+	    > $(BUILD)/logs/5_7_draw_$$mode.log 2>&1 || { tail -5 $(BUILD)/logs/5_7_draw_$$mode.log; exit 1; }; \
+	  { $(call spef_names,$(BUILD)/logs/5_7_draw_$$mode.log); } || exit 1; \
 	done
+	flow/eco_draw_merge.py $(foreach mode,$(DRAW_MODES),$(BUILD)/reports/5_eco3_draw_$(mode).txt) \
+	  > $(BUILD)/reports/5_eco3_fixes.txt.new
+	mv $(BUILD)/reports/5_eco3_fixes.txt.new $(BUILD)/reports/5_eco3_fixes.txt
+	cat $(BUILD)/reports/5_eco3_fixes.txt
+	if ! grep -q '^[^#]' $(BUILD)/reports/5_eco3_fixes.txt; then \
+	  cp $(BUILD)/5_eco2.odb $@; \
+	else \
+	  ECO_FROM=5_eco2 ECO_STAGE=5_eco3 ECO_LIST=$(BUILD)/reports/5_eco3_fixes.txt $(OPENROAD_ECO) flow/eco_last.tcl 2>&1 \
+	    | tee $(BUILD)/logs/5_7_eco3.log && test -f $@ || exit 1; \
+	  for round in 1 2 3 4; do \
+	    MARKER_STAGE=5_eco3 $(OPENROAD) flow/respin_markers.tcl > $(BUILD)/logs/5_eco3_markers_$$round.log 2>&1 && break; \
+	    grep -q FLW-0217 $(BUILD)/logs/5_eco3_markers_$$round.log \
+	      || { tail -5 $(BUILD)/logs/5_eco3_markers_$$round.log; exit 1; }; \
+	    head -1 $(BUILD)/reports/5_eco3_markers.txt; \
+	    cp $(BUILD)/reports/5_eco3_markers.txt $(BUILD)/reports/5_eco3_markers_$$round.txt; \
+	    ECO_FROM=5_eco3 ECO_STAGE=5_eco3 ECO_MARKERS=$(BUILD)/reports/5_eco3_markers_$$round.txt \
+	      $(OPENROAD_ECO) flow/eco_reroute.tcl > $(BUILD)/logs/5_eco3_reroute_$$round.log 2>&1 \
+	      || { tail -5 $(BUILD)/logs/5_eco3_reroute_$$round.log; exit 1; }; \
+	  done; \
+	fi
 
 # final database, DEF, netlists, abstract and parasitics, then timing in both
 # modes and both states of the rounding ties

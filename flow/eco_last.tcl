@@ -1,10 +1,12 @@
-# The last fixes on the routed database, each named in flow/eco_last.txt
-# from sign-off's reports (record Fourth pass). A line "buffer PIN CELL
-# near|half" puts a new CELL in front of PIN alone, fed from PIN's net, next
-# to PIN's cell (near, for hold) or half-way from the net's driver (half, for
-# a long wire's slew). Every other cell is locked while the new ones are
-# legalised, and only the nets that change are routed (flow/eco_route.tcl),
-# with the rounds against corner-spacing markers after it, as in the respin.
+# The last fixes on the routed database, from the list that ECO_LIST names:
+# the one that flow/eco_draw.tcl draws from the database's own extracted
+# timing, merged over both modes by flow/eco_draw_merge.py. A line "buffer
+# PIN CELL near|half" puts a new CELL in front of PIN alone, fed from PIN's
+# net, next to PIN's cell (near, for hold) or half-way from the net's driver
+# (half, for a long wire's slew or delay). Every other cell is locked while
+# the new ones are legalised, and only the nets that change are routed
+# (flow/eco_route.tcl), with the rounds against corner-spacing markers after
+# it, as in the respin.
 # A line "move PIN NET" takes PIN off its net onto NET, another branch of
 # the same buffer tree (both nets must reach one root net through buffers
 # alone, or the stage stops): a load that hangs at the far end of one branch
@@ -18,7 +20,8 @@ load_stage $eco_from.odb
 set block [ord::get_db_block]
 remove_fillers
 
-set stream [open $flow_dir/eco_last.txt]
+set eco_list $::env(ECO_LIST)
+set stream [open $eco_list]
 set lines [split [read $stream] \n]
 close $stream
 # the net at the top of a net's chain of buffers
@@ -52,7 +55,7 @@ foreach line $lines {
   }
   if {!([llength $line] == 4 && [lindex $line 0] eq "buffer" && [lindex $line 3] in {near half})
       && !([llength $line] == 3 && [lindex $line 0] eq "move")} {
-    utl::error FLW 275 "unparsed line of flow/eco_last.txt: $line"
+    utl::error FLW 275 "unparsed line of $eco_list: $line"
   }
   set pin_name [lindex $line 1]
   set slash [string last / $pin_name]
@@ -145,7 +148,7 @@ foreach line $lines {
   incr index
 }
 if {$index + $moves == 0} {
-  utl::error FLW 280 "flow/eco_last.txt names no fix"
+  utl::error FLW 280 "$eco_list names no fix"
 }
 
 # only the new cells move

@@ -1,0 +1,280 @@
+# Draws the last fixes on the routed database from its own extracted timing,
+# in the line format that flow/eco_last.tcl applies. One run a mode
+# (DRAW_MODE func or shift), both corners loaded. The functional run
+# extracts the database's parasitics and the shift run reads them.
+#
+# The targets sit just inside the limits, since the extraction is the one
+# that sign-off makes (the same rules and via resistances) and only the
+# changed nets are routed again after the fixes:
+#   hold below DRAW_HOLD ps at either corner: a BUFx2 beside the endpoint's
+#     pin, one for each DRAW_HOLD_STEP ps that are missing, if the endpoint's
+#     setup slack keeps DRAW_SETUP ps after DRAW_SETUP_COST ps a buffer;
+#   setup below DRAW_SETUP ps: a BUFx4f half-way along the longest wire of
+#     the worst path to the endpoint, if that wire takes DRAW_HOP ps or more;
+#   slew above DRAW_SLEW ps at a data input: if the net is a branch of a
+#     buffer tree and another branch of it has a load within DRAW_MOVE_UM um
+#     of the input and no load over DRAW_MOVE_SLEW ps, the input moves to
+#     that branch (no cell is added); otherwise a BUFx4f half-way from the
+#     net's driver to that input. A load at the far end of one branch of a
+#     large tree (the scan enable) is what the repair rounds leave there, and
+#     a buffer half-way has put a new cell among held port wires before.
+# A miss that no rule can fix is written to the report as such; the stage
+# goes on, and the final timing report and sign-off show it.
+set mode $::env(DRAW_MODE)
+set draw_from $::env(DRAW_FROM)
+set draw_stage $::env(DRAW_STAGE)
+source [file join [file dirname [info script]] setup.tcl]
+
+foreach {name default} {DRAW_HOLD 5 DRAW_HOLD_STEP 10 DRAW_SETUP 3 DRAW_SETUP_COST 25
+  DRAW_HOP 15 DRAW_SLEW 315 DRAW_MOVE_UM 25 DRAW_MOVE_SLEW 200} {
+  set [string tolower $name] [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+set hold_cell BUFx2_ASAP7_75t_R
+set half_cell BUFx4f_ASAP7_75t_R
+
+set ::clock_tree_built 1
+read_db $build_dir/$draw_from.odb
+read_sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
+setup_optimisation
+set block [ord::get_db_block]
+set spef $build_dir/${draw_stage}_draw.spef
+if {$mode eq "func"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef.new
+  file rename -force $spef.new $spef
+} elseif {![file exists $spef]} {
+  utl::error FLW 290 "no parasitics $spef from the functional run"
+}
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
+
+set out [open $build_dir/reports/${draw_stage}_draw_$mode.txt w]
+puts $out "# last fixes drawn on $draw_from, $mode mode ([file tail [info script]])"
+set drawn 0
+set unfixed 0
+proc unfixed {text} {
+  global out unfixed
+  puts $out "# no fix: $text"
+  utl::warn FLW 291 "no fix: $text"
+  incr unfixed
+}
+proc draw {comment line} {
+  global out drawn
+  puts $out "# $comment"
+  puts $out $line
+  utl::info FLW 292 "$line ($comment)"
+  incr drawn
+}
+# the worst slack of an endpoint over both clocks
+proc worst_slack {pin min_max} {
+  set worst 1e30
+  foreach clock_name {clk axil_clk} {
+    set slack [sta::endpoint_slack $pin $clock_name $min_max]
+    if {$slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+# an input of a standard-cell register, where a buffer can go beside it
+proc is_register_pin {pin} {
+  set cell [get_cells -quiet -of_objects $pin]
+  if {$cell eq ""} {
+    return 0
+  }
+  set master [[sta::sta_to_db_inst $cell] getMaster]
+  return [expr {[$master getType] eq "CORE" && [$master isSequential]}]
+}
+
+# hold
+foreach pin [sta::endpoints] {
+  set hold [worst_slack $pin min]
+  if {$hold >= $draw_hold} {
+    continue
+  }
+  set name [get_full_name $pin]
+  set setup [worst_slack $pin max]
+  set buffers [expr {int(ceil(($draw_hold - $hold) / double($draw_hold_step)))}]
+  if {![is_register_pin $pin]} {
+    unfixed [format "hold %.1f ps at %s, not a register's input" $hold $name]
+  } elseif {$setup - $buffers * $draw_setup_cost < $draw_setup} {
+    unfixed [format "hold %.1f ps at %s, whose setup slack is %.1f ps" $hold $name $setup]
+  } else {
+    for {set n 0} {$n < $buffers} {incr n} {
+      draw [format "hold %.1f ps at %s (setup %.1f ps), buffer %d of %d" \
+        $hold $name $setup [expr {$n + 1}] $buffers] "buffer $name $hold_cell near"
+    }
+  }
+}
+
+# setup: the longest wire of each failing endpoint's worst path
+set hops {}
+foreach pin [sta::endpoints] {
+  set setup [worst_slack $pin max]
+  if {$setup >= $draw_setup} {
+    continue
+  }
+  set name [get_full_name $pin]
+  set path_end [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0]
+  set best {}
+  set best_delay 0
+  set previous {}
+  foreach point [get_property $path_end points] {
+    set point_pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne {} && [get_property $point_pin direction] eq "input"
+        && [get_property [lindex $previous 0] direction] eq "output"} {
+      set delay [expr {$arrival - [lindex $previous 1]}]
+      if {$delay > $best_delay} {
+        set best $point_pin
+        set best_delay $delay
+      }
+    }
+    set previous [list $point_pin $arrival]
+  }
+  if {$best eq {} || $best_delay < $draw_hop} {
+    unfixed [format "setup %.1f ps at %s, longest wire %.1f ps" $setup $name $best_delay]
+  } elseif {![dict exists $hops [get_full_name $best]]} {
+    dict set hops [get_full_name $best] [format "setup %.1f ps at %s: %.1f ps of wire into %s" \
+      $setup $name $best_delay [get_full_name $best]]
+  }
+}
+dict for {hop comment} $hops {
+  draw $comment "buffer $hop $half_cell half"
+}
+
+# the output pin that drives a net, or {}
+proc net_driver {net} {
+  return [get_pins -quiet -of_objects $net -filter "direction==output"]
+}
+proc is_buffer_driver {pin} {
+  if {$pin eq {}} {
+    return 0
+  }
+  set cell [get_cells -of_objects $pin]
+  return [string match BUF* [get_property $cell ref_name]]
+}
+# the net at the top of a net's chain of buffers, as flow/eco_last.tcl finds it
+proc tree_root {net} {
+  while {1} {
+    set driver [net_driver $net]
+    if {![is_buffer_driver $driver]} {
+      return $net
+    }
+    set input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"]
+    set above [get_nets -quiet -of_objects $input]
+    if {$above eq ""} {
+      return $net
+    }
+    set net $above
+  }
+}
+# every net below a root through buffers, the root among them
+proc tree_nets {root} {
+  set nets [list $root]
+  set names [list [get_full_name $root]]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach load [get_pins -quiet -of_objects [lindex $nets $i] -filter "direction==input"] {
+      set cell [get_cells -of_objects $load]
+      if {![string match BUF* [get_property $cell ref_name]]} {
+        continue
+      }
+      set below [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+      if {$below ne "" && [get_full_name $below] ni $names} {
+        lappend nets $below
+        lappend names [get_full_name $below]
+      }
+    }
+  }
+  return $nets
+}
+# another branch of the same tree for a load over the slew limit: the one
+# with the nearest load within DRAW_MOVE_UM and no load over DRAW_MOVE_SLEW
+proc nearer_branch {pin} {
+  global draw_move_um draw_move_slew block
+  set net [get_nets -of_objects $pin]
+  set nets [tree_nets [tree_root $net]]
+  if {[llength $nets] < 2} {
+    return {}
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+  set best {}
+  set best_distance {}
+  foreach other $nets {
+    if {[get_full_name $other] eq [get_full_name $net] || [net_driver $other] eq {}} {
+      continue
+    }
+    set nearest {}
+    set worst 0
+    foreach load [get_pins -quiet -of_objects $other -filter "direction==input"] {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] ok lx ly
+      set distance [expr {double(abs($lx - $x) + abs($ly - $y)) / $dbu}]
+      if {$nearest eq {} || $distance < $nearest} {
+        set nearest $distance
+      }
+      set slew [get_property $load slew_max]
+      if {[string is double -strict $slew] && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$nearest ne {} && $nearest <= $draw_move_um && $worst <= $draw_move_slew
+        && ($best_distance eq {} || $nearest < $best_distance)} {
+      set best [list [sta::sta_to_db_net $other] $nearest $worst]
+      set best_distance $nearest
+    }
+  }
+  return $best
+}
+
+# slew at data inputs
+set slew_report $build_dir/reports/${draw_stage}_draw_slew_$mode.rpt
+set_max_transition $draw_slew [current_design]
+sta::redirect_file_begin $slew_report
+report_check_types -max_slew -violators
+sta::redirect_file_end
+set stream [open $slew_report]
+foreach line [split [read $stream] \n] {
+  if {![string match *VIOLATED* $line]} {
+    continue
+  }
+  if {![regexp {^(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+[-0-9.e]+ \(VIOLATED\)} $line -> name limit slew]} {
+    utl::error FLW 293 "unparsed line of $slew_report: $line"
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    utl::error FLW 294 "slew violator $name not found"
+  }
+  if {[get_property $pin direction] ne "input"} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  set db_net [sta::sta_to_db_net $net]
+  if {[$db_net getSigType] eq "CLOCK"} {
+    unfixed [format "slew %.1f ps at %s, on a clock net" $slew $name]
+    continue
+  }
+  set driven 0
+  foreach iterm [$db_net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driven 1
+    }
+  }
+  if {!$driven} {
+    unfixed [format "slew %.1f ps at %s, driven from a port" $slew $name]
+    continue
+  }
+  set branch [nearer_branch $pin]
+  if {$branch ne {}} {
+    lassign $branch other distance worst
+    draw [format "slew %.1f ps at %s (%s): branch %s of the same tree has a load %.1f um away, %.1f ps of slew at worst" \
+      $slew $name [$db_net getName] [$other getName] $distance $worst] "move $name [$other getName]"
+  } else {
+    draw [format "slew %.1f ps at %s (%s)" $slew $name [$db_net getName]] "buffer $name $half_cell half"
+  }
+}
+close $stream
+close $out
+utl::info FLW 295 "$mode mode: $drawn fixes drawn, $unfixed misses without a fix"
