@@ -227,18 +227,18 @@ $(BUILD)/5_eco2.odb: $(BUILD)/5_eco.odb $(HASH)/5_eco2.odb.sha
 # flow/eco_last.tcl, which routes only the changed nets, with up to four
 # rounds against corner-spacing markers as in the respin. With nothing to
 # fix the second round's database goes on unchanged.
-DRAW_MODES = func shift
+DRAW_RUNS = func_slow func_fast shift_slow shift_fast
 $(HASH)/5_eco3.odb.sha: flow/eco_draw.tcl flow/eco_draw_merge.py flow/eco_last.tcl flow/eco_route.tcl \
 	flow/eco_reroute.tcl flow/respin_markers.tcl flow/respin_lib.tcl constraints/kafue_corr_shift.sdc \
 	$(SETUP) $(HASH)/5_eco2.odb.built
 $(BUILD)/5_eco3.odb: $(BUILD)/5_eco2.odb $(HASH)/5_eco3.odb.sha
-	rm -f $@ $(BUILD)/reports/5_eco3_fixes.txt
-	for mode in $(DRAW_MODES); do \
-	  DRAW_MODE=$$mode DRAW_FROM=5_eco2 DRAW_STAGE=5_eco3 $(OPENROAD) flow/eco_draw.tcl \
-	    > $(BUILD)/logs/5_7_draw_$$mode.log 2>&1 || { tail -5 $(BUILD)/logs/5_7_draw_$$mode.log; exit 1; }; \
-	  { $(call spef_names,$(BUILD)/logs/5_7_draw_$$mode.log); } || exit 1; \
+	rm -f $@ $(BUILD)/5_eco3_draw.spef $(BUILD)/reports/5_eco3_fixes.txt $(BUILD)/reports/5_eco3_draw_*
+	for run in $(DRAW_RUNS); do \
+	  DRAW_MODE=$${run%_*} DRAW_CORNER=$${run#*_} DRAW_FROM=5_eco2 DRAW_STAGE=5_eco3 $(OPENROAD) flow/eco_draw.tcl \
+	    > $(BUILD)/logs/5_7_draw_$$run.log 2>&1 || { tail -5 $(BUILD)/logs/5_7_draw_$$run.log; exit 1; }; \
+	  { $(call spef_names,$(BUILD)/logs/5_7_draw_$$run.log); } || exit 1; \
 	done
-	flow/eco_draw_merge.py $(foreach mode,$(DRAW_MODES),$(BUILD)/reports/5_eco3_draw_$(mode).txt) \
+	flow/eco_draw_merge.py $(foreach run,$(DRAW_RUNS),$(BUILD)/reports/5_eco3_draw_$(run).txt) \
 	  > $(BUILD)/reports/5_eco3_fixes.txt.new
 	mv $(BUILD)/reports/5_eco3_fixes.txt.new $(BUILD)/reports/5_eco3_fixes.txt
 	cat $(BUILD)/reports/5_eco3_fixes.txt

@@ -1,26 +1,12 @@
-# Draws the last fixes on the routed database from its own extracted timing,
-# in the line format that flow/eco_last.tcl applies. One run a mode
-# (DRAW_MODE func or shift), both corners loaded. The functional run
-# extracts the database's parasitics and the shift run reads them.
-#
-# The targets sit just inside the limits, since the extraction is the one
-# that sign-off makes (the same rules and via resistances) and only the
-# changed nets are routed again after the fixes:
-#   hold below DRAW_HOLD ps at either corner: a BUFx2 beside the endpoint's
-#     pin, one for each DRAW_HOLD_STEP ps that are missing, if the endpoint's
-#     setup slack keeps DRAW_SETUP ps after DRAW_SETUP_COST ps a buffer;
-#   setup below DRAW_SETUP ps: a BUFx4f half-way along the longest wire of
-#     the worst path to the endpoint, if that wire takes DRAW_HOP ps or more;
-#   slew above DRAW_SLEW ps at a data input: if the net is a branch of a
-#     buffer tree and another branch of it has a load within DRAW_MOVE_UM um
-#     of the input and no load over DRAW_MOVE_SLEW ps, the input moves to
-#     that branch (no cell is added); otherwise a BUFx4f half-way from the
-#     net's driver to that input. A load at the far end of one branch of a
-#     large tree (the scan enable) is what the repair rounds leave there, and
-#     a buffer half-way has put a new cell among held port wires before.
-# A miss that no rule can fix is written to the report as such; the stage
-# goes on, and the final timing report and sign-off show it.
+# One session for each mode and corner, as sign-off times them: the kit's
+# fast SIMPLE RVT library gives XOR, XNOR and half-adder cells arcs that the
+# slow one lacks (STA-1111), and with both corners loaded the fast corner
+# times those arcs with slow delays. The slow session draws the setup and
+# slew fixes and lists the setup slack of every endpoint under 100 ps for
+# the fast session, which draws the hold fixes.
 set mode $::env(DRAW_MODE)
+set corner $::env(DRAW_CORNER)
+set corners [list $corner]
 set draw_from $::env(DRAW_FROM)
 set draw_stage $::env(DRAW_STAGE)
 source [file join [file dirname [info script]] setup.tcl]
@@ -37,21 +23,22 @@ read_db $build_dir/$draw_from.odb
 read_sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
 setup_optimisation
 set block [ord::get_db_block]
+
+# parasitics, extracted by the first session
 set spef $build_dir/${draw_stage}_draw.spef
-if {$mode eq "func"} {
+if {$mode eq "func" && $corner eq "slow"} {
+  file delete $spef
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef.new
   file rename -force $spef.new $spef
 } elseif {![file exists $spef]} {
-  utl::error FLW 290 "no parasitics $spef from the functional run"
+  utl::error FLW 290 "no parasitics $spef from the first session"
 }
-foreach corner $corners {
-  read_spef -corner $corner $spef
-}
+read_spef $spef
 
-set out [open $build_dir/reports/${draw_stage}_draw_$mode.txt w]
-puts $out "# last fixes drawn on $draw_from, $mode mode ([file tail [info script]])"
+set out [open $build_dir/reports/${draw_stage}_draw_${mode}_$corner.txt w]
+puts $out "# last fixes drawn on $draw_from, $mode mode, $corner corner ([file tail [info script]])"
 set drawn 0
 set unfixed 0
 proc unfixed {text} {
@@ -88,26 +75,60 @@ proc is_register_pin {pin} {
   return [expr {[$master getType] eq "CORE" && [$master isSequential]}]
 }
 
-# hold
-foreach pin [sta::endpoints] {
-  set hold [worst_slack $pin min]
-  if {$hold >= $draw_hold} {
-    continue
+set slack_file $build_dir/reports/${draw_stage}_draw_${mode}_setup.txt
+if {$corner eq "fast"} {
+  # setup slack from the slow session
+  if {![file exists $slack_file]} {
+    utl::error FLW 290 "no setup slacks $slack_file from the slow session"
   }
-  set name [get_full_name $pin]
-  set setup [worst_slack $pin max]
-  set buffers [expr {int(ceil(($draw_hold - $hold) / double($draw_hold_step)))}]
-  if {![is_register_pin $pin]} {
-    unfixed [format "hold %.1f ps at %s, not a register's input" $hold $name]
-  } elseif {$setup - $buffers * $draw_setup_cost < $draw_setup} {
-    unfixed [format "hold %.1f ps at %s, whose setup slack is %.1f ps" $hold $name $setup]
-  } else {
-    for {set n 0} {$n < $buffers} {incr n} {
-      draw [format "hold %.1f ps at %s (setup %.1f ps), buffer %d of %d" \
-        $hold $name $setup [expr {$n + 1}] $buffers] "buffer $name $hold_cell near"
+  set setup_slack {}
+  set stream [open $slack_file]
+  foreach line [split [read $stream] \n] {
+    if {$line eq ""} {
+      continue
+    }
+    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+      utl::error FLW 296 "unparsed line of $slack_file: $line"
+    }
+    dict set setup_slack {*}$line
+  }
+  close $stream
+
+  # hold
+  foreach pin [sta::endpoints] {
+    set hold [worst_slack $pin min]
+    if {$hold >= $draw_hold} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set setup [expr {[dict exists $setup_slack $name] ? [dict get $setup_slack $name] : 100.0}]
+    set buffers [expr {int(ceil(($draw_hold - $hold) / double($draw_hold_step)))}]
+    if {![is_register_pin $pin]} {
+      unfixed [format "hold %.1f ps at %s, not a register's input" $hold $name]
+    } elseif {$setup - $buffers * $draw_setup_cost < $draw_setup} {
+      unfixed [format "hold %.1f ps at %s, whose setup slack is %.1f ps" $hold $name $setup]
+    } else {
+      for {set n 0} {$n < $buffers} {incr n} {
+        draw [format "hold %.1f ps at %s (setup %.1f ps or more), buffer %d of %d" \
+          $hold $name $setup [expr {$n + 1}] $buffers] "buffer $name $hold_cell near"
+      }
     }
   }
+  close $out
+  utl::info FLW 295 "$mode mode, fast corner: $drawn fixes drawn, $unfixed misses without a fix"
+  exit
 }
+
+# setup slack under 100 ps, for the fast session
+set stream [open $slack_file.new w]
+foreach pin [sta::endpoints] {
+  set setup [worst_slack $pin max]
+  if {$setup < 100.0} {
+    puts $stream [list [get_full_name $pin] $setup]
+  }
+}
+close $stream
+file rename -force $slack_file.new $slack_file
 
 # setup: the longest wire of each failing endpoint's worst path
 set hops {}
@@ -277,4 +298,4 @@ foreach line [split [read $stream] \n] {
 }
 close $stream
 close $out
-utl::info FLW 295 "$mode mode: $drawn fixes drawn, $unfixed misses without a fix"
+utl::info FLW 295 "$mode mode, slow corner: $drawn fixes drawn, $unfixed misses without a fix"
