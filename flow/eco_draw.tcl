@@ -1,9 +1,11 @@
-# One session for each mode and corner, as sign-off times them: the kit's
-# fast SIMPLE RVT library gives XOR, XNOR and half-adder cells arcs that the
-# slow one lacks (STA-1111), and with both corners loaded the fast corner
-# times those arcs with slow delays. The slow session draws the setup and
-# slew fixes and lists the setup slack of every endpoint under 100 ps for
-# the fast session, which draws the hold fixes.
+# One session for each mode and corner, as sign-off times them. The kit's
+# fast SIMPLE RVT library gives XOR, XNOR and half-adder cells non-unate arcs
+# where the slow one has unate pairs (STA-1111), and a session with both
+# corners takes the slow library's arcs for both; on the 5_eco2 database of
+# 9f5329e the one-corner session read the slew that sign-off read and the
+# two-corner session 1.5 ps more. The slow session draws the setup and slew
+# fixes and lists the setup slack of every endpoint under 100 ps for the
+# fast session, which draws the hold fixes.
 set mode $::env(DRAW_MODE)
 set corner $::env(DRAW_CORNER)
 set corners [list $corner]
