@@ -148,8 +148,20 @@ not come back.
   value of `low_load`, the `width_last` condition). The two fill-counter bits
   are killed only by the long level run by hand (59.9 million cycles). The
   lost resets of `coordinate_valid` and `first_half` are neither killed nor
-  proved: they act only after a one-cycle core reset that catches a sample in
-  flight, and no run found an output difference.
+  proved. Each acts only when a one-cycle core reset catches a sample in
+  flight (`flow_valid` or `tap_valid` high on the reset edge): the sample
+  then reads the tile cache or leaves the interpolator after all, and writes
+  its two line-buffer words 8 or 4 cycles after the reset edge; the other
+  registers that differ are loaded again before they are next used. The
+  core_reset run does this (bank 0, words 14 and 15, and words 10 and 11),
+  and the next level writes those words before it reads them. A start is
+  refused while the core is in reset, and a level's first line-buffer write
+  comes 14 cycles after its start, so these mutants can show only if a level
+  uses a line-buffer word that it has not written. `tests/stale_lines.sh`
+  overwrites the whole line buffer at every level start in all 12 listed
+  runs, which still pass. That is not a proof: an equivalence proof of the
+  interpolator's writes alone did not finish in 30 minutes, and one of the
+  whole block would have to prove the pacing.
 - Where a level ends on an input beat rather than a cost beat, `DONE` can come
   one `axil_clk` cycle later than after a cost beat; the interface allows both.
 - Strips of four columns or fewer run slower than one pixel every 28 cycles,
@@ -262,6 +274,7 @@ names a committed test:
 | `scripts/xcheck.sh` | a syntax error in the RTL; a ready register without reset; a harness that ends before its verdict; a missing root; a simulation that hangs |
 | `scripts/scan_shift.sh` | the netlist of a placement whose scan outputs kept a second driver (all 16 chains failed); one flop's SI tied low; one flop's SE tied low; a missing, a corrupt and a truncated input |
 | `scripts/check_targets.sh` | 2,500 cells swapped to SLVT (28.4%); a spare cluster moved 41.5 um from its cells; a spare flop's SI cut; a spare flop clocked from a tie; no spare flops on axil_clk; a cluster cut to three functions; the two clusters of `axil_regs` moved away; a missing or corrupt database |
+| `tests/stale_lines.sh` | the line buffer overwritten 2,000 cycles into the workload level, which its control run does and must fail |
 | `tests/long_levels.sh` | the RTL of c94589c, where the levels of 2046, 2047 and 2048 rows fail (`tests/long_levels.sh DIR OLD_RTL_DIR`) |
 | `scripts/check_figures.py` | a latency of 40 cycles; a missing run log; a run without its FIGURE line; an unparsed FIGURE line; 28.6 cycles a vector; the specification's bound changed to 40; `LANE_MULTS = 8` |
 | `scripts/clock_report.tcl` | a clock tree database with seven clock gates and two macros left off the trees (992 unclocked registers) |
