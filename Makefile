@@ -392,7 +392,8 @@ signoff: views $(BUILD)/reports/6_final_timing.txt
 	@echo "base: $$(cat $(SIGNOFF_STATUS).base), B stepping: $$(cat $(SIGNOFF_STATUS).b) (0 passed)"; \
 	test "$$(cat $(SIGNOFF_STATUS).base)$$(cat $(SIGNOFF_STATUS).b)" = 00
 
-# continuous integration: the bench on the RTL with its mutants and coverage, then the flow
+# continuous integration: the bench on the RTL with its mutants and coverage, the long
+# levels, the four-state check and the stale line-buffer runs, then the flow
 # through placement with its own checks and the early sign-off run
 SIGNOFF_CORES ?= 8
 
@@ -401,6 +402,7 @@ ci:
 	scripts/check_figures.py build/signoff/ci_function
 	$(MAKE) long-levels
 	$(MAKE) xcheck
+	tests/stale_lines.sh build/stale_lines
 	$(MAKE) place
 	$(MAKE) check-flow
 	$(MAKE) check-floorplan

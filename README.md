@@ -240,7 +240,7 @@ Icarus Verilog, KLayout and Python 3 with NumPy.
 
 | command | does |
 | --- | --- |
-| `make ci` | the test command: lock, design, bench and mutants, the four-state check, synthesis through placement, the flow and floorplan checks, and the early sign-off run |
+| `make ci` | the test command: lock, design, bench and mutants, the long levels, the four-state check, the stale line-buffer runs, synthesis through placement, the flow and floorplan checks, and the early sign-off run |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saving a database under `build/kafue_corr/` |
 | `make early` | `signoff run --early` on the placed database |
 | `make cts`, `make route`, `make eco`, `make final`, `make gds`, `make views` | clock trees, routing, repair on the routed database (two rounds, each routed again in full, and the last fixes by name: `5_eco`, `5_eco2`, `5_eco3`), the final database and reports, GDS, and the hand-off views |
