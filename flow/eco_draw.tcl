@@ -13,8 +13,13 @@ set draw_from $::env(DRAW_FROM)
 set draw_stage $::env(DRAW_STAGE)
 source [file join [file dirname [info script]] setup.tcl]
 
+# Slew is drawn at the limit itself. These sessions read the slew that
+# sign-off reads to 0.1 ps, and a fix reroutes its nets among held wires in
+# the densest places: with 315 ps, the move of two scan-enable pins at
+# 315.1 ps and a buffer at a macro input at 319.6 ps left 17 and then 32
+# corner-spacing markers around the rotator.
 foreach {name default} {DRAW_HOLD 5 DRAW_HOLD_STEP 10 DRAW_SETUP 3 DRAW_SETUP_COST 25
-  DRAW_HOP 15 DRAW_SLEW 315 DRAW_MOVE_UM 25 DRAW_MOVE_SLEW 200} {
+  DRAW_HOP 15 DRAW_SLEW 320 DRAW_MOVE_UM 25 DRAW_MOVE_SLEW 200} {
   set [string tolower $name] [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
 set hold_cell BUFx2_ASAP7_75t_R

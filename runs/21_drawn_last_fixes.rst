@@ -1,0 +1,110 @@
+Last fixes drawn from the database's own timing, and the nets that the flow's timing could not see
+==================================================================================================
+
+The flow without mirroring (record The base signed off on the rebuilt
+database) builds a database that the last fixes by name did not describe.
+This record covers why the flow's own timing had missed what sign-off
+found on every database so far, the script that now draws the last fixes,
+and the run of the flow without mirroring to sign-off.
+
+Nets without parasitics in the flow's timing
+--------------------------------------------
+
+The second repair round of the flow without mirroring printed 592
+warnings STA-1650 and STA-1648 while it read its SPEF, for instance::
+
+  [WARNING STA-1650] .../5_eco2_before.spef line 1968552, net
+  clknet_leaf_2_u_warp/u_cache/bank_clk_feed not found.
+
+The same warnings stand in the final timing logs of the database signed
+off at 9f5329e (144 in each). OpenSTA times such a net as if it had no wire
+and goes on. The nets are the repeaters and split leaves that the first
+repair round's ``leaves`` step adds to the tile-cache bank clock
+(``flow/eco_steps.tcl``). The step named them from the timing view's name
+of the leaf, which has plain slashes, while the tree builder's own names
+under a kept module keep them escaped (``clkbuf_leaf_0_u_warp\/u_cache\/...``).
+``write_spef`` writes both forms alike, and on reading, a plain slash is a
+path into modules that do not exist. Sign-off renames every such name
+before it extracts, so it saw these wires and the flow did not.
+
+This explains the hold misses on the bank registers' scan inputs that
+sign-off kept finding after the flow's reports said they were met: on the
+database signed off at 9f5329e, the final report read +11.5 ps of hold at
+FF in the functional mode, and sign-off +3.5 ps at
+``u_warp/u_cache/bank_word[0][76]$_DFF_P_/SI``, whose capture clock runs
+through ``clkbuf_leaf_5_u_warp/u_cache/bank_clk_feed``.
+
+Change (ca8d2b1): the step names the new cells and nets from the database's
+name. Every stage that reads parasitics (both repair rounds, the last-fix
+sessions, the final timing, the views, the hand-off constraints, the clock
+report and the respin's timing) now fails on STA-1648 or STA-1650 in its
+log, and on a missing log; the check was run once on the final timing log
+of 9f5329e and failed with the three lines above. The first repair round
+of the flow without mirroring, run again with the change, wrote
+``clknet_leaf_0_u_warp\/u_cache\/bank_clk_feed`` and its fellows, and the
+second round read its SPEF without a warning.
+
+The last fixes, drawn by a script
+---------------------------------
+
+``flow/eco_draw.tcl`` reads the second round's routed database, extracts
+it, and draws fixes in the format of the list by name, one session for
+each mode and corner (0d8204d, dbee11e). The rules are in the flow
+documentation (Repair on the routed database). ``flow/eco_draw_merge.py``
+merges the four lists, stops on an unparsed line or on more than 60 fixes
+(both seen to fail on a made-up list), and ``flow/eco_last.tcl`` applies
+the result.
+
+It was first run on the second round's database of 9f5329e, with the
+feed and split names escaped in a copy, against the fixes that had been
+drawn by hand from sign-off's reports on that database:
+
+=========================================  =====================================  =========================
+miss on the 5_eco2 database of 9f5329e     drawn by the script                     drawn by hand (eco_last)
+=========================================  =====================================  =========================
+setup -10.4 ps into ``bank_word[2][52]``   half-way buffer at ``wire8103/A``       the same
+slew 477.5 ps at ``bank_word[2][74]/SI``   half-way buffer                          the same
+slew 474.6 ps at ``place6714/A``           half-way buffer                          the same
+slew 327.5 ps at ``bank_word[2][29]/D``    half-way buffer                          the same
+slew 323.7 ps at two ``SE`` pins of        both moved to ``net8492``, 18.6 and      the same, after a
+spare cluster 13                           20.0 um away                             half-way buffer failed
+hold 2.8 ps at ``bank_word[0][88]/SI``     one BUFx2                                the same
+hold 3.6 ps at ``bank_word[0][76]/SI``     one BUFx2                                none; sign-off's worst
+                                                                                    hold, +3.5 ps
+=========================================  =====================================  =========================
+
+With both corners in one session the slow corner read 325.2 ps at the
+``SE`` pins instead of sign-off's 323.7. The kit's fast SIMPLE RVT library
+(the file of the 211120 name links to one of 250407) gives XOR, XNOR and
+half-adder cells non-unate arcs where the slow library has unate pairs,
+which is what the STA-1111 warnings of every two-corner session say;
+``report_dcalc`` on an ``XOR2x2_ASAP7_75t_R`` shows the fast corner's own
+delays on the slow library's arc set in such a session, and the fast
+library's own arcs in a session of its own. The drawer therefore opens one
+session for each corner, as sign-off does. The repair rounds still load
+both corners.
+
+The flow without mirroring to sign-off
+--------------------------------------
+
+In the build folder of that flow (clean from synthesis at 9da8251; the
+clock tree stage, global route and detailed route as in the last record),
+``make`` ran the first repair round again with the names changed, then the
+second round, the drawn last fixes, and ``make signoff``.
+
+=======================  ==================  ===================================
+stage                    setup / hold (ps)   notes
+=======================  ==================  ===================================
+detailed route           -126.6 / -51.9      extracted, start of the first round
+first round              1,414 cells         170 hold buffers, 29 leaves moved or
+                                             fed, 4 leaves added, 8 repeaters
+second round, start      -6.2 / -11.7        6 pins over the slew limit
+second round             301 cells           81 hold buffers
+last fixes, start        -1.2 / +5.0 or more drawn in single-corner sessions
+=======================  ==================  ===================================
+
+The drawer found no hold miss under 5 ps, one setup miss (-1.2 ps into
+``bank_word[2][52]``, 75.5 ps of wire into ``wire13938/A``), six data pins
+over 315 ps of slew (387.6 ps at worst, at ``bank_word[2][41]/D``; two of
+them macro inputs at 319.6 and 318.6 ps) and the two ``SE`` pins of spare
+cluster 13 at 315.1 ps, which it moved to ``net8492`` again: nine fixes.
