@@ -225,11 +225,12 @@ $(BUILD)/5_eco2.odb: $(BUILD)/5_eco.odb $(HASH)/5_eco2.odb.sha
 # The last fixes, drawn from the second round's own extracted timing in each
 # mode (flow/eco_draw.tcl), merged (flow/eco_draw_merge.py) and applied by
 # flow/eco_last.tcl, which routes only the changed nets, with up to four
-# rounds against corner-spacing markers as in the respin. With nothing to
+# rounds against corner-spacing markers as in the respin; markers after the
+# fourth stop the stage. With nothing to
 # fix the second round's database goes on unchanged.
 DRAW_RUNS = func_slow func_fast shift_slow shift_fast
 $(HASH)/5_eco3.odb.sha: flow/eco_draw.tcl flow/eco_draw_merge.py flow/eco_last.tcl flow/eco_route.tcl \
-	flow/eco_reroute.tcl flow/respin_markers.tcl flow/respin_lib.tcl constraints/kafue_corr_shift.sdc \
+	flow/eco_reroute.tcl flow/marker_rounds.sh flow/respin_markers.tcl flow/respin_lib.tcl constraints/kafue_corr_shift.sdc \
 	$(SETUP) $(HASH)/5_eco2.odb.built
 $(BUILD)/5_eco3.odb: $(BUILD)/5_eco2.odb $(HASH)/5_eco3.odb.sha
 	rm -f $@ $(BUILD)/5_eco3_draw.spef $(BUILD)/reports/5_eco3_fixes.txt $(BUILD)/reports/5_eco3_draw_*
@@ -247,16 +248,7 @@ $(BUILD)/5_eco3.odb: $(BUILD)/5_eco2.odb $(HASH)/5_eco3.odb.sha
 	else \
 	  ECO_FROM=5_eco2 ECO_STAGE=5_eco3 ECO_LIST=$(BUILD)/reports/5_eco3_fixes.txt $(OPENROAD_ECO) flow/eco_last.tcl 2>&1 \
 	    | tee $(BUILD)/logs/5_7_eco3.log && test -f $@ || exit 1; \
-	  for round in 1 2 3 4; do \
-	    MARKER_STAGE=5_eco3 $(OPENROAD) flow/respin_markers.tcl > $(BUILD)/logs/5_eco3_markers_$$round.log 2>&1 && break; \
-	    grep -q FLW-0217 $(BUILD)/logs/5_eco3_markers_$$round.log \
-	      || { tail -5 $(BUILD)/logs/5_eco3_markers_$$round.log; exit 1; }; \
-	    head -1 $(BUILD)/reports/5_eco3_markers.txt; \
-	    cp $(BUILD)/reports/5_eco3_markers.txt $(BUILD)/reports/5_eco3_markers_$$round.txt; \
-	    ECO_FROM=5_eco3 ECO_STAGE=5_eco3 ECO_MARKERS=$(BUILD)/reports/5_eco3_markers_$$round.txt \
-	      $(OPENROAD_ECO) flow/eco_reroute.tcl > $(BUILD)/logs/5_eco3_reroute_$$round.log 2>&1 \
-	      || { tail -5 $(BUILD)/logs/5_eco3_reroute_$$round.log; exit 1; }; \
-	  done; \
+	  OPENROAD="$(OPENROAD)" OPENROAD_ECO="$(OPENROAD_ECO)" flow/marker_rounds.sh 5_eco3 || { rm -f $@; exit 1; }; \
 	fi
 
 # final database, DEF, netlists, abstract and parasitics, then timing in both
