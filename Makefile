@@ -229,7 +229,7 @@ $(BUILD)/5_eco2.odb: $(BUILD)/5_eco.odb $(HASH)/5_eco2.odb.sha
 # fourth stop the stage. With nothing to
 # fix the second round's database goes on unchanged.
 DRAW_RUNS = func_slow func_fast shift_slow shift_fast
-$(HASH)/5_eco3.odb.sha: flow/eco_draw.tcl flow/eco_draw_merge.py flow/eco_last.tcl flow/eco_route.tcl \
+$(HASH)/5_eco3.odb.sha: flow/eco_draw.tcl flow/eco_draw_merge.py flow/eco_half.tcl flow/eco_last.tcl flow/eco_route.tcl \
 	flow/eco_reroute.tcl flow/marker_rounds.sh flow/respin_markers.tcl flow/respin_lib.tcl constraints/kafue_corr_shift.sdc \
 	$(SETUP) $(HASH)/5_eco2.odb.built
 $(BUILD)/5_eco3.odb: $(BUILD)/5_eco2.odb $(HASH)/5_eco3.odb.sha

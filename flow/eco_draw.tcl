@@ -137,7 +137,9 @@ foreach pin [sta::endpoints] {
 close $stream
 file rename -force $slack_file.new $slack_file
 
-# setup: the longest wire of each failing endpoint's worst path
+# setup: the longest wire of each failing endpoint's worst path where a
+# buffer can stand off the macros
+source [file join [file dirname [info script]] eco_half.tcl]
 set hops {}
 foreach pin [sta::endpoints] {
   set setup [worst_slack $pin max]
@@ -146,24 +148,36 @@ foreach pin [sta::endpoints] {
   }
   set name [get_full_name $pin]
   set path_end [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0]
-  set best {}
-  set best_delay 0
+  set wires {}
   set previous {}
   foreach point [get_property $path_end points] {
     set point_pin [get_property $point pin]
     set arrival [get_property $point arrival]
     if {$previous ne {} && [get_property $point_pin direction] eq "input"
         && [get_property [lindex $previous 0] direction] eq "output"} {
-      set delay [expr {$arrival - [lindex $previous 1]}]
-      if {$delay > $best_delay} {
-        set best $point_pin
-        set best_delay $delay
-      }
+      lappend wires [list [expr {$arrival - [lindex $previous 1]}] $point_pin [lindex $previous 0]]
     }
     set previous [list $point_pin $arrival]
   }
-  if {$best eq {} || $best_delay < $draw_hop} {
-    unfixed [format "setup %.1f ps at %s, longest wire %.1f ps" $setup $name $best_delay]
+  set best {}
+  set longest 0
+  foreach wire [lsort -real -decreasing -index 0 $wires] {
+    lassign $wire delay load driver
+    set longest [expr {max($longest, $delay)}]
+    if {$delay < $draw_hop} {
+      break
+    }
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] ok x y
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok dx dy
+    if {[half_way_off_macros $x $y $dx $dy] ne {}} {
+      set best $load
+      set best_delay $delay
+      break
+    }
+  }
+  if {$best eq {}} {
+    unfixed [format "setup %.1f ps at %s, no wire of %.1f ps or more with room for a buffer (longest %.1f ps)" \
+      $setup $name $draw_hop $longest]
   } elseif {![dict exists $hops [get_full_name $best]]} {
     dict set hops [get_full_name $best] [format "setup %.1f ps at %s: %.1f ps of wire into %s" \
       $setup $name $best_delay [get_full_name $best]]
@@ -300,7 +314,13 @@ foreach line [split [read $stream] \n] {
     draw [format "slew %.1f ps at %s (%s): branch %s of the same tree has a load %.1f um away, %.1f ps of slew at worst" \
       $slew $name [$db_net getName] [$other getName] $distance $worst] "move $name [$other getName]"
   } else {
-    draw [format "slew %.1f ps at %s (%s)" $slew $name [$db_net getName]] "buffer $name $half_cell half"
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+    lassign [[sta::sta_to_db_pin [net_driver $net]] getAvgXY] ok dx dy
+    if {[half_way_off_macros $x $y $dx $dy] eq {}} {
+      unfixed [format "slew %.1f ps at %s, no room for a buffer off the macros" $slew $name]
+    } else {
+      draw [format "slew %.1f ps at %s (%s)" $slew $name [$db_net getName]] "buffer $name $half_cell half"
+    }
   }
 }
 close $stream

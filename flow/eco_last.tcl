@@ -43,39 +43,7 @@ proc buffer_tree_root {net} {
   }
 }
 
-# The point nearest half-way between a pin and its driver that lies off
-# every macro and its 2 um halo. A point on a macro is legalised to the
-# nearest free site, which beside the line-buffer macros was the first column
-# of the rotator: the nets freed around it there left corner-spacing markers
-# round after round.
-set macro_boxes {}
-set halo [expr {2 * [$block getDbUnitsPerMicron]}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-  }
-}
-proc off_macros {x y dx dy} {
-  global macro_boxes
-  foreach share {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7 0.25 0.75 0.2 0.8 0.15 0.85 0.1 0.9} {
-    set px [expr {round($x + $share * ($dx - $x))}]
-    set py [expr {round($y + $share * ($dy - $y))}]
-    set inside 0
-    foreach box $macro_boxes {
-      lassign $box x0 y0 x1 y1
-      if {$px >= $x0 && $px <= $x1 && $py >= $y0 && $py <= $y1} {
-        set inside 1
-        break
-      }
-    }
-    if {!$inside} {
-      return [list $px $py $share]
-    }
-  }
-  utl::error FLW 288 "no point between $x,$y and $dx,$dy off the macros"
-}
+source [file join [file dirname [info script]] eco_half.tcl]
 
 set touched {}
 set new_cells {}
@@ -148,7 +116,11 @@ foreach line $lines {
   lassign [$iterm getAvgXY] ok x y
   if {$where eq "half"} {
     lassign [$driver getAvgXY] ok dx dy
-    lassign [off_macros $x $y $dx $dy] x y share
+    set point [half_way_off_macros $x $y $dx $dy]
+    if {$point eq {}} {
+      utl::error FLW 288 "$pin_name: no point between it and its driver off the macros"
+    }
+    lassign $point x y share
     if {$share != 0.5} {
       utl::info FLW 287 [format "%s: half-way lies on a macro, the buffer goes %.0f%% of the way from the pin" \
         $pin_name [expr {100 * $share}]]

@@ -1,0 +1,34 @@
+# The point nearest half-way between a pin and its driver that lies off
+# every macro and its 2 um halo, as {x y share}, share being the part of the
+# way from the pin; {} if there is none. A point on a macro is legalised to
+# the nearest free site, which can be far off in a dense column.
+proc half_way_off_macros {x y dx dy} {
+  set block [ord::get_db_block]
+  set halo [expr {2 * [$block getDbUnitsPerMicron]}]
+  if {![info exists ::macro_boxes]} {
+    set ::macro_boxes {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] eq "BLOCK"} {
+        set box [$inst getBBox]
+        lappend ::macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+          [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+      }
+    }
+  }
+  foreach share {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7 0.25 0.75 0.2 0.8} {
+    set px [expr {round($x + $share * ($dx - $x))}]
+    set py [expr {round($y + $share * ($dy - $y))}]
+    set inside 0
+    foreach box $::macro_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$px >= $x0 && $px <= $x1 && $py >= $y0 && $py <= $y1} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      return [list $px $py $share]
+    }
+  }
+  return {}
+}
