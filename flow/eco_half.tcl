@@ -1,7 +1,9 @@
 # The point nearest half-way between a pin and its driver that lies off
 # every macro and its 2 um halo, as {x y share}, share being the part of the
 # way from the pin; {} if there is none. A point on a macro is legalised to
-# the nearest free site, which can be far off in a dense column.
+# the nearest free site, which can be far off in a dense column. Near the
+# driver's end the buffer drives a wire across the macros in the driver's
+# stead.
 proc half_way_off_macros {x y dx dy} {
   set block [ord::get_db_block]
   set halo [expr {2 * [$block getDbUnitsPerMicron]}]
@@ -15,7 +17,7 @@ proc half_way_off_macros {x y dx dy} {
       }
     }
   }
-  foreach share {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7 0.25 0.75 0.2 0.8} {
+  foreach share {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7 0.25 0.75 0.2 0.8 0.15 0.85 0.1 0.9 0.05 0.95} {
     set px [expr {round($x + $share * ($dx - $x))}]
     set py [expr {round($y + $share * ($dy - $y))}]
     set inside 0
