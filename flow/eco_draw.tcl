@@ -5,7 +5,7 @@
 # 9f5329e the one-corner session read the slew that sign-off read and the
 # two-corner session 1.5 ps more. The slow session draws the setup and slew
 # fixes and lists the setup slack of every endpoint under 100 ps for the
-# fast session, which draws the hold fixes.
+# fast session, which draws the hold fixes on the slow sessions' swaps.
 set mode $::env(DRAW_MODE)
 set corner $::env(DRAW_CORNER)
 set corners [list $corner]
@@ -82,6 +82,21 @@ proc is_register_pin {pin} {
   return [expr {[$master getType] eq "CORE" && [$master isSequential]}]
 }
 
+# the SLVT twin of an LVT or RVT cell, which differs only in its implants
+proc faster_twin {cell} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [get_property $cell ref_name] -> base]} {
+    return {}
+  }
+  return [lindex [get_lib_cells -quiet */${base}SL] 0]
+}
+set swaps_file $build_dir/reports/${draw_stage}_draw_${mode}_swaps.txt
+set swapped {}
+proc swap {cell twin} {
+  global swapped
+  replace_cell $cell $twin
+  dict set swapped [[sta::sta_to_db_inst $cell] getName] [get_name $twin]
+}
+
 set slack_file $build_dir/reports/${draw_stage}_draw_${mode}_setup.txt
 if {$corner eq "fast"} {
   # setup slack from the slow session
@@ -100,6 +115,27 @@ if {$corner eq "fast"} {
     dict set setup_slack {*}$line
   }
   close $stream
+
+  # the slow sessions' swaps, so that hold is drawn on the faster cells
+  foreach file [glob -nocomplain $build_dir/reports/${draw_stage}_draw_*_swaps.txt] {
+    set stream [open $file]
+    foreach line [split [read $stream] \n] {
+      if {$line eq ""} {
+        continue
+      }
+      if {[llength $line] != 2} {
+        utl::error FLW 296 "unparsed line of $file: $line"
+      }
+      lassign $line name twin
+      set cell [get_cells -quiet $name]
+      set lib_cell [lindex [get_lib_cells -quiet */$twin] 0]
+      if {$cell eq "" || $lib_cell eq ""} {
+        utl::error FLW 300 "swap of $name to $twin in $file: no such cell"
+      }
+      replace_cell $cell $lib_cell
+    }
+    close $stream
+  }
 
   # hold
   foreach pin [sta::endpoints] {
@@ -147,6 +183,40 @@ foreach pin [sta::endpoints] {
     continue
   }
   set name [get_full_name $pin]
+
+  # the slowest stages of the worst path to SLVT, four at most
+  set path_end [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0]
+  set stages {}
+  set previous {}
+  foreach point [get_property $path_end points] {
+    set point_pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne {} && [get_property $point_pin direction] eq "output"} {
+      lappend stages [list [expr {$arrival - [lindex $previous 1]}] [get_cells -of_objects $point_pin]]
+    }
+    set previous [list $point_pin $arrival]
+  }
+  set tried 0
+  foreach stage [lsort -real -decreasing -index 0 $stages] {
+    lassign $stage delay cell
+    set twin [faster_twin $cell]
+    if {$twin eq {} || $tried == 4} {
+      continue
+    }
+    set db_name [[sta::sta_to_db_inst $cell] getName]
+    swap $cell $twin
+    incr tried
+    set now [worst_slack $pin max]
+    draw [format "setup %.1f ps at %s: %s (%.1f ps) to SLVT, %.1f ps after" \
+      $setup $name $db_name $delay $now] "swap $db_name [get_name $twin]"
+    if {$now >= $draw_setup} {
+      break
+    }
+  }
+  set setup [worst_slack $pin max]
+  if {$setup >= $draw_setup} {
+    continue
+  }
   set path_end [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0]
   set wires {}
   set previous {}
@@ -308,6 +378,25 @@ foreach line [split [read $stream] \n] {
     unfixed [format "slew %.1f ps at %s, driven from a port" $slew $name]
     continue
   }
+  set slew [get_property $pin slew_max]
+  if {$slew <= $draw_slew} {
+    continue
+  }
+  set driver_cell [get_cells -of_objects [net_driver $net]]
+  set twin [faster_twin $driver_cell]
+  if {$twin ne {}} {
+    set own [lindex [get_lib_cells -of_objects $driver_cell] 0]
+    replace_cell $driver_cell $twin
+    set now [get_property $pin slew_max]
+    if {$now <= $draw_slew} {
+      set db_name [[sta::sta_to_db_inst $driver_cell] getName]
+      dict set swapped $db_name [get_name $twin]
+      draw [format "slew %.1f ps at %s: its driver %s to SLVT, %.1f ps after" $slew $name $db_name $now] \
+        "swap $db_name [get_name $twin]"
+      continue
+    }
+    replace_cell $driver_cell $own
+  }
   set branch [nearer_branch $pin]
   if {$branch ne {}} {
     lassign $branch other distance worst
@@ -322,6 +411,11 @@ foreach line [split [read $stream] \n] {
       draw [format "slew %.1f ps at %s (%s)" $slew $name [$db_net getName]] "buffer $name $half_cell half"
     }
   }
+}
+close $stream
+set stream [open $swaps_file w]
+dict for {name twin} $swapped {
+  puts $stream [list $name $twin]
 }
 close $stream
 close $out

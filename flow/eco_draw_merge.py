@@ -2,9 +2,10 @@
 """Merges the last fixes that flow/eco_draw.tcl drew in each mode into one
 list for flow/eco_last.tcl.
 
-A pin keeps the larger number of hold buffers that either mode asks for and
-one slew fix, a move to another branch or a half-way buffer, which goes
-before the hold buffers of the same pin. Comment lines that say why stay with their fix, and the lines
+A cell keeps one threshold-voltage swap, and a pin the larger number of
+hold buffers that either mode asks for and one slew fix, a move to another
+branch or a half-way buffer, which goes before the hold buffers of the same
+pin. Comment lines that say why stay with their fix, and the lines
 "# no fix:" are kept once. More than --max fixes stop the stage: the repair
 rounds before it have then left more than last fixes are meant for.
 """
@@ -27,7 +28,7 @@ def read_list(path):
             else:
                 words = line.split()
                 if not ((len(words) == 4 and words[0] == "buffer" and words[3] in ("near", "half"))
-                        or (len(words) == 3 and words[0] == "move")):
+                        or (len(words) == 3 and words[0] in ("move", "swap"))):
                     sys.exit(f"{path}: unparsed line: {line}")
                 fixes.append((comment, words))
                 comment = None
@@ -39,7 +40,7 @@ def main():
     parser.add_argument("lists", nargs="+")
     parser.add_argument("--max", type=int, default=60)
     args = parser.parse_args()
-    half, near, unfixed, order = {}, {}, [], []
+    swaps, half, near, unfixed, order = {}, {}, {}, [], []
     for path in args.lists:
         fixes, misses = read_list(path)
         for line in misses:
@@ -50,17 +51,23 @@ def main():
             pin = words[1]
             if pin not in order:
                 order.append(pin)
-            if words[0] == "move" or words[3] == "half":
+            if words[0] == "swap":
+                swaps.setdefault(pin, (comment, words))
+            elif words[0] == "move" or words[3] == "half":
                 half.setdefault(pin, (comment, words))
             else:
                 counts.setdefault(pin, []).append((comment, words))
         for pin, lines in counts.items():
             if len(lines) > len(near.get(pin, [])):
                 near[pin] = lines
-    total = len(half) + sum(len(lines) for lines in near.values())
+    total = len(swaps) + len(half) + sum(len(lines) for lines in near.values())
     print("# last fixes merged from " + " ".join(args.lists) + " (flow/eco_draw_merge.py)")
     for line in unfixed:
         print(line)
+    for comment, words in swaps.values():
+        if comment:
+            print(comment)
+        print(" ".join(words))
     for pin in order:
         for comment, words in ([half[pin]] if pin in half else []) + near.get(pin, []):
             if comment:

@@ -50,14 +50,39 @@ set new_cells {}
 set rewired_cells {}
 set index 0
 set moves 0
+set swaps 0
 foreach line $lines {
   set line [string trim $line]
   if {$line eq "" || [string index $line 0] eq "#"} {
     continue
   }
   if {!([llength $line] == 4 && [lindex $line 0] eq "buffer" && [lindex $line 3] in {near half})
-      && !([llength $line] == 3 && [lindex $line 0] eq "move")} {
+      && !([llength $line] == 3 && [lindex $line 0] in {move swap})} {
     utl::error FLW 275 "unparsed line of $eco_list: $line"
+  }
+
+  # another threshold voltage of the same cell: the kit's twins differ only
+  # in their implant layers, so nothing moves and no wire changes
+  if {[lindex $line 0] eq "swap"} {
+    set inst [$block findInst [lindex $line 1]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} [lindex $line 1]]]
+    }
+    set master [[ord::get_db] findMaster [lindex $line 2]]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      utl::error FLW 297 "no cell [lindex $line 1] or no master [lindex $line 2]"
+    }
+    set old [$inst getMaster]
+    set old_pins [lsort [lmap mterm [$old getMTerms] {$mterm getName}]]
+    set new_pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+    if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]
+        || $old_pins ne $new_pins} {
+      utl::error FLW 298 "[lindex $line 2] is no twin of [$old getName]"
+    }
+    $inst swapMaster $master
+    utl::info FLW 299 "[$inst getName] from [$old getName] to [$master getName]"
+    incr swaps
+    continue
   }
   set pin_name [lindex $line 1]
   set slash [string last / $pin_name]
@@ -156,7 +181,7 @@ foreach line $lines {
   utl::info FLW 279 "eco_last_$index ($cell_name, $where) in front of $pin_name, fed from [$net getName]"
   incr index
 }
-if {$index + $moves == 0} {
+if {$index + $moves + $swaps == 0} {
   utl::error FLW 280 "$eco_list names no fix"
 }
 
@@ -184,7 +209,10 @@ foreach name $new_cells {
 
 set eco_nets [dict keys $touched]
 set eco_cells [concat $new_cells $rewired_cells]
-source [file join [file dirname [info script]] eco_route.tcl]
+set routed {}
+if {[llength $eco_nets] > 0} {
+  source [file join [file dirname [info script]] eco_route.tcl]
+}
 set stream [open $build_dir/reports/${eco_stage}_nets.txt w]
 puts $stream [join [lsort [dict keys $routed]] \n]
 close $stream

@@ -90,7 +90,7 @@ The flow without mirroring to sign-off
 In the build folder of that flow (clean from synthesis at 9da8251; the
 clock tree stage, global route and detailed route as in the last record),
 ``make`` ran the first repair round again with the names changed, then the
-second round, the drawn last fixes, and ``make signoff``.
+second round and the last fixes.
 
 =======================  ==================  ===================================
 stage                    setup / hold (ps)   notes
@@ -103,8 +103,38 @@ second round             301 cells           81 hold buffers
 last fixes, start        -1.2 / +5.0 or more drawn in single-corner sessions
 =======================  ==================  ===================================
 
-The drawer found no hold miss under 5 ps, one setup miss (-1.2 ps into
-``bank_word[2][52]``, 75.5 ps of wire into ``wire13938/A``), six data pins
-over 315 ps of slew (387.6 ps at worst, at ``bank_word[2][41]/D``; two of
-them macro inputs at 319.6 and 318.6 ps) and the two ``SE`` pins of spare
-cluster 13 at 315.1 ps, which it moved to ``net8492`` again: nine fixes.
+The last fixes took four attempts, each stopped at its cause:
+
+- With slew drawn above 315 ps, the drawer asked for nine fixes, the two
+  scan-enable moves of spare cluster 13 (315.1 ps) and a buffer at a
+  line-buffer macro's write-data input (319.6 ps) among them. The marker
+  rounds found 17 and then 32 corner-spacing markers, all around the
+  rotator (x 234 to 252 um), between its select lines, the tile-cache data
+  nets and the rerouted ``net8504``. The single-corner sessions read
+  sign-off's slew to 0.1 ps, so slew is now drawn at the 320 ps limit
+  itself (4449867).
+- With five fixes, the marker rounds found 8, 7, 12 and 17 markers, again
+  between the rotator's select lines (``u_rotator/_1391_``, ``_1396_``,
+  ``_1403_``, 43 pins each) and held data nets. The eco route had freed
+  those select lines because a pin of a new cell lay within 0.2 um of their
+  metal. Of the five new cells, only the setup fix's half-way point lay
+  near the rotator: between ``wire13939`` (222.0, 87.5 um) and
+  ``wire13938`` (233.8, 27.8 um), on line-buffer macro ``g_bank[5]``, whose
+  east edge faces the rotator's first column. A point on a macro is
+  legalised to the nearest free site; where the cell went was not read
+  before the database was removed, so this cause is inferred from the
+  freed nets. The stage had no check for
+  markers left after the fourth round, and went on; it now fails there
+  (flow/marker_rounds.sh, ef89117, seen to fail with a check that always
+  finds markers).
+- Buffers now go to the point nearest half-way that lies off every macro
+  and its 2 um halo (aa8b139). The setup fix had none: the 143.8 ps wire
+  from ``wire13939`` to ``wire13938`` runs across the macros from end to
+  end, and ``flow/eco_last.tcl`` stopped with FLW-0288.
+- The setup rule now takes the longest wire of the path that has room for a
+  buffer: 39.2 ps into ``wire8103/A`` (the wire fixed by name on the
+  database of 9f5329e), with the buffer 65% of the way towards its driver.
+  The slew at ``wire13908/A`` (364.6 ps) had no point off the macros on the
+  straight line to its driver ``_5576_`` and was listed as unfixed; the
+  point is now also sought on the two L-shaped routes between pin and
+  driver, which gives (15.0, 37.9 um).
