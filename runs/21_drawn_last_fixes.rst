@@ -138,3 +138,26 @@ The last fixes took four attempts, each stopped at its cause:
   straight line to its driver ``_5576_`` and was listed as unfixed; the
   point is now also sought on the two L-shaped routes between pin and
   driver, which gives (15.0, 37.9 um).
+- With five buffers, the one for setup went half-way along an L-shaped
+  route into the lanes (241.2, 38.2 um), and the marker rounds found 6 and
+  then 9 markers there (``g_lane[4]``, ``g_lane[5]``, ``operand[160]``).
+- The drawer now tries the SLVT twin of a cell first (swap, d98f50a). The
+  kit's twins differ only in their implant layers, so no cell moves and no
+  wire changes. Swapping ``u_warp/u_cache/_5417_`` (AO22x2, the slowest
+  stage of the path, 121.6 ps) took the setup miss from -1.2 to +57.2 ps,
+  and swapping the rotator flop that drives ``write_data_q[61]/SI`` took
+  that pin from 327.5 to 289.5 ps. Three tile-cache slews still needed
+  buffers (``bank_word[2][41]/D``, ``wire13908/A``, ``bank_word[2][64]/D``).
+  The eco route freed 7 held nets by their pins, 5 of them in ``g_lane[4]``,
+  routed 13 nets with no violation, and the marker rounds found 1 marker
+  and then none.
+
+``make final`` on that database (``6_final_timing.txt``, both rounding
+states alike):
+
+==============  ==========  ==========  ==========  ==========
+mode            setup, SS   hold, FF    failing     axil_clk
+==============  ==========  ==========  ==========  ==========
+functional      +3.9 ps     +11.0 ps    0           +455.4 / +15.0 ps
+shift           +6,465 ps   +14.0 ps    0           +6,593 / +13.8 ps
+==============  ==========  ==========  ==========  ==========
