@@ -27,8 +27,6 @@ set half_cell BUFx4f_ASAP7_75t_R
 
 set ::clock_tree_built 1
 read_db $build_dir/$draw_from.odb
-read_sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
-setup_optimisation
 set block [ord::get_db_block]
 
 # parasitics, extracted by the first session
@@ -43,6 +41,10 @@ if {$mode eq "func" && $corner eq "slow"} {
   utl::error FLW 290 "no parasitics $spef from the first session"
 }
 read_spef $spef
+
+# after the parasitics, as in the final report
+read_sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
+setup_optimisation
 
 set out [open $build_dir/reports/${draw_stage}_draw_${mode}_$corner.txt w]
 puts $out "# last fixes drawn on $draw_from, $mode mode, $corner corner ([file tail [info script]])"

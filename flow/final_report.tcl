@@ -6,9 +6,12 @@ source [file join [file dirname [info script]] setup.tcl]
 
 set ::clock_tree_built 1
 read_db $build_dir/6_final.odb
+
+# parasitics before the constraints: the port budgets count from the clock
+# pin at the registers' mean arrival, which is chosen when the SDC is read
+read_spef $build_dir/6_final.spef
 read_sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
 setup_optimisation
-read_spef $build_dir/6_final.spef
 
 set min_max [dict get {slow max fast min} $corner]
 set report $build_dir/reports/6_final_${mode}_${corner}_$rounding_state.txt

@@ -9,9 +9,9 @@ source [file join [file dirname [info script]] setup.tcl]
 
 set ::clock_tree_built 1
 read_db $build_dir/6_final.odb
+read_spef $build_dir/6_final.spef
 read_sdc $func_sdc
 setup_optimisation
-read_spef $build_dir/6_final.spef
 
 set stream [open $build_dir/reports/5_respin_changes.txt]
 set changes [read $stream]
