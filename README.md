@@ -18,51 +18,45 @@ trees of the final database (`flow/clock_picture.tcl`).
 
 ## Status
 
-**Both steppings are signed off on the database that `make signoff` built
-in a clone that began as a clean checkout; release 1.0 is not made,
-because the flow does not give the same database twice, so that one clean
-`make signoff` cannot yet be relied on to repeat this.**
+**The base (A stepping) gives SIGNOFF PASS, 29 checks with `lock`, on the
+database that the flow of 5f2f946 builds. The B stepping is not yet signed
+off on that database; both steppings were signed off together on the
+database of 9f5329e. Release 1.0 is not made, because one uninterrupted
+`make signoff` from a clean checkout has not been run on the newest flow.**
 
-`make signoff` at 9f5329e (the last fixes, final stage, views and both
-sign-offs run again in that clone on a change of their inputs; the stages
-through the second repair round were its clean run's at 5e4eec1) gave:
+The database signed off today (record Last fixes drawn from the database's
+own timing) was built in one build folder that began empty at 9da8251:
+synthesis through detailed routing ran there at that commit, and `make` at
+later commits ran again, on a change of their inputs, the first and second
+repair rounds (ca8d2b1), the last fixes (5f2f946), the final stage and the
+views. `signoff run` and the project's own scripts then ran as the base
+lines of `make signoff` do, beside `make signoff-b`:
 
-- base (A stepping): **SIGNOFF PASS**, 28 checks passed, `lock`, `frozen`,
-  `antenna`, `rebuilt`, `levels` and `faults` not applicable; setup +9.8 ps
-  at SS, hold +3.5 ps at FF, no pin over the slew limit; the project's own
-  scripts passed (figures, targets, clock report, scan shift of all 16
-  chains, the four-state check). The last miss before it, 3.7 ps of slew on
-  the scan-enable pins of spare cluster 13, was fixed by moving them to a
-  nearer branch of the scan-enable tree (record The base signed off on the
-  rebuilt database).
-- B stepping, built on that base in the same run: **SIGNOFF PASS**, 29
-  checks passed, `frozen` against the base's database and `equiv` against
-  the patched RTL among them; `lock`, `antenna`, `rebuilt`, `levels` and
-  `faults` not applicable. Its own checks passed (see B stepping below).
-- `lock` is not applicable in a clone outside the project's home, which has
-  no locked limits beside it. `signoff run` from the project's home (commits
-  214eccd and 9da8251, whose design files, constraints and sign-off
-  configuration are those of 9f5329e but for the emptied pending list) on
-  the same two databases gave **SIGNOFF PASS** with `lock` passing:
-  base 29 checks, B stepping 30.
+- base: **SIGNOFF PASS**, 29 checks passed, `lock` among them; `frozen`,
+  `antenna`, `rebuilt`, `levels` and `faults` not applicable. Setup +3.9 ps
+  at SS, hold +11.0 ps at FF, no pin over the slew limit, 0 DRC
+  violations. The project's own scripts passed (figures, targets, clock
+  report, scan shift of all 16 chains, the four-state check).
+- The last fixes were drawn by `flow/eco_draw.tcl` from the second repair
+  round's own extracted timing: four cells swapped to their SLVT twins
+  (three setup misses of up to 5.6 ps and one slew of 327.5 ps) and three
+  half-way buffers for tile-cache slews of up to 387.6 ps; one marker round.
+- Three causes of earlier misses that only sign-off saw were found and
+  fixed in the flow: the bank-clock leaves that the first repair round
+  added had names that the flow's own timing could not read parasitics
+  for (ca8d2b1), the last-fix sessions timed both corners at once
+  (dbee11e), and the final report read the constraints before the
+  parasitics, so that the port budgets counted from another clock pin than
+  sign-off's (5f2f946).
+- B stepping on this base (`make signoff-b`): see B stepping below.
 
-A second clean checkout of 9f5329e built synthesis, floorplan, placement
-and the clock gates' trees identically, but its clock tree stage came out
-different (OpenROAD's `optimize_mirroring` mirrors one to three cells
-differently on identical input), and so did the global route and every
-stage after it; the last fixes by name do not describe such a database.
-That run was stopped in detailed routing to leave memory for the B
-stepping's sign-off. The base of record (fourth pass, signed off before
-the machine was replaced and lost with it) differed from the clean run on
-the new machine in the same way. Since 9da8251 the clock tree stage does
-not mirror, and it repeats exactly. The database that the flow builds now
-was run through detailed routing (setup -126.6 ps and hold -51.9 ps on
-its extracted wires) and the first repair round (setup -6.2 ps, hold
--16.3 ps, 0 router violations), then stopped in the second when the time
-ran out; it is not signed off, and its last fixes by name are not
-drawn. The signed-off databases are therefore those of 9f5329e, and
-`make signoff` at the newest commit is not known to pass. The pending list
-is empty.
+On the database of 9f5329e, built the same way by `make signoff` in a
+clone, both steppings gave SIGNOFF PASS from the project's home (base 29
+checks, B stepping 30; record The base signed off on the rebuilt
+database). Since then the clock tree stage no longer mirrors cells, which
+made every clean run's database differ, so that flow builds another
+database; the last fixes by name for 9f5329e have been replaced by fixes
+drawn from each database's own timing. The pending list is empty.
 
 | item | state |
 | --- | --- |
@@ -70,45 +64,42 @@ is empty.
 | reference model and testbench | 12 listed runs pass; 7 mutants survive, 3 of them proved equivalent; `tests/long_levels.sh` (in `make ci`) runs the long level at heights 2045 to 2048 and width 2048 |
 | RTL | frozen at c10d071, with the register-bit change of c94589c for the `rtl` check and the frame-height fix of ba93efa (specification, RTL freeze) |
 | synthesis, floorplan, grid, scan, spares, placement | run; outline fixed at 322.704 x 151.2 um; macro grids on M5 to M7 |
-| clock trees | trunks from the register trees' root buffers, balanced on the estimate and trimmed on global-route wires, last after the final full route, then mended on extracted wires by the repair (late sinks, far leaves); skew 101.9 ps on the final SPEF of the base signed off at 9f5329e (89.4 ps at sign-off), every clock check of sign-off passes |
+| clock trees | trunks from the register trees' root buffers, balanced on the estimate and trimmed on global-route wires, last after the final full route, then mended on extracted wires by the repair (late sinks, far leaves); skew 119.0 ps on the final SPEF of the base signed off at 5f2f946 (91.2 ps at sign-off), every clock check of sign-off passes |
 | global and detailed routing | no overflow, 0 violations |
-| repair on the routed database | `make eco`: steps at the causes and setup and hold repair on extracted wires, then the whole block routed again from its guides (5_eco, 5_eco2); the last fixes by name route only their nets, with marker rounds (5_eco3); 0 router violations; on the base signed off at 9f5329e the last stage routed 30 nets, with one marker round |
+| repair on the routed database | `make eco`: steps at the causes and setup and hold repair on extracted wires, then the whole block routed again from its guides (5_eco, 5_eco2); the last fixes, drawn by a script from the second round's own extracted timing (threshold-voltage swaps first, then buffers off the macros), route only their nets, with marker rounds that fail after the fourth (5_eco3); 0 router violations |
 | final stage, GDS, views | run; Liberty for both corners, each in a session of its own, LEF, netlist, SPEF, and a stand-alone SDC for each mode and corner |
-| full `signoff run` | 9f5329e: **SIGNOFF PASS**, 28 checks (base); earlier: the fourth pass's base of record **SIGNOFF PASS**, 29 checks (database lost with its machine), the rebuilt database at 5e4eec1 **SIGNOFF FAIL** (26 pass) and at 1d8e95e **SIGNOFF FAIL** (27 pass, electrical) |
+| full `signoff run` | 5f2f946: **SIGNOFF PASS**, 29 checks with `lock` (base); 9f5329e: **SIGNOFF PASS**, 28 checks (base); earlier: the fourth pass's base of record **SIGNOFF PASS**, 29 checks (database lost with its machine), the rebuilt database at 5e4eec1 **SIGNOFF FAIL** (26 pass) and at 1d8e95e **SIGNOFF FAIL** (27 pass, electrical) |
 | metal-only respin (B stepping) | `make respin`, `make b-checks`, `make signoff-b`; on the base signed off at 9f5329e: markers 7, 3, 1, 1, 0 in five rounds, own checks pass, **SIGNOFF PASS**, 29 checks; see B stepping below |
 
 ## Results
 
 Figures from the full sign-off run are sign-off's own; the others come from
-the stage reports named in the last column. The run is `make signoff` with
-the scripts of 9f5329e in a clone that began as a clean checkout with an
-empty build folder: synthesis through the second repair round ran there at
-5e4eec1, and the last fixes, the final stage, the views and sign-off ran
-again at 9f5329e because their inputs changed (record The base signed off
-on the rebuilt database). The bench and coverage are those of that sign-off
-run. The fourth pass's database, signed off before it and lost with its
-machine, has its figures in record Fourth pass.
+the stage reports named in the last column. The run is the base's sign-off
+of today on the database that the flow of 5f2f946 built (Status, and record
+Last fixes drawn from the database's own timing). The database of 9f5329e,
+on which the B stepping below was signed off, has its figures in record The
+base signed off on the rebuilt database.
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS with 5% derates | 943 ps, WNS >= 0 | +9.8 ps at sign-off (+129.3 ps at TT, +186.2 ps at FF) | `signoff run` |
-| hold | WNS >= 0 | +3.5 ps at FF, +15.5 ps at TT, +16.4 ps at SS | `signoff run` |
-| AXI4-Lite clock | 1,886 ps | +457.1 ps setup at SS on the final database | `make final` |
-| clock trees | targets in the specification (Clock trees) | on the flow's SPEF at SS: clk 475.9 to 577.8 ps (mean 522.9, skew 101.9), axil_clk 496.1 to 509.2 ps (skew 13.1), means 19.5 ps apart; at sign-off skew 89.4 ps, port registers within 43.2 ps of the mean against 47.2, clock pin slew 37.5 ps against 60 | `make signoff` (clock report), `signoff run` |
+| core clock, setup at SS with 5% derates | 943 ps, WNS >= 0 | +3.9 ps at sign-off (+115.5 ps at TT, +163.0 ps at FF) | `signoff run` |
+| hold | WNS >= 0 | +11.0 ps at FF, +15.8 ps at TT, +15.1 ps at SS | `signoff run` |
+| AXI4-Lite clock | 1,886 ps | +458.6 ps setup at SS on the final database | `make final` |
+| clock trees | targets in the specification (Clock trees) | on the flow's SPEF at SS: clk 484.7 to 603.7 ps (mean 535.9, skew 119.0), axil_clk 496.7 to 508.9 ps (skew 12.2), means 32.1 ps apart; at sign-off skew 91.2 ps, port registers within 42.1 ps of the mean against 47.2, clock pin slew 35.0 ps against 60 | `make signoff` (clock report), `signoff run` |
 | throughput | 7 x 16 / M cycles a vector | 28.0 at M = 4, the locked 28 | bench `workload`, `scripts/check_figures.py` |
 | latency, first beat after the completing beat | <= 36 cycles | 26 (worst of 12 runs) | `signoff run`, `scripts/check_figures.py` |
-| placed cells | about 48,000 | 72,769 routed (57,336 logic cells) | `signoff run` |
-| SLVT share of cells | <= 28% | 22.4% routed | `scripts/check_targets.sh` on the final database |
-| spare cells | >= 2% of cell area, every cell within 30 um | 2.18% routed; worst cell 27.9 um from a cluster | `scripts/check_targets.sh` on the final database |
-| outline | fixed, die at most 48,800 um2 | die 322.704 x 151.2 um (48,792.8 um2), core 318.384 x 146.88 um, 51.1% utilisation routed | `make check-floorplan`, `signoff run` |
+| placed cells | about 48,000 | 73,516 routed (57,336 logic cells) | `signoff run` |
+| SLVT share of cells | <= 28% | 22.2% routed | `scripts/check_targets.sh` on the final database |
+| spare cells | >= 2% of cell area, every cell within 30 um | 2.17% routed; worst cell 27.9 um from a cluster | `scripts/check_targets.sh` on the final database |
+| outline | fixed, die at most 48,800 um2 | die 322.704 x 151.2 um (48,792.8 um2), core 318.384 x 146.88 um, 51.3% utilisation routed | `make check-floorplan`, `signoff run` |
 | scan | 16 chains, 15 on clk within 10% | all 16 shift correctly on the final netlist (6,022 scan flops) | `scripts/scan_shift.sh` in `make signoff` |
-| routing layers | M1 to M7, M8 and M9 for power | signal routing on M2 to M7, 0 violations, 650,766 um | `signoff run` |
+| routing layers | M1 to M7, M8 and M9 for power | signal routing on M2 to M7, 0 violations, 653,255 um | `signoff run` |
 | DRC, LVS, antennas | clean | drc, lvs and routing pass (ASAP7 has no LVS deck, so pins are traced); the kit gives no antenna rules to sign-off, and the router's own check found none | `signoff run` |
 | slew | 320 ps | no pin over it at any corner (`electrical`) | `signoff run` |
 | mutants | 85% of 30, 70% of 20 in control | pass (90%, 80%) | `signoff run` |
 | coverage of the RTL | 90% of lines and branches | 99.9% and 99.8% | `signoff run` |
 | static IR drop | <= 3% per rail | 1.54% (10.8 mV) | `signoff run`, record Power grid over the macros |
-| power | measured | 145.9 mW on the workload, 120.1 mW of it in the macros (typical-only SRAM views, an estimate) | `signoff run` |
+| power | measured | 146.2 mW on the workload, 120.1 mW of it in the macros (typical-only SRAM views, an estimate) | `signoff run` |
 | I/O budgets | 380 / 330 / 900 ps | in the SDC, and as numbers in the hand-off SDC of each mode and corner; timed in the sign-off run's slack | `signoff run`, `make views` |
 
 ## B stepping
@@ -176,46 +167,52 @@ not come back.
   pass it took setup from -56.9 to -135.3 ps, because the fill stream's long
   paths into the tile-cache macros had lived on the macros' late clock.
 - The repair on the routed database routes the whole block again from its
-  guides (about 50 minutes and 30 GB on 8 threads a round), because the
+  guides (about 40 minutes and 30 GB on 8 threads a round), because the
   router does not keep the corner spacing of M2 and M3 against the wires it
-  holds; two routers at once exceed the machine's 47 GB, and one such route
-  was killed. The last fixes by name and the respin route only their nets
-  among held wires, and rely on the marker rounds: the base's last stage
-  needed one round on the database signed off today, the respin's rounds
-  are described under B stepping.
+  holds; two routers at once exceed the machine's 47 GB. The last fixes and
+  the respin route only their nets among held wires and rely on the marker
+  rounds. Every new cell whose nets were routed in the rotator or the lanes
+  left markers that grew from round to round (record Last fixes drawn from
+  the database's own timing), so the last fixes swap cells to their SLVT
+  twins where that suffices and put buffers off the macros; markers left
+  after four rounds now fail the stage.
+- The repair rounds time both corners in one session, where the fast
+  corner takes the slow library's arc set for the XOR, XNOR and half-adder
+  cells (STA-1111), and read the constraints before the parasitics, so that
+  the port budgets count from another reference pin than sign-off's. The
+  last-fix sessions and the final report do neither, and read what
+  sign-off reads; the repair rounds were left as they are, since any change
+  to them runs the flow again from the first repair round.
 - The flow did not give the same database twice. OpenROAD's
   `optimize_mirroring` in the clock tree stage mirrored different cells on
   identical input (one to three cells of about 20,000 in four runs of the
   stage), and each difference moved pins, so that the global route and
   every stage after it differed; synthesis, floorplan, placement and the
-  clock gates' trees repeated exactly. This explains why the new machine
-  did not rebuild the base of record. Since 9da8251 the stage does not
-  mirror, and two runs of it gave identical databases; whether the stages
-  after it repeat exactly is shown only for the global route's first part
-  (record The base signed off on the rebuilt database).
-- The last fixes by name (`flow/eco_last.txt`) name cells and nets of the
-  database built with the clock tree stage of 9f5329e, drawn from sign-off
-  runs' reports. Since 9da8251 the flow builds another database, which has
-  not yet been built to the end, so `make signoff` at the newest commit is
-  not known to pass: the list has to be drawn again from that database's
-  reports. Last fixes drawn by a script from the stage's own extracted
-  timing are not written.
-- Setup closes with +9.8 ps at SS on the database signed off today, on
+  clock gates' trees repeated exactly. Since 9da8251 the stage does not
+  mirror, and two runs of it gave identical databases, as did the global
+  route at 4 and 12 threads in everything dumped. Whether the detailed
+  route and the repair rounds repeat exactly is not shown. The last fixes
+  are now drawn from the database's own timing, so they no longer depend on
+  the database repeating.
+- Until ca8d2b1 the first repair round named the repeaters and split leaves
+  of the tile-cache bank clock from the timing view's names, with plain
+  slashes, and every timing of the flow after it read those nets without
+  parasitics; the database signed off at 9f5329e carries such names
+  (sign-off, which renames them, timed them in full).
+- Setup closes with +3.9 ps at SS on the base signed off today, after four
+  cells of the worst paths were swapped to SLVT by the last fixes; the bank
+  registers' placement by their macros (review class 3) was not done, and
   the tile-cache paths of the bank registers (`u_cache/lower_taken` to
-  `bank_word`), with a half-way buffer by name on the worst of them: the
-  bank registers' placement by their macros (review class 3) was not done,
-  and any change of extraction, tool or database can open it (-10.4 ps on
-  the same database before the last fixes).
-- The base signed off today was built by `make signoff` in a clone that
-  began as a clean checkout with an empty build folder, and was brought to
-  later commits by `git pull`, after which make ran again only the stages
-  whose inputs changed: it is not one uninterrupted run from a clean
-  checkout. A clean run takes about 4.6 hours to the base's verdict
-  (synthesis to clock tree 30 minutes, global route 33, detailed route 44,
-  the two repair rounds 62 and 52, last fixes 5 to 22, final stage and
-  views 20, sign-off 26) and about 1.5 hours more for the B stepping. A
-  clone outside the project's home has no locked limits beside it, so
-  sign-off's `lock` check is not applicable there.
+  `bank_word`) still carry about 90 ps of clock skew against them.
+- The base signed off today was built in one build folder by `make` at
+  successive commits, each running again only the stages whose inputs
+  changed, with the sign-off run and the own scripts run as make targets
+  beside `make signoff-b`: it is not one uninterrupted `make signoff` from a
+  clean checkout. Such a run should take about 3.6 hours to the base's
+  verdict, from the stage times of today's runs (synthesis to clock tree 30
+  minutes, global route 19, detailed route 29, the two repair rounds 44 and
+  45, last fixes 20, final stage and views 5, sign-off with the own scripts
+  21), and about 1.5 hours more for the B stepping.
 - `repair_timing` on the routed database stops on a net whose global route
   reaches only one of its pins (RSZ-0074); the stage now connects that net
   again so that the incremental route makes it anew, and retries, with
@@ -243,7 +240,7 @@ Icarus Verilog, KLayout and Python 3 with NumPy.
 | `make ci` | the test command: lock, design, bench and mutants, the long levels, the four-state check, the stale line-buffer runs, synthesis through placement, the flow and floorplan checks, and the early sign-off run |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saving a database under `build/kafue_corr/` |
 | `make early` | `signoff run --early` on the placed database |
-| `make cts`, `make route`, `make eco`, `make final`, `make gds`, `make views` | clock trees, routing, repair on the routed database (two rounds, each routed again in full, and the last fixes by name: `5_eco`, `5_eco2`, `5_eco3`), the final database and reports, GDS, and the hand-off views |
+| `make cts`, `make route`, `make eco`, `make final`, `make gds`, `make views` | clock trees, routing, repair on the routed database (two rounds, each routed again in full, and the drawn last fixes: `5_eco`, `5_eco2`, `5_eco3`), the final database and reports, GDS, and the hand-off views |
 | `make signoff` | every stage from a clean checkout, `signoff run` in full on the base, then the project's own scripts; then the B stepping is built on the base's database and signed off with its own checks; it fails if either stepping fails; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make check-floorplan`, `make check-flow`, `make check-targets`, `make xcheck`, `make scan-shift`, `make clock-report`, `make check-figures` | the project's own checks |
 | `make adopt-hashes` | records the input hashes of a kept build folder's outputs, so that nothing runs again |
@@ -269,6 +266,9 @@ names a committed test:
 
 | check | bad inputs that failed it |
 | --- | --- |
+| parasitics names in the stage logs (`spef_names` in the Makefile) | the final timing log of 9f5329e (STA-1650 on the fed bank-clock leaves); a missing log |
+| `flow/eco_draw_merge.py` | an unparsed line; more fixes than `--max` |
+| `flow/marker_rounds.sh` | a marker check that always finds markers (it fails after the fourth reroute round) |
 | `scripts/check_floorplan.tcl` | a database with one tile-cache macro moved; a maximum routing layer of M8; a missing and a corrupt database |
 | `scripts/check_flow.sh` | an SDC line naming a port that does not exist; a macro moved onto another; one cell's VDD pin disconnected |
 | `scripts/xcheck.sh` | a syntax error in the RTL; a ready register without reset; a harness that ends before its verdict; a missing root; a simulation that hangs |
