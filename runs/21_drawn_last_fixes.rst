@@ -87,10 +87,10 @@ both corners.
 The flow without mirroring to sign-off
 --------------------------------------
 
-In the build folder of that flow (clean from synthesis at 9da8251; the
-clock tree stage, global route and detailed route as in the last record),
-``make`` ran the first repair round again with the names changed, then the
-second round and the last fixes.
+In the build folder of that flow (empty at 9da8251, where synthesis
+through detailed routing ran as in the last record), ``make`` ran the first
+repair round again with the names changed (ca8d2b1), then the second round
+and, at the commits named below, the last fixes.
 
 =======================  ==================  ===================================
 stage                    setup / hold (ps)   notes
@@ -161,3 +161,58 @@ mode            setup, SS   hold, FF    failing     axil_clk
 functional      +3.9 ps     +11.0 ps    0           +455.4 / +15.0 ps
 shift           +6,465 ps   +14.0 ps    0           +6,593 / +13.8 ps
 ==============  ==========  ==========  ==========  ==========
+
+Sign-off of the base
+--------------------
+
+``signoff run signoff/kafue_corr.toml`` in full on that database (flow of
+d98f50a, the last fixes' sessions as drawn): **SIGNOFF FAIL**, 28 checks
+passed, ``slack`` failed::
+
+  fail setup/func/SS: -0.005557 ns (at least 0), rst_n to
+  u_warp/u_flow_in/in_ready$_DFF_P_/D; 2 of 13972 endpoints miss
+
+``make final`` had read +3.9 ps there. The constraints set the port
+budgets against the clock pin at the registers' mean arrival
+(``at_mean_arrival``), which is chosen when the SDC is read; the final
+report and the drawer read the SDC before the parasitics, sign-off after
+them, so the input delay of ``rst_n`` counted from another clock pin. Read
+in sign-off's order, the flow's timing gave -5.56 ps at the same endpoint.
+The final report, the drawer and the respin's timing report now read the
+parasitics first (5f2f946); the drawer then drew two more swaps, of
+``place7582`` (BUFx16f, 80.0 ps, -5.6 to +27.4 ps) and
+``u_warp/u_fill_in/_2428_`` (OR5x1, -2.2 to +8.2 ps). The route and the
+single marker round came out as before.
+
+``signoff run`` in full on the result, from the project's home, with the
+project's own scripts run after it as ``make signoff`` runs them:
+**SIGNOFF PASS**, 29 checks passed, ``lock`` among them; not applicable:
+``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``faults``. The own
+scripts passed: figures, targets (SLVT 22.2%, spares 2.17%, worst cell
+27.9 um from a cluster), clock report, scan shift of all 16 chains, the
+four-state check.
+
+=============================  ==========================================
+figure                         value
+=============================  ==========================================
+setup slack, func              +3.9 ps at SS, +115.5 ps at TT, +163.0 ps
+                               at FF
+hold slack                     +15.1 ps at SS, +15.8 ps at TT, +11.0 ps at
+                               FF
+clock                          mean clk arrival 499.0 ps at SS, skew
+                               91.2 ps, port registers within 42.1 ps of
+                               the mean, clock pin slew 35.0 ps
+cells                          73,516 placed, 9,310.5 um2 of cells, 51.3%
+                               of the core
+wire                           653,255 um, 740,036 vias, 0 router
+                               violations, 0 DRC violations in the
+                               deck's windows
+power                          146.2 mW on the workload (120.1 mW in the
+                               typical-only macro views, an estimate)
+static IR drop                 1.54% (10.8 mV)
+=============================  ==========================================
+
+This database was built by ``make`` in one build folder at successive
+commits, not by one ``make signoff`` from a clean checkout, and the
+sign-off run and the own scripts ran as separate commands beside
+``make signoff-b``.

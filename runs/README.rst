@@ -48,6 +48,9 @@ record                     commit   stage      WNS (ps)  TNS (ps)  hold (ps)  ov
 20_base_signed_off, last   9f5329e  final      +9.8      0         +11.7      \-        0        \-            \-
 20_base_signed_off, s/o    9f5329e  sign-off   +9.8      \-        +3.5       \-        pass     72,769        9,257
 20_base_signed_off, B      ddc9678  sign-off   +9.5      \-        +3.5       \-        pass     72,769        9,257
+21_drawn_last_fixes, s/o   d98f50a  sign-off   -5.6      \-        +11.0      \-        pass     \-            \-
+21_drawn_last_fixes, last  5f2f946  final      +3.9      0          +11.0      \-        0        \-            \-
+21_drawn_last_fixes, s/o   5f2f946  sign-off   +3.9      \-        +11.0      \-        pass     73,516        9,310
 =========================  =======  =========  ========  ========  =========  ========  =======  ============  ==========
 
 Area is that of the standard cells, taps and macros, except in the sign-off
