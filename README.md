@@ -9,12 +9,12 @@ partition in ASAP7 with 18 SRAM macros, clocked at 943 ps.
 
 ![routed layout](doc/layout_routed.png)
 
-The picture is the routed layout of the base signed off at 9f5329e (record
-The base signed off on the rebuilt database), with units coloured and the
+The picture is the routed layout of the base signed off at 5f2f946 (record
+Last fixes drawn from the database's own timing), with units coloured and the
 supply grid left out, drawn by `flow/routed_picture.tcl`. `doc/layout.png`
-is the placement of the same run (`flow/picture.tcl`; that placement is
-identical in every clean run so far), and `runs/clock_tree.png` the clock
-trees of the final database (`flow/clock_picture.tcl`).
+is the placement (`flow/picture.tcl`; the placement is identical in every
+clean run so far), and `runs/clock_tree.png` the clock trees of the final
+database of 9f5329e (`flow/clock_picture.tcl`).
 
 ## Status
 
