@@ -48,7 +48,13 @@ lines of `make signoff` do, beside `make signoff-b`:
   (dbee11e), and the final report read the constraints before the
   parasitics, so that the port budgets counted from another clock pin than
   sign-off's (5f2f946).
-- B stepping on this base (`make signoff-b`): see B stepping below.
+- B stepping on this base (`make signoff-b`, beside the base's sign-off):
+  the respin's marker rounds found 13, 8, 11, 10, 3 and 3 corner-spacing
+  markers in its six rounds, so 3 were left when the rounds ran out; the
+  respin's own marker check fails on that. Its sign-off had not finished
+  when the session's time ran out. The respin routes its nets among held
+  wires as the last fixes did, and its changes were not drawn to avoid
+  dense regions.
 
 On the database of 9f5329e, built the same way by `make signoff` in a
 clone, both steppings gave SIGNOFF PASS from the project's home (base 29
@@ -69,7 +75,7 @@ drawn from each database's own timing. The pending list is empty.
 | repair on the routed database | `make eco`: steps at the causes and setup and hold repair on extracted wires, then the whole block routed again from its guides (5_eco, 5_eco2); the last fixes, drawn by a script from the second round's own extracted timing (threshold-voltage swaps first, then buffers off the macros), route only their nets, with marker rounds that fail after the fourth (5_eco3); 0 router violations |
 | final stage, GDS, views | run; Liberty for both corners, each in a session of its own, LEF, netlist, SPEF, and a stand-alone SDC for each mode and corner |
 | full `signoff run` | 5f2f946: **SIGNOFF PASS**, 29 checks with `lock` (base); 9f5329e: **SIGNOFF PASS**, 28 checks (base); earlier: the fourth pass's base of record **SIGNOFF PASS**, 29 checks (database lost with its machine), the rebuilt database at 5e4eec1 **SIGNOFF FAIL** (26 pass) and at 1d8e95e **SIGNOFF FAIL** (27 pass, electrical) |
-| metal-only respin (B stepping) | `make respin`, `make b-checks`, `make signoff-b`; on the base signed off at 9f5329e: markers 7, 3, 1, 1, 0 in five rounds, own checks pass, **SIGNOFF PASS**, 29 checks; see B stepping below |
+| metal-only respin (B stepping) | `make respin`, `make b-checks`, `make signoff-b`; on the base signed off at 9f5329e: markers 7, 3, 1, 1, 0 in five rounds, own checks pass, **SIGNOFF PASS**, 29 checks; on the base signed off at 5f2f946: 3 markers left after six rounds, not signed off; see B stepping below |
 
 ## Results
 
@@ -103,6 +109,12 @@ base signed off on the rebuilt database.
 | I/O budgets | 380 / 330 / 900 ps | in the SDC, and as numbers in the hand-off SDC of each mode and corner; timed in the sign-off run's slack | `signoff run`, `make views` |
 
 ## B stepping
+
+On the base signed off at 5f2f946, `make signoff-b` built the respin with
+the same scripts; its marker rounds found 13, 8, 11, 10 and 3 corner-spacing
+markers around the routed nets in the first five rounds (outcome under
+Status). The figures below are those of the B stepping signed off on the
+base of 9f5329e.
 
 The metal-only respin (specification, B stepping) was built by
 `make signoff` on the base signed off at 9f5329e, in the same run, with the
@@ -249,11 +261,9 @@ Icarus Verilog, KLayout and Python 3 with NumPy.
 
 `.ci/run` installs what is missing and runs `make ci`, which also runs
 coverage, the long levels, the figure check, the spare clusters and the
-target check. A full run from a clean clone of commit 214eccd with an empty
-HOME passed in 22 minutes on the new machine (placement setup +18.4 ps and
-hold -9.6 ps, as in every run since the third pass); the commit after it changes
-the clock tree stage, the last fixes by name and the records, none of which
-`make ci` runs.
+target check. A full run from a clean clone of commit eb3a495 with an empty
+HOME passed in 14.5 minutes; the commits after it change documents and
+records only.
 
 A build folder kept from an earlier checkout is adopted with
 `make adopt-hashes` (flow documentation), after which only stages whose
