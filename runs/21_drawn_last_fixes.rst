@@ -216,3 +216,16 @@ This database was built by ``make`` in one build folder at successive
 commits, not by one ``make signoff`` from a clean checkout, and the
 sign-off run and the own scripts ran as separate commands beside
 ``make signoff-b``.
+
+The B stepping on this base
+---------------------------
+
+``make signoff-b`` ran beside the base's sign-off with the respin scripts
+as they were. The respin changed its cells as before, and its marker rounds
+found 13, 8, 11, 10, 3 and 3 corner-spacing markers in the six rounds, so
+that 3 were left; in the last check they lay between ``u_regs`` nets around
+the clamp flag's cells and between signal nets of ``u_warp``. The respin's
+own marker check fails on that. The respin routes its nets among held
+wires, as the last fixes did before they were drawn off the dense regions,
+and it was not changed. Its final stage and sign-off had not finished when
+the session's time ran out, and it is not signed off on this base.
