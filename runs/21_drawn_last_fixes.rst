@@ -223,8 +223,9 @@ The B stepping on this base
 ``make signoff-b`` ran beside the base's sign-off with the respin scripts
 as they were. The respin changed its cells as before, and its marker rounds
 found 13, 8, 11, 10, 3 and 3 corner-spacing markers in the six rounds, so
-that 3 were left; in the last check they lay between ``u_regs`` nets around
-the clamp flag's cells and between signal nets of ``u_warp``. The respin's
+that 3 were left, all on M3 along ``u_warp/u_cache/net7450`` (against
+``net5212``, the tie net ``spare_19_low`` and ``u_warp/u_cache/_2500_``). The
+respin's
 own marker check fails on that. The respin routes its nets among held
 wires, as the last fixes did before they were drawn off the dense regions,
 and it was not changed. Its final stage and sign-off had not finished when
