@@ -224,9 +224,9 @@ The B stepping on this base
 as they were. The respin changed its cells as before, and its marker rounds
 found 13, 8, 11, 10, 3 and 3 corner-spacing markers in the six rounds, so
 that 3 were left, all on M3 along ``u_warp/u_cache/net7450`` (against
-``net5212``, the tie net ``spare_19_low`` and ``u_warp/u_cache/_2500_``). The
-respin's
-own marker check fails on that. The respin routes its nets among held
+``net5212``, the tie net ``spare_19_low`` and ``u_warp/u_cache/_2500_``).
+The respin's own marker check fails on that. The respin routes its nets
+among held
 wires, as the last fixes did before they were drawn off the dense regions,
 and it was not changed. Its final stage and sign-off had not finished when
-the session's time ran out, and it is not signed off on this base.
+the time ran out, and it is not signed off on this base.

@@ -52,7 +52,7 @@ lines of `make signoff` do, beside `make signoff-b`:
   the respin's marker rounds found 13, 8, 11, 10, 3 and 3 corner-spacing
   markers in its six rounds, so 3 were left when the rounds ran out; the
   respin's own marker check fails on that. Its sign-off had not finished
-  when the session's time ran out. The respin routes its nets among held
+  when the time ran out. The respin routes its nets among held
   wires as the last fixes did, and its changes were not drawn to avoid
   dense regions.
 
