@@ -226,7 +226,16 @@ found 13, 8, 11, 10, 3 and 3 corner-spacing markers in the six rounds, so
 that 3 were left, all on M3 along ``u_warp/u_cache/net7450`` (against
 ``net5212``, the tie net ``spare_19_low`` and ``u_warp/u_cache/_2500_``).
 The respin's own marker check fails on that. The respin routes its nets
-among held
-wires, as the last fixes did before they were drawn off the dense regions,
-and it was not changed. Its final stage and sign-off had not finished when
-the time ran out, and it is not signed off on this base.
+among held wires, as the last fixes did before they were drawn off the
+dense regions, and it was not changed.
+
+``signoff run signoff/kafue_corr_b.toml`` on it, beside nothing else at the
+end: **SIGNOFF FAIL**, 29 checks passed, ``frozen``, ``equiv``, ``lvs``,
+``drc``, ``slack`` and ``electrical`` among them; ``routing`` failed::
+
+  fail rules/Corner_Spacing/M3: 3 ... clknet_2_0__leaf_u_warp/u_addr/clamp_clk
+  and u_warp/u_addr/_0325_ at 77.967 93.245 um, net7482 and spare_19_low at
+  140.859 94.560 um, spare_19_low and u_warp/u_cache/net7501 at 138.951
+  94.061 um
+
+The respin's own checks were stopped unfinished when the time ran out.

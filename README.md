@@ -50,11 +50,13 @@ lines of `make signoff` do, beside `make signoff-b`:
   sign-off's (5f2f946).
 - B stepping on this base (`make signoff-b`, beside the base's sign-off):
   the respin's marker rounds found 13, 8, 11, 10, 3 and 3 corner-spacing
-  markers in its six rounds, so 3 were left when the rounds ran out; the
-  respin's own marker check fails on that. Its sign-off had not finished
-  when the time ran out. The respin routes its nets among held
-  wires as the last fixes did, and its changes were not drawn to avoid
-  dense regions.
+  markers in its six rounds, so 3 were left when the rounds ran out.
+  `signoff run signoff/kafue_corr_b.toml`: **SIGNOFF FAIL**, 29 checks
+  passed (`frozen`, `equiv`, `lvs`, `drc`, `slack` and `electrical` among
+  them), `routing` failed on 3 corner-spacing markers on M3. The respin
+  routes its nets among held wires as the last fixes did, and its changes
+  were not drawn to avoid dense regions. Its own checks were stopped
+  unfinished when the time ran out.
 
 On the database of 9f5329e, built the same way by `make signoff` in a
 clone, both steppings gave SIGNOFF PASS from the project's home (base 29
@@ -75,7 +77,7 @@ drawn from each database's own timing. The pending list is empty.
 | repair on the routed database | `make eco`: steps at the causes and setup and hold repair on extracted wires, then the whole block routed again from its guides (5_eco, 5_eco2); the last fixes, drawn by a script from the second round's own extracted timing (threshold-voltage swaps first, then buffers off the macros), route only their nets, with marker rounds that fail after the fourth (5_eco3); 0 router violations |
 | final stage, GDS, views | run; Liberty for both corners, each in a session of its own, LEF, netlist, SPEF, and a stand-alone SDC for each mode and corner |
 | full `signoff run` | 5f2f946: **SIGNOFF PASS**, 29 checks with `lock` (base); 9f5329e: **SIGNOFF PASS**, 28 checks (base); earlier: the fourth pass's base of record **SIGNOFF PASS**, 29 checks (database lost with its machine), the rebuilt database at 5e4eec1 **SIGNOFF FAIL** (26 pass) and at 1d8e95e **SIGNOFF FAIL** (27 pass, electrical) |
-| metal-only respin (B stepping) | `make respin`, `make b-checks`, `make signoff-b`; on the base signed off at 9f5329e: markers 7, 3, 1, 1, 0 in five rounds, own checks pass, **SIGNOFF PASS**, 29 checks; on the base signed off at 5f2f946: 3 markers left after six rounds, not signed off; see B stepping below |
+| metal-only respin (B stepping) | `make respin`, `make b-checks`, `make signoff-b`; on the base signed off at 9f5329e: markers 7, 3, 1, 1, 0 in five rounds, own checks pass, **SIGNOFF PASS**, 29 checks; on the base signed off at 5f2f946: 3 markers left after six rounds, **SIGNOFF FAIL** on `routing` (29 checks pass); see B stepping below |
 
 ## Results
 
@@ -112,8 +114,8 @@ base signed off on the rebuilt database.
 
 On the base signed off at 5f2f946, `make signoff-b` built the respin with
 the same scripts; its marker rounds found 13, 8, 11, 10 and 3 corner-spacing
-markers around the routed nets in the first five rounds (outcome under
-Status). The figures below are those of the B stepping signed off on the
+markers around the routed nets in the first five rounds and 3 in the
+sixth, and its sign-off failed `routing` on those 3 (Status). The figures below are those of the B stepping signed off on the
 base of 9f5329e.
 
 The metal-only respin (specification, B stepping) was built by
