@@ -229,8 +229,7 @@ The respin's own marker check fails on that. The respin routes its nets
 among held wires, as the last fixes did before they were drawn off the
 dense regions, and it was not changed.
 
-``signoff run signoff/kafue_corr_b.toml`` on it, beside nothing else at the
-end: **SIGNOFF FAIL**, 29 checks passed, ``frozen``, ``equiv``, ``lvs``,
+``signoff run signoff/kafue_corr_b.toml`` on it: **SIGNOFF FAIL**, 29 checks passed, ``frozen``, ``equiv``, ``lvs``,
 ``drc``, ``slack`` and ``electrical`` among them; ``routing`` failed::
 
   fail rules/Corner_Spacing/M3: 3 ... clknet_2_0__leaf_u_warp/u_addr/clamp_clk
