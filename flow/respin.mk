@@ -65,31 +65,26 @@ respin: b-synth b-final b-views
 
 # respin on the base's final database, in the ECO's thread count
 $(HASH)/5_respin.odb.sha: flow/respin.tcl flow/respin_lib.tcl flow/eco_route.tcl flow/respin_markers.tcl \
-	flow/eco_reroute.tcl eco/find_nets.py $(SETUP) \
+	flow/eco_reroute.tcl flow/respin_rounds.sh flow/respin_reroute_list.py flow/respin_blockages.tcl \
+	flow/respin_marker_check.tcl \
+	eco/find_nets.py $(SETUP) \
 	$(RESPIN_BASE) FORCE
 	+@$(if $(shell $(hash_inputs)),,rm -f $@.new; false)
 
-# The router does not keep corner spacing against held wires: up to six
-# rounds route the nets of each marker again (flow/eco_reroute.tcl). On the
-# fourth pass's databases the markers went 7, 2, 1 (first round), 7, 3, 5,
-# 2, 1 (second round) and 7, 3, 5, 2, 2 (last fixes by name, before the read
-# strobe moved to pin B). The respin's own checks look for markers once more
-# afterwards.
+# The router does not keep corner spacing against held wires: up to eight
+# marker rounds route the respin's nets of each marker again, with routing
+# blockages over the markers found so far (flow/respin_rounds.sh). Without
+# the blockages, on the base signed off at 5f2f946, six rounds that routed
+# both nets of each marker went 13, 8, 11, 10, 3, 3: each round routed nets
+# of the base anew among held wires, and a net routed again in the same
+# surroundings took the same way. The respin's own checks look for markers
+# once more afterwards.
 $(BUILD)/5_respin.odb: $(HASH)/5_respin.odb.sha
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
 	rm -f $@
 	RESPIN_BASE=$(RESPIN_BASE) $(OPENROAD_ECO) flow/respin.tcl 2>&1 | tee $(BUILD)/logs/5_respin.log
 	test -f $@
-	for round in 1 2 3 4 5 6; do \
-	  $(OPENROAD) flow/respin_markers.tcl > $(BUILD)/logs/5_respin_markers_$$round.log 2>&1 && break; \
-	  grep -q FLW-0217 $(BUILD)/logs/5_respin_markers_$$round.log \
-	    || { tail -5 $(BUILD)/logs/5_respin_markers_$$round.log; exit 1; }; \
-	  head -1 $(BUILD)/reports/5_respin_markers.txt; \
-	  cp $(BUILD)/reports/5_respin_markers.txt $(BUILD)/reports/5_respin_markers_$$round.txt; \
-	  ECO_FROM=5_respin ECO_STAGE=5_respin ECO_MARKERS=$(BUILD)/reports/5_respin_markers_$$round.txt \
-	    $(OPENROAD_ECO) flow/eco_reroute.tcl > $(BUILD)/logs/5_respin_reroute_$$round.log 2>&1 \
-	    || { tail -5 $(BUILD)/logs/5_respin_reroute_$$round.log; exit 1; }; \
-	done
+	OPENROAD="$(OPENROAD)" OPENROAD_ECO="$(OPENROAD_ECO)" flow/respin_rounds.sh 8
 
 # the set path of the clamp flag and the read of IRQ_STATUS bit 1
 $(HASH)/6_respin_timing_%.txt.sha: flow/respin_report.tcl $(SETUP) $(HASH)/6_final.odb.built FORCE
@@ -113,7 +108,7 @@ RESPIN_CHECKS = \
 	scripts/respin_check.py --cones $(BUILD_B)/6_final.v 2>&1 | tee $(B_REPORTS)/6_respin_cones.txt || status=1; \
 	scripts/layer_xor.py $(BASE_GDS) $(BUILD_B)/6_final.gds --threads 4 --out $(B_REPORTS)/6_layer_xor.txt \
 	  > $(BUILD_B)/logs/6_layer_xor.log 2>&1 || status=1; tail -1 $(BUILD_B)/logs/6_layer_xor.log; \
-	{ BUILD_DIR=$(abspath $(BUILD_B)) $(OPENROAD) flow/respin_markers.tcl > $(BUILD_B)/logs/6_respin_markers.log 2>&1 \
+	{ BUILD_DIR=$(abspath $(BUILD_B)) $(OPENROAD) flow/respin_marker_check.tcl > $(BUILD_B)/logs/6_respin_markers.log 2>&1 \
 	  && head -1 $(B_REPORTS)/5_respin_markers.txt; } || { grep -m1 'FLW-0217\|ERROR' $(BUILD_B)/logs/6_respin_markers.log; status=1; }; \
 	scripts/spare_map.py $(BUILD_B)/6_final.odb --table $(B_REPORTS)/6_spare_map.rst \
 	  --picture $(B_REPORTS)/6_spare_map.png --label "B stepping" 2>&1 | tee $(B_REPORTS)/6_spare_map.txt || status=1;
