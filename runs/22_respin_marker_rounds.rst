@@ -109,3 +109,23 @@ built from that respin (``make signoff-b`` in the same folder, whose first
 full sign-off run was stopped by the machine's memory guard while a repair
 round of another build routed beside it, which ended 13 of its checks in
 errors): ``routing`` **PASS**, 6 of 6 items.
+
+A second full ``signoff run signoff/kafue_corr_b.toml`` on that build, with
+4 jobs: **SIGNOFF PASS**, 30 checks, setup +3.8 ps at SS.
+
+Release run
+-----------
+
+``make signoff`` from a clone of e2b8fbf into an empty build folder, the
+tree moved to 6b386ea while the base's stages ran (no base stage reads the
+changed files; at 1bba274 ``make -n views`` runs no stage there):
+
+- base: **SIGNOFF PASS**, 29 checks, setup +3.9 ps at SS, hold +11.0 ps at
+  FF, 653,255 um, the same figures as the build of 5f2f946; own scripts
+  pass. Verdict 3.0 hours after the start.
+- B stepping: marker rounds 13, 5, 3, 2, 0, as in the run above;
+  **SIGNOFF PASS**, 30 checks, setup +3.8 ps, hold +11.0 ps; own checks
+  pass (gates 17 and 4, no cell changed of 811,042, 1,772 clock nets
+  unchanged, cones, layer XOR with 11 routing and via layers differing and
+  no base layer, 0 markers, 18 spares in 7 clusters). Done 1.0 hour after
+  the base's verdict.

@@ -51,6 +51,8 @@ record                     commit   stage      WNS (ps)  TNS (ps)  hold (ps)  ov
 21_drawn_last_fixes, s/o   d98f50a  sign-off   -5.6      \-        +11.0      \-        pass     \-            \-
 21_drawn_last_fixes, last  5f2f946  final      +3.9      0          +11.0      \-        0        \-            \-
 21_drawn_last_fixes, s/o   5f2f946  sign-off   +3.9      \-        +11.0      \-        pass     73,516        9,310
+22_respin_rounds, B        6b386ea  sign-off   +3.8      \-        +11.0      \-        pass     73,516        9,310
+22_respin_rounds, release  6b386ea  sign-off   +3.9      \-        +11.0      \-        pass     73,516        9,310
 =========================  =======  =========  ========  ========  =========  ========  =======  ============  ==========
 
 Area is that of the standard cells, taps and macros, except in the sign-off
@@ -108,3 +110,9 @@ moved to a nearer branch of their tree: the last stage timed by
 full sign-off run (``make signoff``, SIGNOFF PASS) and the B stepping built
 on it in the same run and signed off in full (SIGNOFF PASS); its row's
 commit is that of the pending list it was judged with.
+
+Rows 22 are the B stepping with the marker rounds under routing blockages,
+built on the base of 5f2f946 and signed off in full, and the release run:
+one ``make signoff`` from an empty build folder, whose base and B stepping
+both gave SIGNOFF PASS (the B stepping's figures equal those of the row
+above it).

@@ -18,53 +18,31 @@ database of 9f5329e (`flow/clock_picture.tcl`).
 
 ## Status
 
-**The base (A stepping) gives SIGNOFF PASS, 29 checks with `lock`, on the
-database that the flow of 5f2f946 builds. The B stepping is not yet signed
-off on that database; both steppings were signed off together on the
-database of 9f5329e. Release 1.0 is not made, because one uninterrupted
-`make signoff` from a clean checkout has not been run on the newest flow.**
+**Release 1.0 is commit 1bba274 plus this README's own commit. One
+uninterrupted `make signoff`, started on an empty build folder from a clean
+clone, gave SIGNOFF PASS for both steppings: the base 29 checks with `lock`,
+the B stepping 30.** The clone was taken at e2b8fbf; while the base's
+stages ran, the tree was moved to 6b386ea (the respin's marker rounds),
+whose changes no base stage reads. At 1bba274, `make -n views` in that
+folder runs no stage, so the base's outputs are what the release builds.
 
-The database signed off today (record Last fixes drawn from the database's
-own timing) was built in one build folder that began empty at 9da8251:
-synthesis through detailed routing ran there at that commit, and `make` at
-later commits ran again, on a change of their inputs, the first and second
-repair rounds (ca8d2b1), the last fixes (5f2f946), the final stage and the
-views. `signoff run` and the project's own scripts then ran as the base
-lines of `make signoff` do, beside `make signoff-b`:
+- base: **SIGNOFF PASS**, 29 checks passed; `frozen`, `antenna`, `rebuilt`,
+  `levels` and `faults` not applicable. Setup +3.9 ps at SS, hold +11.0 ps
+  at FF, 73,516 cells, 653,255 um of wire, 0 DRC violations, IR drop 1.54%,
+  146.2 mW. The project's own scripts passed (figures, targets, clock
+  report, scan shift of all 16 chains, the four-state check). The figures
+  equal those of the earlier build of the same flow at 5f2f946.
+- B stepping: the respin's marker rounds went 13, 5, 3, 2, 0 (record Respin
+  marker rounds under routing blockages). **SIGNOFF PASS**, 30 checks,
+  `frozen`, `equiv`, `routing`, `slack` (setup +3.8 ps at SS, hold +11.0 ps
+  at FF) among them. Own checks: gates 17 and 4 of 30, no cell added,
+  moved, resized or removed of 811,042, 1,772 clock nets unchanged, cones
+  pass, layer XOR 11 routing and via layers differ and no base layer,
+  0 markers, 18 spare cells used in 7 of 38 clusters.
+- `.ci/run` on a clean clone of 1bba274 with an empty HOME passed in 14.4
+  minutes.
 
-- base: **SIGNOFF PASS**, 29 checks passed, `lock` among them; `frozen`,
-  `antenna`, `rebuilt`, `levels` and `faults` not applicable. Setup +3.9 ps
-  at SS, hold +11.0 ps at FF, no pin over the slew limit, 0 DRC
-  violations. The project's own scripts passed (figures, targets, clock
-  report, scan shift of all 16 chains, the four-state check).
-- The last fixes were drawn by `flow/eco_draw.tcl` from the second repair
-  round's own extracted timing: four cells swapped to their SLVT twins
-  (three setup misses of up to 5.6 ps and one slew of 327.5 ps) and three
-  half-way buffers for tile-cache slews of up to 387.6 ps; one marker round.
-- Three causes of earlier misses that only sign-off saw were found and
-  fixed in the flow: the bank-clock leaves that the first repair round
-  added had names that the flow's own timing could not read parasitics
-  for (ca8d2b1), the last-fix sessions timed both corners at once
-  (dbee11e), and the final report read the constraints before the
-  parasitics, so that the port budgets counted from another clock pin than
-  sign-off's (5f2f946).
-- B stepping on this base (`make signoff-b`, beside the base's sign-off):
-  the respin's marker rounds found 13, 8, 11, 10, 3 and 3 corner-spacing
-  markers in its six rounds, so 3 were left when the rounds ran out.
-  `signoff run signoff/kafue_corr_b.toml`: **SIGNOFF FAIL**, 29 checks
-  passed (`frozen`, `equiv`, `lvs`, `drc`, `slack` and `electrical` among
-  them), `routing` failed on 3 corner-spacing markers on M3. The respin
-  routes its nets among held wires as the last fixes did, and its changes
-  were not drawn to avoid dense regions. Its own checks were stopped
-  unfinished when the time ran out.
-
-On the database of 9f5329e, built the same way by `make signoff` in a
-clone, both steppings gave SIGNOFF PASS from the project's home (base 29
-checks, B stepping 30; record The base signed off on the rebuilt
-database). Since then the clock tree stage no longer mirrors cells, which
-made every clean run's database differ, so that flow builds another
-database; the last fixes by name for 9f5329e have been replaced by fixes
-drawn from each database's own timing. The pending list is empty.
+The pending list is empty.
 
 | item | state |
 | --- | --- |
@@ -76,15 +54,16 @@ drawn from each database's own timing. The pending list is empty.
 | global and detailed routing | no overflow, 0 violations |
 | repair on the routed database | `make eco`: steps at the causes and setup and hold repair on extracted wires, then the whole block routed again from its guides (5_eco, 5_eco2); the last fixes, drawn by a script from the second round's own extracted timing (threshold-voltage swaps first, then buffers off the macros), route only their nets, with marker rounds that fail after the fourth (5_eco3); 0 router violations |
 | final stage, GDS, views | run; Liberty for both corners, each in a session of its own, LEF, netlist, SPEF, and a stand-alone SDC for each mode and corner |
-| full `signoff run` | 5f2f946: **SIGNOFF PASS**, 29 checks with `lock` (base); 9f5329e: **SIGNOFF PASS**, 28 checks (base); earlier: the fourth pass's base of record **SIGNOFF PASS**, 29 checks (database lost with its machine), the rebuilt database at 5e4eec1 **SIGNOFF FAIL** (26 pass) and at 1d8e95e **SIGNOFF FAIL** (27 pass, electrical) |
-| metal-only respin (B stepping) | `make respin`, `make b-checks`, `make signoff-b`; on the base signed off at 9f5329e: markers 7, 3, 1, 1, 0 in five rounds, own checks pass, **SIGNOFF PASS**, 29 checks; on the base signed off at 5f2f946: 3 markers left after six rounds, **SIGNOFF FAIL** on `routing` (29 checks pass); see B stepping below |
+| full `signoff run` | release run (`make signoff`, 6b386ea): **SIGNOFF PASS**, base 29 checks, B stepping 30; 5f2f946: **SIGNOFF PASS**, 29 checks with `lock` (base); 9f5329e: **SIGNOFF PASS**, 28 checks (base); earlier: the fourth pass's base of record **SIGNOFF PASS**, 29 checks (database lost with its machine), the rebuilt database at 5e4eec1 **SIGNOFF FAIL** (26 pass) and at 1d8e95e **SIGNOFF FAIL** (27 pass, electrical) |
+| metal-only respin (B stepping) | `make respin`, `make b-checks`, `make signoff-b`; release run: markers 13, 5, 3, 2, 0, own checks pass, **SIGNOFF PASS**, 30 checks; before the rounds under blockages, on the same base: 3 markers left after six rounds, **SIGNOFF FAIL** on `routing`; see B stepping below |
 
 ## Results
 
 Figures from the full sign-off run are sign-off's own; the others come from
 the stage reports named in the last column. The run is the base's sign-off
-of today on the database that the flow of 5f2f946 built (Status, and record
-Last fixes drawn from the database's own timing). The database of 9f5329e,
+in the release run (Status), whose figures equal those of the database that
+the flow of 5f2f946 built (record Last fixes drawn from the database's own
+timing). The database of 9f5329e,
 on which the B stepping below was signed off, has its figures in record The
 base signed off on the rebuilt database.
 
@@ -112,11 +91,13 @@ base signed off on the rebuilt database.
 
 ## B stepping
 
-On the base signed off at 5f2f946, `make signoff-b` built the respin with
-the same scripts; its marker rounds found 13, 8, 11, 10 and 3 corner-spacing
-markers around the routed nets in the first five rounds and 3 in the
-sixth, and its sign-off failed `routing` on those 3 (Status). The figures below are those of the B stepping signed off on the
-base of 9f5329e.
+In the release run (Status), `make signoff` built the respin on the base
+it had just signed off; its marker rounds went 13, 5, 3, 2, 0 and
+`signoff run signoff/kafue_corr_b.toml` gave **SIGNOFF PASS**, 30 checks,
+with the own checks listed in Status. Before the rounds under blockages,
+the same base's B stepping had failed `routing` on 3 markers (record
+Respin marker rounds under routing blockages). The table below is the B
+stepping signed off on the older base of 9f5329e.
 
 The metal-only respin (specification, B stepping) was built by
 `make signoff` on the base signed off at 9f5329e, in the same run, with the
@@ -218,15 +199,11 @@ not come back.
   registers' placement by their macros (review class 3) was not done, and
   the tile-cache paths of the bank registers (`u_cache/lower_taken` to
   `bank_word`) still carry about 90 ps of clock skew against them.
-- The base signed off today was built in one build folder by `make` at
-  successive commits, each running again only the stages whose inputs
-  changed, with the sign-off run and the own scripts run as make targets
-  beside `make signoff-b`: it is not one uninterrupted `make signoff` from a
-  clean checkout. Such a run should take about 3.6 hours to the base's
-  verdict, from the stage times of today's runs (synthesis to clock tree 30
-  minutes, global route 19, detailed route 29, the two repair rounds 44 and
-  45, last fixes 20, final stage and views 5, sign-off with the own scripts
-  21), and about 1.5 hours more for the B stepping.
+- The release run's checkout moved from e2b8fbf to 6b386ea while the
+  base's stages ran; only respin files changed, and no base stage ran
+  again, but it is not a run of one commit from start to end. It took 3.0
+  hours to the base's verdict with its own scripts and 1.0 hour more for
+  the B stepping.
 - The base's last fixes check their markers with `flow/respin_markers.tcl`,
   which leaves out a marker whose second net it cannot find by name: the
   router's report escapes the slashes of top-level nets such as the clock
