@@ -186,11 +186,11 @@ $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(HASH)/5_route.odb.sha
 # the cause of each miss that the third pass left (flow/eco_steps.tcl), then
 # repair setup and hold (hold with 15 ps: with 5, sign-off still found 10
 # endpoints up to 6.8 ps short at FF on the second pass). repair_design
-# stops there with RSZ-0074 and is not run. The clock trim on the extracted
-# wires (ECO_STEPS=clock) brought the tile-cache macros' clock 60 ps earlier
-# on the third pass and the fill stream's paths into them went from -56.9 to
-# -135.3 ps, so it is not part of the stage. The result is routed again in
-# full from its guides: the router does not keep corner spacing against the
+# stops there with RSZ-0074 and is not run. Each round first trims the
+# clock's taps, gates and macro pins on the extracted wires (ECO_STEPS=clock,
+# flow/clock_fine.tcl), since the top tree's wide nets are slower there than
+# the global route's estimate by 9 to 48 ps, unevenly (record Clock network).
+# The result is routed again in full from its guides: the router does not keep corner spacing against the
 # wires it holds (second pass: 29 markers at sign-off). A second round
 # (5_eco2) repairs what the first's route left, and the final stage reads it
 # (record Fourth pass).
@@ -208,12 +208,13 @@ eco: $(BUILD)/5_eco3.odb
 ECO_SESSIONS = setup hold check
 
 # leaves: leaf buffers far from their parent or sinks far from their leaf;
-# drivers: buffers far from the loads of a net over the slew limit; split:
+# drivers: buffers far from the loads of a net over the slew limit; clock:
+# the trim on extracted wires; split:
 # loads of hold chains that need no hold and lack setup; then setup and hold
 # repair. The result is routed again in full (ECO_ROUTE=full).
-ECO_STEPS ?= leaves drivers split setup hold
+ECO_STEPS ?= leaves drivers clock split setup hold
 settings_5_eco.odb = ECO_STEPS=$(ECO_STEPS) ECO_HOLD_MARGIN=15 ECO_ROUTE=full
-$(HASH)/5_eco.odb.sha: flow/eco.tcl flow/eco_models.tcl flow/eco_steps.tcl flow/clock_lib.tcl flow/detail_route.tcl $(SETUP) $(HASH)/5_route.odb.built
+$(HASH)/5_eco.odb.sha: flow/eco.tcl flow/eco_models.tcl flow/eco_steps.tcl flow/clock_lib.tcl flow/clock_trim.tcl flow/clock_fine.tcl flow/detail_route.tcl $(SETUP) $(HASH)/5_route.odb.built
 $(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(HASH)/5_eco.odb.sha
 	rm -f $(BUILD)/logs/5_3_eco.log $(BUILD)/5_eco_setup.odb $(BUILD)/5_eco_hold.odb $(BUILD)/5_eco_grt.odb \
 	  $(addprefix $(BUILD)/reports/5_eco_,setup_changes.txt setup_slacks.txt hold_changes.txt hold_models.txt check_models.txt)
@@ -229,11 +230,13 @@ $(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(HASH)/5_eco.odb.sha
 	  | tee $(BUILD)/logs/5_4_eco_route.log
 	test -f $@
 
-# A second round on the first's routed database, setup and hold only, with a
-# setup margin for the full route that follows.
-ECO2_STEPS ?= setup hold
+# A second round on the first's routed database, with a setup margin for the
+# full route that follows. far: register clock pins over the slew limit and
+# far from their leaf move to a nearer leaf of their branch; then the clock
+# trim, setup and hold.
+ECO2_STEPS ?= far clock setup hold
 settings_5_eco2.odb = ECO_STEPS=$(ECO2_STEPS) ECO_HOLD_MARGIN=15 ECO_SETUP_MARGIN=10 ECO_ROUTE=full
-$(HASH)/5_eco2.odb.sha: flow/eco.tcl flow/eco_models.tcl flow/eco_steps.tcl flow/clock_lib.tcl flow/detail_route.tcl $(SETUP) $(HASH)/5_eco.odb.built
+$(HASH)/5_eco2.odb.sha: flow/eco.tcl flow/eco_models.tcl flow/eco_steps.tcl flow/clock_lib.tcl flow/clock_trim.tcl flow/clock_fine.tcl flow/detail_route.tcl $(SETUP) $(HASH)/5_eco.odb.built
 $(BUILD)/5_eco2.odb: $(BUILD)/5_eco.odb $(HASH)/5_eco2.odb.sha
 	rm -f $(BUILD)/logs/5_5_eco2.log $(BUILD)/5_eco2_setup.odb $(BUILD)/5_eco2_hold.odb $(BUILD)/5_eco2_grt.odb \
 	  $(addprefix $(BUILD)/reports/5_eco2_,setup_changes.txt setup_slacks.txt hold_changes.txt hold_models.txt check_models.txt)

@@ -320,12 +320,6 @@ if {$session eq "setup"} {
     utl::info FLW 164 "$moved tree buffers moved"
   }
 
-  # Clock branches trimmed on the extracted wires: the global route's balance
-  # moved when the design was routed again.
-  if {"clock" in $steps} {
-    source $flow_dir/clock_trim.tcl
-    trim_round
-  }
   source $flow_dir/clock_lib.tcl
   source $flow_dir/eco_steps.tcl
   if {"leaves" in $steps} {
@@ -335,6 +329,17 @@ if {$session eq "setup"} {
   }
   if {"drivers" in $steps} {
     eco_repeat_far_nets $slew_report 10
+  }
+  if {"far" in $steps} {
+    eco_rehome_far_sinks 60 25 25 15
+  }
+  # Taps, gates and macro clock pins trimmed on the extracted wires, after
+  # the leaves moved: the top tree's wide nets are slower on them than any
+  # estimate saw, by 9 to 48 ps at the taps' inputs and differently in each
+  # quadrant (record Clock network, build m4).
+  if {"clock" in $steps} {
+    source $flow_dir/clock_fine.tcl
+    trim_round_fine
   }
   # repair_design stops here with RSZ-0074 (no tree from the global routes of
   # a routed net), so slew is not repaired in this stage.

@@ -393,3 +393,106 @@ proc eco_rehome_late_sinks {late_ps distance_um} {
   }
   utl::info FLW 270 "$moved sinks of late leaves moved, $removed leaves removed"
 }
+
+# the clock gate above a clock net, or its port: sinks move only between
+# leaves of one branch, so that a gated register stays under its gate
+proc eco_branch_of {net} {
+  for {set seen 0} {$seen < 64} {incr seen} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {$driver eq ""} {
+      return [get_full_name $net]
+    }
+    set cell [get_cells -of_objects [lindex $driver 0]]
+    if {[string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]} {
+      return [get_full_name $cell]
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==input"]]
+  }
+  return ""
+}
+
+# Far sinks of a leaf: on build m4 one tree leaf drove 13 registers, four of
+# them about 40 um away, and those saw up to 119.9 ps of clock slew on the
+# extracted wires, against 60 ps in the specification. A register clock pin
+# over slew_ps that stands more than far_um from its driver moves to the
+# nearest leaf of the same branch within near_um whose output arrives within
+# window_ps of its own driver's, four at most to each.
+proc eco_rehome_far_sinks {slew_ps far_um near_um window_ps} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set cell [get_cells -quiet [$inst getName]]
+    if {$cell eq ""} {
+      continue
+    }
+    set output [get_pins -of_objects $cell -filter "direction==output"]
+    set net [get_nets -quiet -of_objects $output]
+    if {$net eq ""} {
+      continue
+    }
+    set registers 0
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      if {[get_property $pin is_register_clock] && ![string match ICG* [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]]} {
+        incr registers
+      }
+    }
+    if {$registers == 0} {
+      continue
+    }
+    set arrival [get_property $output arrival_max_rise]
+    if {![eco_number $arrival]} {
+      continue
+    }
+    lassign [eco_centre [sta::sta_to_db_inst $cell]] x y
+    lappend leaves [list $cell $arrival $x $y [eco_branch_of $net]]
+  }
+  set moved 0
+  set left 0
+  set received {}
+  foreach record $leaves {
+    lassign $record cell arrival x y branch
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+    foreach sink [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      if {![get_property $sink is_register_clock]} {
+        continue
+      }
+      set slew [get_property $sink slew_max]
+      set iterm [sta::sta_to_db_pin $sink]
+      lassign [eco_centre [$iterm getInst]] sx sy
+      set distance [eco_um [expr {abs($x - $sx) + abs($y - $sy)}]]
+      if {![eco_number $slew] || $slew <= $slew_ps || $distance <= $far_um} {
+        continue
+      }
+      set best {}
+      set best_distance {}
+      foreach other $leaves {
+        lassign $other other_cell other_arrival ox oy other_branch
+        if {$other_cell eq $cell || $other_branch ne $branch || abs($other_arrival - $arrival) > $window_ps ||
+            ([dict exists $received $other_cell] && [dict get $received $other_cell] >= 4)} {
+          continue
+        }
+        set here [eco_um [expr {abs($ox - $sx) + abs($oy - $sy)}]]
+        if {$here <= $near_um && ($best_distance eq {} || $here < $best_distance)} {
+          set best $other_cell
+          set best_distance $here
+        }
+      }
+      if {$best eq {}} {
+        utl::info FLW 273 [format "%s at %.1f ps of slew, %.1f um from %s, has no leaf of its branch within %.1f um" \
+          [get_full_name $sink] $slew $distance [get_full_name $cell] $near_um]
+        incr left
+        continue
+      }
+      dict incr received $best
+      set target [sta::sta_to_db_net [get_nets -of_objects [get_pins -of_objects $best -filter "direction==output"]]]
+      $iterm disconnect
+      $iterm connect $target
+      utl::info FLW 272 [format "%s at %.1f ps of slew moved from %s, %.1f um away, to %s, %.1f um away" \
+        [get_full_name $sink] $slew [get_full_name $cell] $distance [get_full_name $best] $best_distance]
+      incr moved
+    }
+  }
+  utl::info FLW 274 "$moved far sinks moved to a nearer leaf, $left left where they were"
+}
