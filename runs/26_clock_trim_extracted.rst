@@ -1,0 +1,90 @@
+Clock trim on extracted wires
+=============================
+
+Build m4 (record Clock network with a top tree and taps) met the Clock
+trees table at the global route, but on its routed and extracted wires 42 of
+83 gated branches lay beyond 12 ps of the ungated registers' mean. This
+record finds where the arrivals moved, and covers the repair rounds that
+trim the clock on extracted wires (build m5).
+
+Where the arrivals moved
+------------------------
+
+Each tap, gate tap, top-tree buffer and clock gate of m4 was timed at SS
+(late-derated) on the global route's wires of ``5_1_grt.odb`` and on the
+SPEF of ``6_final.odb`` by ``scripts/clock_points.tcl``, and the two lists
+were set side by side by ``scripts/clock_points_diff.py``. Each shift below
+is the extracted arrival minus the global route's, taken over one part of
+the path.
+
+==============================  =====================  ==========================
+part of the clock path          extracted minus        remark
+                                global route
+==============================  =====================  ==========================
+pin's root buffer               -3.6 ps at its output
+pin to centre (one net)         +15.7 ps               five-track rule
+centre buffer                   +2.3 ps
+centre to quadrants (one net)   +6.1, +6.4, +10.4,     five-track rule; SW, NW,
+                                +13.7 ps               NE, SE
+quadrant buffers                -6.0 to -6.4 ps
+quadrant nets to the taps and   +2.6 to +12.5 (SW),    five-track rule, 8 loads
+gate taps                       +4.8 to +10.8 (NW),    each; slew at the tap
+                                +10.7 to +15.4 (NE),   inputs 55 to 67 ps on the
+                                +13.1 to +25.6 (SE)    global route, 56 to 123 ps
+                                                       extracted
+tap and gate-tap inputs, total  +16.9 to +47.7 ps
+a tap's own tree                -2.3 to -13.2 ps       16 taps
+a gate's own tree               -0.5 to -7.3 ps        83 gates
+==============================  =====================  ==========================
+
+The error lies in the top tree, whose wide nets the estimates take as
+minimum-width tracks, and it differs by quadrant: the south-east quadrant's
+taps (``clock_tap_22`` to ``clock_tap_28``) came 36 to 48 ps later than on
+the global route, the north-west quadrant's 19 to 25 ps. The trees below
+the taps and the gates came out slightly faster than estimated. A gated
+branch therefore lands late or early against the ungated mean as its
+quadrant and its tap do, which no trim on the global route's wires can
+see. Record Clock network with a top tree and taps put the cause in the
+gates' own trees; this comparison shows that it is not there.
+
+The far register
+----------------
+
+``g_lane[1].u_lane/g_split.upper`` and three more registers
+(``u_line_buffer/read_q``, ``u_line_buffer/read_valid``,
+``u_sched/lane_valid``) hang on the leaf ``clkbuf_2_2__f_clock_tap_31_net``
+at 41.9 to 53.1 um from it, with 118.1 to 119.9 ps of slew on m4's
+extracted wires. The nearest leaf of the ungated tree,
+``clkbuf_2_1__f_clock_tap_35_net``, stands 23.9 um from the lane register
+and arrives 1.2 ps earlier than their own leaf. Eleven clock pins of m4
+are over 60 ps; the other seven are spare flops and one bank register,
+27.6 to 52.8 um from their leaves.
+
+Changes
+-------
+
+- ``flow/clock_fine.tcl``: the trim of ``flow/clock_trim.tcl`` on extracted
+  wires, in whole BUFx2 pads and then up to two pads of one group made RVT
+  (+7.5 ps at SS) or SLVT (-4.7 ps), from the kit's slow-corner tables at
+  20 ps input slew and 2.9 fF. A group lands within about 4 ps of its
+  target where whole pads leave up to 11 ps. Arrivals are first taken back
+  to LVT pads, so that a second trim starts from the same base.
+- Repair rounds: step ``clock`` in both rounds, after the leaf steps and
+  before setup repair; step ``far`` in the second round
+  (``eco_rehome_far_sinks 60 25 25 15``): a register clock pin over 60 ps
+  of slew and more than 25 um from its leaf moves to the nearest leaf of the
+  same branch within 25 um whose output arrives within 15 ps of its own
+  leaf's, four at most to each. On m4's final database with 20 um it found
+  no leaf for any of the eleven pins, which is why the limit is 25 um.
+
+The comparison ran as::
+
+  CLOCK_STAGE=5_1_grt CLOCK_PARASITICS=global_routing CLOCK_POINTS=grt.txt \
+    openroad -exit scripts/clock_points.tcl
+  CLOCK_STAGE=6_final CLOCK_SPEF=$BUILD_DIR/6_final.spef CLOCK_POINTS=final.txt \
+    openroad -exit scripts/clock_points.tcl
+  scripts/clock_points_diff.py grt.txt final.txt
+
+with ``BUILD_DIR`` at m4's folder. The Tcl script stopped with FLW-0193 when
+given neither parasitics source, and the comparison failed on a list with
+an unreadable line and on one with five points only.
