@@ -245,10 +245,12 @@ macro ``g_macro[5]`` sees 120.0 ps of slew against 60 (record Clock network
 of release 1.0, measured). The clock report of release 1.0 measured the
 arrivals but failed only on an unclocked sink.
 
-The trim on the extracted wires (``ECO_STEPS=clock``) is not part of the
-flow. On the third pass it took setup from -56.9 to -135.3 ps, because the
-fill stream's long paths into the tile-cache macros had lived on the macros'
-late clock.
+In release 1.0 the trim on the extracted wires (``ECO_STEPS=clock``) was
+not part of the flow: on the third pass it took setup from -56.9 to
+-135.3 ps, because the fill stream's long paths into the tile-cache macros
+had lived on the macros' late clock. Release 1.1's trees put the macros on
+the registers' mean at every stage, and both repair rounds trim on the
+extracted wires (record Clock trim on extracted wires).
 
 Full reroute in the repair rounds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

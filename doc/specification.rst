@@ -392,10 +392,18 @@ gate tap and a gate, or in front of a macro's stage buffer. The trim finds the e
 reach without pads and brings every one to the latest of those, for both
 clocks together, with the gates and macros padded to the mean that the taps'
 registers will have. It runs on the tree builder's wire estimate, again
-after the tree stage's repair, and on the global route's wires, since the estimate misjudged branches by up to 100 ps
-on extracted wires. The wire estimate and the global route take every clock wire
-as a minimum-width track, so they see neither the top tree's width nor the
-capacitance that comes with it.
+after the tree stage's repair, on the global route's wires, and in each
+repair round on the routed database's extracted wires. The wire estimate and
+the global route take every clock wire as a minimum-width track, so they see
+neither the top tree's width nor the capacitance that comes with it: on
+extracted wires the taps' inputs came 17 to 48 ps later than on the global
+route, unevenly by quadrant, while the trees below the taps and gates moved
+by less than 14 ps. On extracted wires the trim also changes up to two pads
+of a tap, gate or macro pin to RVT (about +7.5 ps) or SLVT (about -4.7 ps),
+which brings each within about 4 ps of its target, where whole pads leave up
+to 11 ps against the 12 ps row below. A register clock pin over the slew
+limit and more than 25 um from its leaf moves to a leaf of its own branch
+within 25 um that arrives within 15 ps of its own.
 
 The port, its wire and the top tree down to the taps are common to every path
 between two registers of one tap, and down to the quadrant buffer or the
