@@ -330,8 +330,11 @@ if {$session eq "setup"} {
   if {"drivers" in $steps} {
     eco_repeat_far_nets $slew_report 10
   }
+  # register clock pins far from their leaf: to a nearer leaf of their
+  # branch, or else to a leaf of their own beside them
   if {"far" in $steps} {
     eco_rehome_far_sinks 60 25 25 15
+    eco_split_leaves 60 25 clkbuf_* 1
   }
   # Taps, gates and macro clock pins trimmed on the extracted wires, after
   # the leaves moved: the top tree's wide nets are slower on them than any

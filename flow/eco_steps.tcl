@@ -173,11 +173,14 @@ proc eco_reparent_leaves {slew_limit min_gain_um} {
 # Sinks far from their leaf buffer: spare flops at a cluster's edge got up to
 # 107 ps of clock slew at the typical corner, against 60, on leaf nets that
 # spanned 47 um (third pass). Such sinks get a leaf buffer of their own, of
-# the same cell, beside them and fed from the leaf buffer's input net.
-proc eco_split_leaves {slew_limit min_distance_um} {
+# the same cell, beside them and fed from the leaf buffer's input net. The
+# leaves are the cells that match pattern; with registers_only, only
+# register clock pins count as sinks, for patterns that take in inner
+# levels of a tree too.
+proc eco_split_leaves {slew_limit min_distance_um {pattern clkbuf_leaf_*} {registers_only 0}} {
   set block [ord::get_db_block]
   set added 0
-  foreach cell [get_cells -quiet clkbuf_leaf_*] {
+  foreach cell [get_cells -quiet $pattern] {
     set output [get_pins -of_objects $cell -filter "direction==output"]
     set net [get_nets -quiet -of_objects $output]
     if {$net eq ""} {
@@ -187,6 +190,11 @@ proc eco_split_leaves {slew_limit min_distance_um} {
     lassign [eco_centre $leaf] x y
     set far {}
     foreach sink [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      if {$registers_only && (![get_property $sink is_register_clock] ||
+          [string match ICG* [get_property [get_lib_cells -of_objects [get_cells -of_objects $sink]] name]] ||
+          [[[[sta::sta_to_db_pin $sink] getInst] getMaster] isBlock])} {
+        continue
+      }
       set slew [get_property $sink slew_max]
       set iterm [sta::sta_to_db_pin $sink]
       lassign [eco_centre [$iterm getInst]] sx sy
@@ -432,13 +440,17 @@ proc eco_rehome_far_sinks {slew_ps far_um near_um window_ps} {
     if {$net eq ""} {
       continue
     }
+    # a leaf drives registers only: a macro's stage buffer is no leaf
     set registers 0
+    set macro 0
     foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
-      if {[get_property $pin is_register_clock] && ![string match ICG* [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]]} {
+      if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+        set macro 1
+      } elseif {[get_property $pin is_register_clock] && ![string match ICG* [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]]} {
         incr registers
       }
     }
-    if {$registers == 0} {
+    if {$registers == 0 || $macro} {
       continue
     }
     set arrival [get_property $output arrival_max_rise]
