@@ -403,7 +403,9 @@ of a tap, gate or macro pin to RVT (about +7.5 ps) or SLVT (about -4.7 ps),
 which brings each within about 4 ps of its target, where whole pads leave up
 to 11 ps against the 12 ps row below. A register clock pin over the slew
 limit and more than 25 um from its leaf moves to a leaf of its own branch
-within 25 um that arrives within 15 ps of its own.
+within 25 um that arrives within 15 ps of its own, or else gets a leaf
+buffer of its own beside it, of its leaf's cell and fed from its leaf's
+input.
 
 The port, its wire and the top tree down to the taps are common to every path
 between two registers of one tap, and down to the quadrant buffer or the
