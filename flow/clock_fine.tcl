@@ -20,7 +20,7 @@ proc pad_flavour {pad} {
       return $flavour
     }
   }
-  utl::error FLW 190 "clock pad [$pad getName] is a [[$pad getMaster] getName], not a BUFx2"
+  utl::error FLW 314 "clock pad [$pad getName] is a [[$pad getMaster] getName], not a BUFx2"
 }
 
 # a group's pads, in the order that tap_pads and pin_pads give them
@@ -152,11 +152,11 @@ proc trim_round_fine {} {
       incr index
     }
     if {$wanted != $pads || $up > 0 || $down > 0} {
-      utl::info FLW 191 [format "%-52s mean %6.1f ps with LVT pads, pads %d to %d, %d RVT, %d SLVT, aimed at %6.1f ps" \
+      utl::info FLW 315 [format "%-52s mean %6.1f ps with LVT pads, pads %d to %d, %d RVT, %d SLVT, aimed at %6.1f ps" \
         [$inst getName] $natural $pads $wanted $up $down $arrival]
     }
   }
-  utl::info FLW 192 [format "fine trim: %d groups, taps to %.1f ps (set by %s), registers then at %.1f ps, gates and macros aimed within %.1f ps of them, %d pads changed" \
+  utl::info FLW 316 [format "fine trim: %d groups, taps to %.1f ps (set by %s), registers then at %.1f ps, gates and macros aimed within %.1f ps of them, %d pads changed" \
     [llength $groups] $target $latest $register_mean $worst $changed]
   return $changed
 }

@@ -16,7 +16,7 @@ if {[info exists ::env(CLOCK_SPEF)]} {
 } elseif {[info exists ::env(CLOCK_PARASITICS)] && $::env(CLOCK_PARASITICS) eq "global_routing"} {
   estimate_parasitics -global_routing
 } else {
-  utl::error FLW 193 "neither CLOCK_SPEF nor CLOCK_PARASITICS=global_routing given"
+  utl::error FLW 317 "neither CLOCK_SPEF nor CLOCK_PARASITICS=global_routing given"
 }
 
 proc register_mean_below {net} {
@@ -51,7 +51,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   set in_arrival [arrival_of [get_pins $input]]
   set out_arrival [arrival_of [get_pins $output]]
   if {![string is double -strict $in_arrival] || ![string is double -strict $out_arrival]} {
-    utl::error FLW 194 "$name has no arrival"
+    utl::error FLW 318 "$name has no arrival"
   }
   puts $out [format "%s %s %.1f %.1f %.1f %s" $kind [get_full_name [get_cells $name]] $in_arrival $out_arrival \
     [get_property [get_pins $input] slew_max] [register_mean_below [get_nets -of_objects [get_pins $output]]]]
@@ -59,6 +59,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 close $out
 if {$count == 0} {
-  utl::error FLW 195 "no clock point found"
+  utl::error FLW 319 "no clock point found"
 }
-utl::info FLW 196 "$count clock points written to $::env(CLOCK_POINTS)"
+utl::info FLW 320 "$count clock points written to $::env(CLOCK_POINTS)"
