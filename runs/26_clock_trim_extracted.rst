@@ -85,6 +85,6 @@ The comparison ran as::
     openroad -exit scripts/clock_points.tcl
   scripts/clock_points_diff.py grt.txt final.txt
 
-with ``BUILD_DIR`` at m4's folder. The Tcl script stopped with FLW-0317 when
+with ``BUILD_DIR`` at m4's folder. The Tcl script stopped with its error (then FLW-0193, now FLW-0317) when
 given neither parasitics source, and the comparison failed on a list with
 an unreadable line and on one with five points only.
