@@ -152,12 +152,12 @@ $(BUILD)/4_1_cts_gates.odb: $(BUILD)/3_place.odb $(HASH)/4_1_cts_gates.odb.sha
 	$(OPENROAD) flow/cts_gates.tcl 2>&1 | tee $(BUILD)/logs/4_1_cts_gates.log
 	test -f $@
 
-$(HASH)/4_cts.odb.sha: flow/cts.tcl flow/clock_trim.tcl flow/clock_lib.tcl flow/clock_regions.tcl $(SETUP) $(HASH)/4_1_cts_gates.odb.built
+$(HASH)/4_cts.odb.sha: flow/cts.tcl flow/clock_trim.tcl flow/clock_offsets.tcl flow/clock_lib.tcl flow/clock_regions.tcl $(SETUP) $(HASH)/4_1_cts_gates.odb.built
 $(BUILD)/4_cts.odb: $(BUILD)/4_1_cts_gates.odb $(HASH)/4_cts.odb.sha
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/4_2_cts.log
 	test -f $@
 
-$(HASH)/4_cts_clock.txt.sha: scripts/clock_report.tcl $(SETUP) $(HASH)/4_cts.odb.built
+$(HASH)/4_cts_clock.txt.sha: scripts/clock_report.tcl flow/clock_offsets.tcl $(SETUP) $(HASH)/4_cts.odb.built
 $(BUILD)/reports/4_cts_clock.txt: $(BUILD)/4_cts.odb $(HASH)/4_cts_clock.txt.sha
 	CLOCK_STAGE=4_cts $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/logs/4_cts_clock.log 2>&1
 	cat $@
@@ -165,13 +165,13 @@ $(BUILD)/reports/4_cts_clock.txt: $(BUILD)/4_cts.odb $(HASH)/4_cts_clock.txt.sha
 # global route with repair, then detailed route with antenna repair and fill
 route: $(BUILD)/5_route.odb $(BUILD)/reports/5_1_grt_clock.txt
 
-$(HASH)/5_1_grt.odb.sha: flow/global_route.tcl flow/clock_trim.tcl flow/clock_lib.tcl $(SETUP) $(HASH)/4_cts.odb.built
+$(HASH)/5_1_grt.odb.sha: flow/global_route.tcl flow/clock_trim.tcl flow/clock_offsets.tcl flow/clock_lib.tcl $(SETUP) $(HASH)/4_cts.odb.built
 $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(HASH)/5_1_grt.odb.sha
 	$(OPENROAD_ROUTE) flow/global_route.tcl 2>&1 | tee $(BUILD)/logs/5_1_grt.log
 	test -f $@
 
 # the clock report on the global route's wires
-$(HASH)/5_1_grt_clock.txt.sha: scripts/clock_report.tcl $(SETUP) $(HASH)/5_1_grt.odb.built
+$(HASH)/5_1_grt_clock.txt.sha: scripts/clock_report.tcl flow/clock_offsets.tcl $(SETUP) $(HASH)/5_1_grt.odb.built
 $(BUILD)/reports/5_1_grt_clock.txt: $(BUILD)/5_1_grt.odb $(HASH)/5_1_grt_clock.txt.sha
 	CLOCK_STAGE=5_1_grt CLOCK_PARASITICS=global_routing $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/logs/5_1_grt_clock.log 2>&1 \
 	  || { cat $@; false; }
@@ -214,7 +214,7 @@ ECO_SESSIONS = setup hold check
 # repair. The result is routed again in full (ECO_ROUTE=full).
 ECO_STEPS ?= leaves drivers clock split setup hold
 settings_5_eco.odb = ECO_STEPS=$(ECO_STEPS) ECO_HOLD_MARGIN=15 ECO_ROUTE=full
-$(HASH)/5_eco.odb.sha: flow/eco.tcl flow/eco_models.tcl flow/eco_steps.tcl flow/clock_lib.tcl flow/clock_trim.tcl flow/clock_fine.tcl flow/detail_route.tcl $(SETUP) $(HASH)/5_route.odb.built
+$(HASH)/5_eco.odb.sha: flow/eco.tcl flow/eco_models.tcl flow/eco_steps.tcl flow/clock_lib.tcl flow/clock_trim.tcl flow/clock_fine.tcl flow/clock_offsets.tcl flow/detail_route.tcl $(SETUP) $(HASH)/5_route.odb.built
 $(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(HASH)/5_eco.odb.sha
 	rm -f $(BUILD)/logs/5_3_eco.log $(BUILD)/5_eco_setup.odb $(BUILD)/5_eco_hold.odb $(BUILD)/5_eco_grt.odb \
 	  $(addprefix $(BUILD)/reports/5_eco_,setup_changes.txt setup_slacks.txt hold_changes.txt hold_models.txt check_models.txt)
@@ -236,7 +236,7 @@ $(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(HASH)/5_eco.odb.sha
 # trim, setup and hold.
 ECO2_STEPS ?= far clock setup hold
 settings_5_eco2.odb = ECO_STEPS=$(ECO2_STEPS) ECO_HOLD_MARGIN=15 ECO_SETUP_MARGIN=10 ECO_ROUTE=full
-$(HASH)/5_eco2.odb.sha: flow/eco.tcl flow/eco_models.tcl flow/eco_steps.tcl flow/clock_lib.tcl flow/clock_trim.tcl flow/clock_fine.tcl flow/detail_route.tcl $(SETUP) $(HASH)/5_eco.odb.built
+$(HASH)/5_eco2.odb.sha: flow/eco.tcl flow/eco_models.tcl flow/eco_steps.tcl flow/clock_lib.tcl flow/clock_trim.tcl flow/clock_fine.tcl flow/clock_offsets.tcl flow/detail_route.tcl $(SETUP) $(HASH)/5_eco.odb.built
 $(BUILD)/5_eco2.odb: $(BUILD)/5_eco.odb $(HASH)/5_eco2.odb.sha
 	rm -f $(BUILD)/logs/5_5_eco2.log $(BUILD)/5_eco2_setup.odb $(BUILD)/5_eco2_hold.odb $(BUILD)/5_eco2_grt.odb \
 	  $(addprefix $(BUILD)/reports/5_eco2_,setup_changes.txt setup_slacks.txt hold_changes.txt hold_models.txt check_models.txt)
