@@ -88,3 +88,52 @@ The comparison ran as::
 with ``BUILD_DIR`` at m4's folder. The Tcl script stopped with its error (then FLW-0193, now FLW-0317) when
 given neither parasitics source, and the comparison failed on a list with
 an unreadable line and on one with five points only.
+
+Build m5
+--------
+
+m5 takes m4's stages up to the routed database (``5_route.odb``, flow of
+c231d86, the same as this record's for those stages) and runs the repair
+rounds of the flow at 8f24708: the first round with the steps ``leaves
+drivers clock split setup hold``, the second with ``far clock setup hold``,
+each routed again in full (10 threads). The first round's ``leaves`` steps
+found nothing (they look for release 1.0's leaf names).
+
+The first round's fine trim brought 128 groups to a tap target of 404.7 ps,
+set by ``u_rotator/u_data_gate/u_icg``, whose branch needs no pad, with 188
+pads added, removed or changed in flavour: 113 of the groups took an RVT or
+SLVT pad. After the full route, the second round's setup session extracted
+the first round's database; the clock report on that extraction
+(``CLOCK_STAGE=5_eco``, the second round's setup SPEF) read:
+
+==========================================  ======================  ======================
+row (slow corner, late-derated)             m4, routed, before any  m5, first round routed
+                                            repair round            again
+==========================================  ======================  ======================
+``clk`` insertion mean                      383.9 ps                401.6 ps
+earliest and latest sink                    -30.3 / +46.2 ps        -13.6 / +36.1 ps
+gated branches beyond 12 ps                 42 of 83, worst +39.1   **0 of 83**, worst 11.7
+the two clocks' means                       14.6 ps apart           0.3 ps apart
+clock pin slew                              119.9 ps                **122.5 ps** (the far
+                                                                    lane register)
+clock buffers and inverters                 1,309                   1,407
+hold buffers                                4,427                   4,786
+setup at SS                                 -29.7 ps                +17.1 ps (extracted, the
+                                                                    second round's setup
+                                                                    session)
+==========================================  ======================  ======================
+
+The balance made on extracted wires held through the full route. The
+second round's far step moved ``g_lane[1].u_lane/g_split.upper`` to
+``clkbuf_2_1__f_clock_tap_35_net`` (23.9 um away) and gave ten pins that
+no leaf of their branch within 25 um could take five leaves of their own:
+three lane-side registers of ``clkbuf_2_2__f_clock_tap_31_net`` (41.9 to
+45.9 um from it, up to 121.7 ps), six spare flops (27.6 to 35.7 um, 67.3 to
+102.1 ps) and ``u_warp/u_cache/bank_word[2][81]`` (52.8 um, 84.7 ps). A
+first version of the step took a macro's stage buffer as a leaf and moved
+three registers onto it; the step now leaves stage buffers out, and that
+session was run again. Its fine trim then changed 51 pads (43 on a run
+without the far step) around a tap target of 402.6 ps.
+The first round was also started once with a fine step that mixed RVT and
+SLVT pads in one group, where they mostly cancel; it was stopped after its
+first session, and the step now takes pads of one flavour only.
