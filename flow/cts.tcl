@@ -172,10 +172,12 @@ foreach stage $stages {
 # (0.12 um on M4 and M5, 0.16 um on M6 and M7), which cuts their
 # resistance about five times. The wire estimate of this stage and of the
 # global route sees neither the width nor the capacitance that comes with
-# it.
+# it. The port nets keep the minimum width: the root buffer stands 1 um from
+# the pin, and where a five-track wire met the 24 nm pin of clk the router
+# left three Rect Only violations on M5 (builds m4 and m5).
 create_ndr -name clock_top -spacing {M4:M7 *2} -width {M4:M7 *5}
 foreach net [$block getNets] {
-  if {[regexp {^clock_top_\d+_net$} [$net getName]] || [$net getName] in {clk axil_clk}} {
+  if {[regexp {^clock_top_\d+_net$} [$net getName]]} {
     assign_ndr -ndr clock_top -net [$net getName]
   }
 }
