@@ -369,8 +369,9 @@ and third tile-cache pin channels, the gap west of the line buffer and the
 correlation region. Each tap serves an area of about 80 by 37 um, which
 covers the west column, the band north of the tile cache, the tile-cache pin
 channels over the macros, the line-buffer channel and the correlation region.
-The top tree's nets are five tracks wide (0.12 um on M4 and M5, 0.16 um on M6
-and M7) at twice the spacing. ASAP7's width tables on M4 to M7 go from the
+The top tree's nets below the root buffers are five tracks wide (0.12 um on
+M4 and M5, 0.16 um on M6 and M7) at twice the spacing; the port nets, about
+1 um long, keep the minimum width. ASAP7's width tables on M4 to M7 go from the
 minimum straight to five tracks, so a double-width wire is not legal, and the
 wider wire cuts the resistance of the 155 um from the pin to the centre about
 five times.

@@ -137,3 +137,40 @@ without the far step) around a tap target of 402.6 ps.
 The first round was also started once with a fine step that mixed RVT and
 SLVT pads in one group, where they mostly cancel; it was stopped after its
 first session, and the step now takes pads of one flavour only.
+
+The second round, routed again in full (3 router violations left, the
+same three as on m4 and after the first round: ``Rect Only`` on M5 where
+the five-track wire of net ``clk`` meets the 24 nm wide pin), read on the
+last stage's extraction (``CLOCK_STAGE=5_eco2``, ``5_eco3_draw.spef``):
+
+==========================================  ======================
+row (slow corner, late-derated)             m5, second round
+==========================================  ======================
+``clk`` insertion mean                      405.0 ps (391.1 to
+                                            419.9 ps)
+earliest and latest sink                    -13.9 / +14.9 ps
+gated branches beyond 12 ps                 0 of 83, worst -9.6 ps
+the two clocks' means                       0.6 ps apart
+clock pin slew                              **61.0 ps**, at 2 pins
+==========================================  ======================
+
+The two pins over 60 ps are ``u_warp/u_cache/bank_word[3][31]`` and
+``bank_word[3][64]``, 17 to 20 um from their leaf
+``clkbuf_4_13_0_u_warp/u_cache/bank_clk``, which also drives a dummy load
+of the tree builder (``clkload216``, CKINVDCx10, 4.4 to 6.0 fF) and
+sees 57.7 ps at its own input. They are nearer than the far step's 25 um.
+
+The last fixes
+--------------
+
+The last-fixes stage drew 21 fixes from the second round (3 slew repairs
+on tile-cache nets at 330 to 481 ps against 320, 18 hold buffers for
+endpoints 1.6 to 4.9 ps short of the 5 ps that it aims at, all in the fill
+stream's input registers of the west column). Their routes left 20, 6 and
+4 corner-spacing markers in the first three marker rounds; the third
+round's reroute also left four router violations against a held net
+(``u_warp/u_fill_in/_1005_``), on which the stage stopped, and the rounds
+now route such a net too. Run again, the rounds went 20, 6, 4, 2 and 2,
+all in the west column (x 3 to 11 um, y 34 to 46 um), and the stage
+stopped with markers after four rounds. The respin's rounds put routing
+blockages over the markers, which the base's stage does not.

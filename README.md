@@ -32,19 +32,23 @@ clone of 1bba274 passed in 14.4 minutes (details in Project notes, Release 1.0).
 
 Release 1.1 rebuilds the base's clock network (specification, Clock trees).
 It is not released, and no database of it has been signed off. The figures
-below come from the builds m2 (0f9a38d) and m4 (c231d86) on the placement of
-release 1.0, and from release 1.0 built again at d896327, whose figures equal
-the release run's.
+below come from build m5: the stages of build m4 (c231d86) up to the routed
+database, on the placement of release 1.0, then the repair rounds of the
+flow at 44590ec (record Clock trim on extracted wires).
 
 | part | state | record |
 | --- | --- | --- |
-| specification, Clock trees and Floorplan | written: top tree, taps, gates cloned by tap area, trim, targets and their derivation; macro offsets not yet derived | |
+| specification, Clock trees and Floorplan | written: top tree, taps, gates cloned by tap area, trims, targets and their derivation; macro offsets not yet derived | |
 | review rows C1 to C5 | in the review table | |
 | clock report | holds every row of the Clock trees table and fails on a miss; on release 1.0's database it misses 9 | Clock network of release 1.0, measured |
-| common part, clock census | `scripts/clock_common.tcl`, `scripts/clock_census.tcl`; release 1.0: 0.507, 2,096 clock cells, 7,708 hold buffers | Clock network of release 1.0, measured |
-| repair rounds | one corner a session, parasitics first; timed on release 1.0's routed database, not yet routed on | Repair rounds one corner a session |
+| common part, clock census, clock points | `scripts/clock_common.tcl`, `scripts/clock_census.tcl`, `scripts/clock_points.tcl` with `scripts/clock_points_diff.py` | Clock network of release 1.0, measured; Clock trim on extracted wires |
+| where the balance moved | on m4 the top tree's wide nets came 17 to 48 ps later at the taps on extracted wires than on the global route, unevenly by quadrant; the gates' and taps' own trees moved by less than 14 ps | Clock trim on extracted wires |
+| clock trim on extracted wires | both repair rounds trim taps, gates and macro pins on extracted wires, in whole pads and RVT or SLVT pads (`flow/clock_fine.tcl`); the second round moves or splits far register clock pins | Clock trim on extracted wires |
+| m5, second repair round, extracted | **clock rows met but one**: `clk` mean 405.0 ps, sinks -13.9 / +14.9 ps, 0 of 83 gated branches beyond 12 ps, means 0.6 ps apart; clock pin slew **61.0 ps** at two bank registers (limit 60) | Clock trim on extracted wires |
+| m5, final | FINAL_RESULTS | Clock trim on extracted wires |
+| last fixes on m5 | **stopped**: markers after four reroute rounds (20, 6, 4, 2, 2) in the west column | Clock trim on extracted wires |
+| repair rounds | one corner a session, parasitics first; routed on the new tree (m5) | Repair rounds one corner a session |
 | one marker check | `flow/marker_check.tcl` for the last fixes and the respin | |
-| new trees | m2 (0f9a38d): at the global route mean 392.6 ps with the gated and two-clock rows met; routed and extracted, mean 424.9 ps but 58 of 83 gated branches beyond 12 ps, from the quadrants' gate-tap star nets, and the repair rounds stopped on a gate clone's names. m4 (c231d86, a gate tap at every tap, clone renamed): at the global route mean 360.9 ps, 3 gated branches beyond 12 ps, slew 149.6 ps at one register; routed and extracted, mean 383.9 ps, spread -30.3 / +46.2 ps, 42 of 83 gated branches beyond 12 ps, means 14.6 ps apart, slew 119.9 ps, 1,309 clock cells, setup -29.7 ps before any repair round | Clock network with a top tree and taps |
 
 ## Results of release 1.0
 
@@ -79,15 +83,23 @@ Release 1.0 closed sign-off of both steppings, the pending list (empty) and
 the test command on a clean clone. The clock trees miss five rows above, and
 the placed cells exceed the planned 48,000. The other open items are the
 known weaknesses below, explained in Project notes, Known weaknesses.
-Release 1.1 has closed the clock report, the common-part and census scripts
-and the single marker check. The repair sessions of one corner are timed but
-not yet routed on. Its clock network, the macro offsets, the bank registers
-by their macros and a full `make signoff` of both steppings are open.
+Release 1.1 has closed the clock report, the common-part, census and
+clock-points scripts, the single marker check and the clock trim on
+extracted wires, which on m5 meets the mean, spread, gated-branch and
+two-clock rows on routed wires. Open for release 1.1: the clock pin slew
+(61.0 ps at two pins), the last-fixes stage on the new tree (it stopped on
+corner-spacing markers), setup margin, hold buffers and clock power against
+the specification's targets, the macro offsets, the bank registers by their
+macros, the B stepping on the new base and a full `make signoff` of both
+steppings from one commit.
 
 ## Known weaknesses
 
 - The clock trees of release 1.0 miss five rows of the specification's Clock trees table (figures above), since a balance made on one set of parasitics does not hold on the next. The clock report measured them but failed only on an unclocked sink.
-- The new trees of release 1.1 are balanced on estimates that take every clock wire as a minimum-width track. On m2's routed wires the quadrants' wide gate-tap star nets left 58 of 83 gated branches beyond 12 ps; m4's gate tap at every tap brought that to 42 of 83, with the means 14.6 ps apart. The new trees have not been through the repair rounds.
+- The new trees of release 1.1 are balanced at the tree stage and the global route on estimates that take every clock wire as a minimum-width track, which misjudge the top tree by 17 to 48 ps at the taps. Only the repair rounds' trim on extracted wires brings the branches within 12 ps (m5), so the balance before routing is not a measure of the result.
+- The five-track rule on the top tree also covers the port net `clk`, and where its wide wire meets the 24 nm pin the router leaves three `Rect Only` violations on M5 (m4 and m5). The port net needs no wide wire, since the root buffer stands 1 um from the pin.
+- The tree builder's dummy loads stay in the gates' trees; one (`clkload216`, 4.4 to 6.0 fF) sits on the leaf whose two bank registers see 61.0 ps of clock slew on m5.
+- The last-fixes stage routes its fixes among held wires and, on m5, left two corner-spacing markers after four rounds in the congested west column. The respin's rounds put routing blockages over markers; the base's stage does not.
 - The repair's hold-chain step finds hold buffers with `get_cells hold*`, which misses the 925 of release 1.0's tree stage whose names lie inside a module (such as `u_warp/u_fill_in/hold9467`).
 - Setup closes with only +3.9 ps at SS. The bank registers' placement by their macros (review class 3) was not done, and the `u_cache/lower_taken` to `bank_word` paths carry about 90 ps of clock skew.
 - The repair rounds of release 1.0 timed both corners at once and read the constraints before the parasitics. They now time one corner a session with the parasitics first, under a setup guard in the hold session that holds for each endpoint's worst fast-corner path only; the new rounds have not yet been routed or signed off (record Repair rounds one corner a session).
