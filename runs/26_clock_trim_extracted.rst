@@ -174,3 +174,76 @@ now route such a net too. Run again, the rounds went 20, 6, 4, 2 and 2,
 all in the west column (x 3 to 11 um, y 34 to 46 um), and the stage
 stopped with markers after four rounds. The respin's rounds put routing
 blockages over the markers, which the base's stage does not.
+
+m5's final database and sign-off
+--------------------------------
+
+Since the last fixes stopped, m5's final stage read the second round's
+database (``make final FINAL_FROM=5_eco2`` at 44590ec), which the flow
+does not do by itself. ``signoff run`` ran on it without the function
+group (``--only logic,layout,decks,timing``, 10 threads, 20 minutes):
+
+==============================  ====================  =========================
+figure                          release 1.0 (release  m5, from the second round
+                                run)
+==============================  ====================  =========================
+verdict                         SIGNOFF PASS          **SIGNOFF FAIL**: routing
+                                                      (3 Rect Only on M5 at the
+                                                      clk pin), electrical (slew
+                                                      on three tile-cache nets,
+                                                      worst 480.8 ps at
+                                                      ``bank_word[2][71]/D``
+                                                      against 320 at SS); 19
+                                                      checks pass
+setup at SS                     +3.9 ps, after four   +7.0 ps, no last fix
+                                SLVT swaps
+hold at FF                      +11.0 ps              +2.6 ps
+power on the workload           146.2 mW              144.4 mW
+clock power (``clock_power_mw``)  7.94 mW               **6.33 mW** (target 5.55)
+clock skew (sign-off)           91.2 ps               30.4 ps
+placed cells                    73,516                70,108
+wire length                     653,255 um            631,108 um
+==============================  ====================  =========================
+
+The flow's own reports on the same database (``make clock-report``):
+
+=============================================  ============  ===========
+row or figure                                  release 1.0   m5
+=============================================  ============  ===========
+``clk`` insertion mean (target 450 ps)         535.9 ps      405.0 ps
+sinks from the mean (47 ps)                    -51.2 / +67.8 -13.9 / +14.9
+gated branches beyond 12 ps                    15 of 42      0 of 83
+the two clocks' means (12 ps)                  32.1 ps       0.6 ps
+clock pin slew (60 ps)                         120.0 ps      **61.0 ps**
+common part over capture insertion (0.50)      0.507         0.573
+the same on the shared pins' own arrivals      0.380         0.424
+clock buffers and inverters                    2,096         1,418
+hold buffers (at most 3,854)                   7,708         **4,921**
+=============================================  ============  ===========
+
+``runs/clock_tree_m5.png`` shows m5's final clock trees, drawn by
+``flow/clock_picture.tcl``.
+
+What is open
+------------
+
+- The last fixes stopped on two corner-spacing markers in the west
+  column; the base's marker rounds need the respin's routing blockages, or
+  fewer fixes routed among held wires there. Their three slew repairs are
+  what the electrical check asks for.
+- The port net ``clk`` carried the five-track rule, whose wire left three
+  Rect Only markers at the 24 nm pin. The tree stage now leaves the port
+  nets at the minimum width; that change is not yet routed.
+- Two bank registers see 61.0 ps of clock slew on a leaf that also drives a
+  dummy load of the tree builder, 17 to 20 um away, inside the far step's
+  reach.
+- Setup at SS is +7.0 ps against the +15 ps target, hold buffers 4,921
+  against 3,854 and clock power 6.33 mW against 5.55 mW. The hold buffers
+  come mostly from the tree stage (2,173) and the global route (about
+  2,250 more), which repair hold with a 15 ps margin on estimated wires.
+- No tile-cache macro has an offset yet. On the first round's extraction
+  the paths into macros 6 and 7 had 26.5 and 23.8 ps of setup slack, their
+  paths out 409 and 428 ps, and their input hold 112 to 116 ps, so a late
+  offset of about 35 ps would serve both; the other macros have more than
+  230 ps either way.
+- The B stepping was not built on m5.
