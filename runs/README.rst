@@ -63,6 +63,9 @@ record                     commit   stage      WNS (ps)  TNS (ps)  hold (ps)  ov
 23_clock_network, m4 drt   c231d86  droute     -29.7     -58       -8.8       \-        3        \-            \-
 24_release_1_0_clock       d896327  final      +3.9      0         +11.0      \-        \-       \-            \-
 25_one_corner_repair       1d021bc  eco        +1.2      0         +15.0      \-        \-       \-            \-
+26_clock_trim, m5 round 1  b6e1810  droute     +17.1     0         \-         \-        3        \-            \-
+26_clock_trim, m5 final    44590ec  final      +7.0      0         +1.1       \-        3        \-            \-
+26_clock_trim, m5 s/o      44590ec  sign-off   +7.0      \-        +2.6       \-        3 route  70,108        9,062
 =========================  =======  =========  ========  ========  =========  ========  =======  ============  ==========
 
 Area is that of the standard cells, taps and macros, except in the sign-off

@@ -34,7 +34,9 @@ Release 1.1 rebuilds the base's clock network (specification, Clock trees).
 It is not released, and no database of it has been signed off. The figures
 below come from build m5: the stages of build m4 (c231d86) up to the routed
 database, on the placement of release 1.0, then the repair rounds of the
-flow at 44590ec (record Clock trim on extracted wires).
+flow at 8f24708 and the final stage at 44590ec (record Clock trim on
+extracted wires). Later commits change the tree stage's port nets and the
+documents.
 
 | part | state | record |
 | --- | --- | --- |
@@ -44,9 +46,10 @@ flow at 44590ec (record Clock trim on extracted wires).
 | common part, clock census, clock points | `scripts/clock_common.tcl`, `scripts/clock_census.tcl`, `scripts/clock_points.tcl` with `scripts/clock_points_diff.py` | Clock network of release 1.0, measured; Clock trim on extracted wires |
 | where the balance moved | on m4 the top tree's wide nets came 17 to 48 ps later at the taps on extracted wires than on the global route, unevenly by quadrant; the gates' and taps' own trees moved by less than 14 ps | Clock trim on extracted wires |
 | clock trim on extracted wires | both repair rounds trim taps, gates and macro pins on extracted wires, in whole pads and RVT or SLVT pads (`flow/clock_fine.tcl`); the second round moves or splits far register clock pins | Clock trim on extracted wires |
-| m5, second repair round, extracted | **clock rows met but one**: `clk` mean 405.0 ps, sinks -13.9 / +14.9 ps, 0 of 83 gated branches beyond 12 ps, means 0.6 ps apart; clock pin slew **61.0 ps** at two bank registers (limit 60) | Clock trim on extracted wires |
-| m5, final | FINAL_RESULTS | Clock trim on extracted wires |
+| m5, second repair round, and final | **clock rows met but one**: `clk` mean 405.0 ps, sinks -13.9 / +14.9 ps, 0 of 83 gated branches beyond 12 ps, means 0.6 ps apart; clock pin slew **61.0 ps** at two bank registers (limit 60) | Clock trim on extracted wires |
+| m5, final (from the second round) | `signoff run` without the function group: **SIGNOFF FAIL** on routing (3 Rect Only markers where the five-track wire of `clk` meets its pin) and electrical (slew on three tile-cache nets, which the last fixes would have repaired); 19 checks pass. Setup +7.0 ps at SS with no last fix, hold +2.6 ps at FF, 144.4 mW, clock power **6.33 mW** (1.0: 7.94, target 5.55), skew 30.4 ps, common part 0.573, 1,418 clock cells (1.0: 2,096), **4,921 hold buffers** (target 3,854) | Clock trim on extracted wires |
 | last fixes on m5 | **stopped**: markers after four reroute rounds (20, 6, 4, 2, 2) in the west column | Clock trim on extracted wires |
+| port nets at minimum width | the tree stage no longer puts the five-track rule on `clk` and `axil_clk`; not yet routed | Clock trim on extracted wires |
 | repair rounds | one corner a session, parasitics first; routed on the new tree (m5) | Repair rounds one corner a session |
 | one marker check | `flow/marker_check.tcl` for the last fixes and the respin | |
 
