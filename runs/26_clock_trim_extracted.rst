@@ -233,7 +233,8 @@ What is open
   what the electrical check asks for.
 - The port net ``clk`` carried the five-track rule, whose wire left three
   Rect Only markers at the 24 nm pin. The tree stage now leaves the port
-  nets at the minimum width; that change is not yet routed.
+  nets at the minimum width (7d2200a); build m6 below routes it, but no
+  repair round has run on it.
 - Two bank registers see 61.0 ps of clock slew on a leaf that also drives a
   dummy load of the tree builder, 17 to 20 um away, inside the far step's
   reach.
@@ -247,3 +248,17 @@ What is open
   offset of about 35 ps would serve both; the other macros have more than
   230 ps either way.
 - The B stepping was not built on m5.
+
+Build m6
+--------
+
+m6 runs the tree stage, the global route and the detailed route of the
+flow at 7d2200a (port nets at the minimum width) on release 1.0's
+placement, as m4 did. The tree stage gave m4's figures again (mean
+431.3 ps, one gated branch at -14.8 ps). The global route differs a little
+from m4's, since the port nets route otherwise: mean 362.6 ps, one gated
+branch of each clock beyond 12 ps (-16.5 and +19.3 ps), clock pin slew
+186.5 ps at ``u_warp/u_cache/bank_word[2][81]``, setup -91.8 ps. The
+detailed route (10 threads, 15 minutes) ended with **no router
+violation**, where m4's and m5's routes each left the three Rect Only
+markers at the ``clk`` pin. m6 has not been through the repair rounds.

@@ -66,6 +66,8 @@ record                     commit   stage      WNS (ps)  TNS (ps)  hold (ps)  ov
 26_clock_trim, m5 round 1  b6e1810  droute     +17.1     0         \-         \-        3        \-            \-
 26_clock_trim, m5 final    44590ec  final      +7.0      0         +1.1       \-        3        \-            \-
 26_clock_trim, m5 s/o      44590ec  sign-off   +7.0      \-        +2.6       \-        3 route  70,108        9,062
+26_clock_trim, m6 grt      7d2200a  groute     -91.8     -239      +1.5       \-        not run  \-            \-
+26_clock_trim, m6 drt      7d2200a  droute     \-        \-        \-         \-        0        \-            \-
 =========================  =======  =========  ========  ========  =========  ========  =======  ============  ==========
 
 Area is that of the standard cells, taps and macros, except in the sign-off

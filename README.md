@@ -35,8 +35,8 @@ It is not released, and no database of it has been signed off. The figures
 below come from build m5: the stages of build m4 (c231d86) up to the routed
 database, on the placement of release 1.0, then the repair rounds of the
 flow at 8f24708 and the final stage at 44590ec (record Clock trim on
-extracted wires). Later commits change the tree stage's port nets and the
-documents.
+extracted wires). Later commits change the tree stage's port nets (build
+m6, routed only) and the documents.
 
 | part | state | record |
 | --- | --- | --- |
@@ -49,7 +49,7 @@ documents.
 | m5, second repair round, and final | **clock rows met but one**: `clk` mean 405.0 ps, sinks -13.9 / +14.9 ps, 0 of 83 gated branches beyond 12 ps, means 0.6 ps apart; clock pin slew **61.0 ps** at two bank registers (limit 60) | Clock trim on extracted wires |
 | m5, final (from the second round) | `signoff run` without the function group: **SIGNOFF FAIL** on routing (3 Rect Only markers where the five-track wire of `clk` meets its pin) and electrical (slew on three tile-cache nets, which the last fixes would have repaired); 19 checks pass. Setup +7.0 ps at SS with no last fix, hold +2.6 ps at FF, 144.4 mW, clock power **6.33 mW** (1.0: 7.94, target 5.55), skew 30.4 ps, common part 0.573, 1,418 clock cells (1.0: 2,096), **4,921 hold buffers** (target 3,854) | Clock trim on extracted wires |
 | last fixes on m5 | **stopped**: markers after four reroute rounds (20, 6, 4, 2, 2) in the west column | Clock trim on extracted wires |
-| port nets at minimum width | the tree stage no longer puts the five-track rule on `clk` and `axil_clk`; not yet routed | Clock trim on extracted wires |
+| port nets at minimum width | the tree stage no longer puts the five-track rule on `clk` and `axil_clk` (7d2200a); build m6 routed it with no router violation, where m4 and m5 left three; no repair round on m6 yet | Clock trim on extracted wires |
 | repair rounds | one corner a session, parasitics first; routed on the new tree (m5) | Repair rounds one corner a session |
 | one marker check | `flow/marker_check.tcl` for the last fixes and the respin | |
 
@@ -100,7 +100,7 @@ steppings from one commit.
 
 - The clock trees of release 1.0 miss five rows of the specification's Clock trees table (figures above), since a balance made on one set of parasitics does not hold on the next. The clock report measured them but failed only on an unclocked sink.
 - The new trees of release 1.1 are balanced at the tree stage and the global route on estimates that take every clock wire as a minimum-width track, which misjudge the top tree by 17 to 48 ps at the taps. Only the repair rounds' trim on extracted wires brings the branches within 12 ps (m5), so the balance before routing is not a measure of the result.
-- The five-track rule on the top tree also covers the port net `clk`, and where its wide wire meets the 24 nm pin the router leaves three `Rect Only` violations on M5 (m4 and m5). The port net needs no wide wire, since the root buffer stands 1 um from the pin.
+- On m4 and m5 the five-track rule also covered the port net `clk`, and where its wide wire met the 24 nm pin the router left three `Rect Only` violations on M5, which sign-off's `routing` check counts. The tree stage now keeps the port nets at the minimum width, and m6's route has no violation; no repaired database with this change exists yet.
 - The tree builder's dummy loads stay in the gates' trees; one (`clkload216`, 4.4 to 6.0 fF) sits on the leaf whose two bank registers see 61.0 ps of clock slew on m5.
 - The last-fixes stage routes its fixes among held wires and, on m5, left two corner-spacing markers after four rounds in the congested west column. The respin's rounds put routing blockages over markers; the base's stage does not.
 - The repair's hold-chain step finds hold buffers with `get_cells hold*`, which misses the 925 of release 1.0's tree stage whose names lie inside a module (such as `u_warp/u_fill_in/hold9467`).
