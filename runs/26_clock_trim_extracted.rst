@@ -259,6 +259,6 @@ placement, as m4 did. The tree stage gave m4's figures again (mean
 from m4's, since the port nets route otherwise: mean 362.6 ps, one gated
 branch of each clock beyond 12 ps (-16.5 and +19.3 ps), clock pin slew
 186.5 ps at ``u_warp/u_cache/bank_word[2][81]``, setup -91.8 ps. The
-detailed route (10 threads, 15 minutes) ended with **no router
+detailed route (10 threads, 40 minutes) ended with **no router
 violation**, where m4's and m5's routes each left the three Rect Only
 markers at the ``clk`` pin. m6 has not been through the repair rounds.
