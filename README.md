@@ -105,7 +105,7 @@ steppings from one commit.
 - The last-fixes stage routes its fixes among held wires and, on m5, left two corner-spacing markers after four rounds in the congested west column. The respin's rounds put routing blockages over markers; the base's stage does not.
 - The repair's hold-chain step finds hold buffers with `get_cells hold*`, which misses the 925 of release 1.0's tree stage whose names lie inside a module (such as `u_warp/u_fill_in/hold9467`).
 - Setup closes with only +3.9 ps at SS. The bank registers' placement by their macros (review class 3) was not done, and the `u_cache/lower_taken` to `bank_word` paths carry about 90 ps of clock skew.
-- The repair rounds of release 1.0 timed both corners at once and read the constraints before the parasitics. They now time one corner a session with the parasitics first, under a setup guard in the hold session that holds for each endpoint's worst fast-corner path only; the new rounds have not yet been routed or signed off (record Repair rounds one corner a session).
+- The repair rounds of release 1.0 timed both corners at once and read the constraints before the parasitics. They now time one corner a session with the parasitics first, under a setup guard in the hold session that holds for each endpoint's worst fast-corner path only; the new rounds were routed on m5, whose final database has not passed sign-off (records Repair rounds one corner a session, Clock trim on extracted wires).
 - Each repair round routes the whole block again (about 40 minutes and 30 GB on 8 threads), because the router does not keep M2 and M3 corner spacing against held wires.
 - Seven mutants survive, with the bars met. Three are proved equivalent and two are killed only by the long level run by hand.
 - The lost resets of `coordinate_valid` and `first_half` are neither killed nor proved. They act only on a one-cycle core reset during a sample in flight.
