@@ -140,7 +140,8 @@ proc trim_groups {} {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$iterm getIoType] eq "INPUT"} {
           set arrival [arrival_of [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
-          set offset [expr {[dict exists $::clock_offsets $name] ? [dict get $::clock_offsets $name] : 0.0}]
+          set plain [string map {\\ {}} $name]
+          set offset [expr {[dict exists $::clock_offsets $plain] ? [dict get $::clock_offsets $plain] : 0.0}]
           set pin [[[$net getFirstOutput] getInst] findITerm A]
           lappend groups [list $inst $pin [llength [pin_pads $pin]] $arrival $offset]
         }

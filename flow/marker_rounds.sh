@@ -1,36 +1,51 @@
 #!/usr/bin/env bash
-# usage: flow/marker_rounds.sh STAGE
-# Corner-spacing markers around the nets that STAGE routed among held wires,
-# and the nets of each marker routed again, four rounds at most; markers
-# after the fourth fail. OPENROAD and OPENROAD_ECO name the commands, and
-# BUILD_DIR the build folder.
+# usage: flow/respin_rounds.sh ROUNDS
+# Marker rounds of the respin (flow/respin.mk). The router does not see the
+# corners of held wires, so the respin's new routes can end at corner
+# spacing from them. Each round finds the corner-spacing markers around the
+# routed nets (flow/marker_check.tcl) and routes the nets that
+# flow/respin_reroute_list.py names again (flow/eco_reroute.tcl), with a
+# routing blockage over every marker on M3 and above found so far
+# (flow/respin_blockages.tcl), so that the new route goes elsewhere. Where
+# that route stops on a violation against a blockage, the round routes the
+# same nets without blockages. Markers left after the last round are
+# reported and not a failure here: the respin's own checks and sign-off
+# count them. OPENROAD and OPENROAD_ECO name the commands, and BUILD_DIR the
+# build folder.
 set -u -o pipefail
-stage=$1
+rounds=$1
 logs=$BUILD_DIR/logs
 reports=$BUILD_DIR/reports
+blockages=$reports/5_respin_blockages.txt
+echo "blockages over the markers of earlier rounds" > "$blockages"
 
-for round in 1 2 3 4 5; do
-  MARKER_STAGE=$stage $OPENROAD flow/marker_check.tcl > "$logs/${stage}_markers_$round.log" 2>&1 && exit 0
-  grep -q FLW-0217 "$logs/${stage}_markers_$round.log" || { tail -5 "$logs/${stage}_markers_$round.log"; exit 1; }
-  head -1 "$reports/${stage}_markers.txt"
-  [ "$round" -lt 5 ] || { echo "$stage: markers left after four reroute rounds"; exit 1; }
-  cp "$reports/${stage}_markers.txt" "$reports/${stage}_markers_$round.txt"
-  # A reroute that leaves violations against a held net (FLW-0175) runs
-  # once more with that net routed too: on build m5 the third round left four
-  # against u_warp/u_fill_in/_1005_.
-  for attempt in 1 2; do
-    log=$logs/${stage}_reroute_$round.log
-    [ "$attempt" -eq 1 ] || log=$logs/${stage}_reroute_${round}_held.log
-    ECO_FROM=$stage ECO_STAGE=$stage ECO_MARKERS=$reports/${stage}_markers_$round.txt \
-      $OPENROAD_ECO flow/eco_reroute.tcl > "$log" 2>&1 && break
-    held=$(grep -m 1 -o 'FLW-0175\].*held nets in them: .*' "$log" | sed 's/.*held nets in them: //')
-    if [ "$attempt" -eq 2 ] || [ -z "$held" ]; then
-      tail -5 "$log"
-      exit 1
-    fi
-    for net in $held; do
-      echo "held net in a routing violation: $net" >> "$reports/${stage}_markers_$round.txt"
-    done
-    echo "$stage: reroute round $round left violations against $held, which are routed too"
-  done
+for round in $(seq 1 "$rounds"); do
+  $OPENROAD flow/marker_check.tcl > "$logs/5_respin_markers_$round.log" 2>&1 \
+    && { echo "round $round: no markers"; exit 0; }
+  grep -q FLW-0217 "$logs/5_respin_markers_$round.log" || { tail -5 "$logs/5_respin_markers_$round.log"; exit 1; }
+  echo "round $round: $(head -1 "$reports/5_respin_markers.txt")"
+  cp "$reports/5_respin_markers.txt" "$reports/5_respin_markers_$round.txt"
+  flow/respin_reroute_list.py "$reports/5_respin_markers_$round.txt" "$reports/5_respin_nets.txt" \
+    "$reports/5_respin_reroute_$round.txt" || exit 1
+  tail -n +2 "$reports/5_respin_markers_$round.txt" | grep -v ' on M[12] at ' >> "$blockages"
+  BLOCKAGE_MODE=add BLOCKAGE_FROM=5_respin BLOCKAGE_TO=5_respin_blocked BLOCKAGE_BLOAT=0.01 \
+    BLOCKAGE_MARKERS=$blockages $OPENROAD flow/respin_blockages.tcl > "$logs/5_respin_block_$round.log" 2>&1 \
+    || { tail -5 "$logs/5_respin_block_$round.log"; exit 1; }
+  cp "$reports/5_respin_nets.txt" "$reports/5_respin_blocked_nets.txt"
+  if ECO_FROM=5_respin_blocked ECO_STAGE=5_respin_blocked ECO_MARKERS=$reports/5_respin_reroute_$round.txt \
+      $OPENROAD_ECO flow/eco_reroute.tcl > "$logs/5_respin_reroute_$round.log" 2>&1; then
+    BLOCKAGE_MODE=remove BLOCKAGE_FROM=5_respin_blocked BLOCKAGE_TO=5_respin \
+      $OPENROAD flow/respin_blockages.tcl > "$logs/5_respin_unblock_$round.log" 2>&1 \
+      || { tail -5 "$logs/5_respin_unblock_$round.log"; exit 1; }
+    cp "$reports/5_respin_blocked_nets.txt" "$reports/5_respin_nets.txt"
+  else
+    echo "round $round: $(grep -m1 ERROR "$logs/5_respin_reroute_$round.log" | cut -c1-160); routed again without blockages"
+    ECO_FROM=5_respin ECO_STAGE=5_respin ECO_MARKERS=$reports/5_respin_reroute_$round.txt \
+      $OPENROAD_ECO flow/eco_reroute.tcl > "$logs/5_respin_reroute_${round}_plain.log" 2>&1 \
+      || { tail -5 "$logs/5_respin_reroute_${round}_plain.log"; exit 1; }
+  fi
+  rm -f "$BUILD_DIR/5_respin_blocked.odb"
 done
+$OPENROAD flow/marker_check.tcl > "$logs/5_respin_markers_end.log" 2>&1 && { echo "no markers after round $rounds"; exit 0; }
+grep -q FLW-0217 "$logs/5_respin_markers_end.log" || { tail -5 "$logs/5_respin_markers_end.log"; exit 1; }
+echo "after round $rounds: $(head -1 "$reports/5_respin_markers.txt")"
