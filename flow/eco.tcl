@@ -330,11 +330,14 @@ if {$session eq "setup"} {
   if {"drivers" in $steps} {
     eco_repeat_far_nets $slew_report 10
   }
-  # register clock pins far from their leaf: to a nearer leaf of their
-  # branch, or else to a leaf of their own beside them
+  # dummy loads off, then register clock pins far from their leaf to a
+  # nearer leaf of their branch, or else to a leaf of their own beside them.
+  # They act from 55 ps, under the 60 ps limit, since the round's own routes
+  # still move the slew: m5's final had 61.0 ps after this step at 60.
   if {"far" in $steps} {
-    eco_rehome_far_sinks 60 25 25 15
-    eco_split_leaves 60 25 clkbuf_* 1
+    eco_drop_dummy_loads 55
+    eco_rehome_far_sinks 55 25 25 15
+    eco_split_leaves 55 25 clkbuf_* 1
   }
   # Taps, gates and macro clock pins trimmed on the extracted wires, after
   # the leaves moved: the top tree's wide nets are slower on them than any

@@ -31,6 +31,12 @@ proc eco_driver {net} {
   return [get_pins -quiet -of_objects $net -filter "direction==output"]
 }
 
+# Hold repair names its buffers hold<N>, inside a module's name where the
+# netlist keeps one (g_lane\[3\].u_lane/hold13628).
+proc eco_is_hold {name} {
+  return [regexp {(^|/)hold[0-9]+$} $name]
+}
+
 # Hold buffers on a shared segment. The hold repair put chains of delay
 # buffers after a launching register where one load needed hold (the scan
 # input of the next register in the chain) and another carried a long setup
@@ -42,7 +48,13 @@ proc eco_driver {net} {
 proc eco_split_hold_chains {hold_margin setup_threshold} {
   set moved 0
   set checked 0
-  foreach cell [get_cells -quiet hold*] {
+  set chains {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[eco_is_hold [$inst getName]]} {
+      lappend chains [get_cells [$inst getName]]
+    }
+  }
+  foreach cell $chains {
     set output [get_pins -of_objects $cell -filter "direction==output"]
     set net [get_nets -quiet -of_objects $output]
     if {$net eq ""} {
@@ -55,7 +67,7 @@ proc eco_split_hold_chains {hold_margin setup_threshold} {
     set guard 0
     while {[incr guard] < 64} {
       set driver [eco_driver $head_net]
-      if {$driver eq "" || ![string match hold* [get_full_name [get_cells -quiet -of_objects $driver]]]} {
+      if {$driver eq "" || ![eco_is_hold [get_full_name [get_cells -quiet -of_objects $driver]]]} {
         break
       }
       set first [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"]
@@ -67,7 +79,7 @@ proc eco_split_hold_chains {hold_margin setup_threshold} {
     }
     foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
       set load_cell [get_full_name [get_cells -of_objects $load]]
-      if {[string match hold* $load_cell]} {
+      if {[eco_is_hold $load_cell]} {
         continue
       }
       incr checked
@@ -417,6 +429,46 @@ proc eco_branch_of {net} {
     set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==input"]]
   }
   return ""
+}
+
+# Dummy loads of the tree builder on a net whose register clock pins are
+# over the slew limit: on build m5 clkload216, on the tile cache's bank_clk
+# leaf, left two bank_word registers 17 to 20 um from the leaf at 61.0 ps.
+# The load is taken out; the clock step that follows mends the arrival.
+proc eco_drop_dummy_loads {slew_ps} {
+  set dropped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {(^|/)clkload[0-9]+$} [$inst getName]]} {
+      continue
+    }
+    set input {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq {}} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [$input getITerms] {
+      if {[$iterm getInst] eq $inst || ![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set slew [get_property $pin slew_max]
+      if {[get_property $pin is_register_clock] && [eco_number $slew] && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst > $slew_ps} {
+      utl::info FLW 321 [format "dummy load %s taken off %s, whose register clock pins reach %.1f ps of slew" \
+        [$inst getName] [$input getName] $worst]
+      odb::dbInst_destroy $inst
+      incr dropped
+    }
+  }
+  utl::info FLW 322 "$dropped dummy loads taken off nets over $slew_ps ps of clock pin slew"
 }
 
 # Far sinks of a leaf: on build m4 one tree leaf drove 13 registers, four of
