@@ -254,13 +254,15 @@ $(BUILD)/5_eco2.odb: $(BUILD)/5_eco.odb $(HASH)/5_eco2.odb.sha
 
 # The last fixes, drawn from the second round's own extracted timing in each
 # mode (flow/eco_draw.tcl), merged (flow/eco_draw_merge.py) and applied by
-# flow/eco_last.tcl, which routes only the changed nets, with up to four
-# rounds against corner-spacing markers as in the respin; markers after the
-# fourth stop the stage. With nothing to
-# fix the second round's database goes on unchanged.
+# flow/eco_last.tcl, which routes only the changed nets, with up to eight
+# marker rounds under routing blockages as in the respin (flow/marker_rounds.sh);
+# markers after the eighth stop the stage. On build m5 five checks without
+# blockages found 20, 6, 4, 2 and 2 in the west column. With
+# nothing to fix the second round's database goes on unchanged.
 DRAW_RUNS = func_slow shift_slow func_fast shift_fast
 $(HASH)/5_eco3.odb.sha: flow/eco_draw.tcl flow/eco_draw_merge.py flow/eco_half.tcl flow/eco_last.tcl flow/eco_route.tcl \
-	flow/eco_reroute.tcl flow/marker_rounds.sh flow/marker_check.tcl flow/respin_lib.tcl constraints/kafue_corr_shift.sdc \
+	flow/eco_reroute.tcl flow/marker_rounds.sh flow/marker_reroute_list.py flow/marker_blockages.tcl flow/marker_check.tcl \
+	flow/respin_lib.tcl constraints/kafue_corr_shift.sdc \
 	$(SETUP) $(HASH)/5_eco2.odb.built
 $(BUILD)/5_eco3.odb: $(BUILD)/5_eco2.odb $(HASH)/5_eco3.odb.sha
 	rm -f $@ $(BUILD)/5_eco3_draw.spef $(BUILD)/reports/5_eco3_fixes.txt $(BUILD)/reports/5_eco3_draw_*
@@ -279,7 +281,7 @@ $(BUILD)/5_eco3.odb: $(BUILD)/5_eco2.odb $(HASH)/5_eco3.odb.sha
 	  ECO_FROM=5_eco2 ECO_STAGE=5_eco3 ECO_LIST=$(BUILD)/reports/5_eco3_fixes.txt $(OPENROAD_ECO) flow/eco_last.tcl 2>&1 \
 	    | tee $(BUILD)/logs/5_7_eco3.log && test -f $@ || exit 1; \
 	  ! test -s $(BUILD)/reports/5_eco3_nets.txt \
-	    || OPENROAD="$(OPENROAD)" OPENROAD_ECO="$(OPENROAD_ECO)" flow/marker_rounds.sh 5_eco3 || { rm -f $@; exit 1; }; \
+	    || OPENROAD="$(OPENROAD)" OPENROAD_ECO="$(OPENROAD_ECO)" flow/marker_rounds.sh 5_eco3 8 fail || { rm -f $@; exit 1; }; \
 	fi
 
 # final database, DEF, netlists, abstract and parasitics, then timing in both

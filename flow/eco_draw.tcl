@@ -18,7 +18,12 @@ source [file join [file dirname [info script]] setup.tcl]
 # the densest places: with 315 ps, the move of two scan-enable pins at
 # 315.1 ps and a buffer at a macro input at 319.6 ps left 17 and then 32
 # corner-spacing markers around the rotator.
-foreach {name default} {DRAW_HOLD 5 DRAW_HOLD_STEP 10 DRAW_SETUP 3 DRAW_SETUP_COST 25
+#
+# Hold is drawn under 2 ps only. At 5 ps the last fixes of build m5 drew 18
+# hold buffers at 2.6 to 4.9 ps in the west column, where these sessions
+# read hold as sign-off does against a limit of 0, and their routes left
+# corner-spacing markers there for five rounds.
+foreach {name default} {DRAW_HOLD 2 DRAW_HOLD_STEP 10 DRAW_SETUP 3 DRAW_SETUP_COST 25
   DRAW_HOP 15 DRAW_SLEW 320 DRAW_MOVE_UM 25 DRAW_MOVE_SLEW 200} {
   set [string tolower $name] [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }

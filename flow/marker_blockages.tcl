@@ -1,11 +1,12 @@
-# Routing blockages over the respin's corner-spacing markers, so that the
-# nets routed again in a marker round leave those spots (flow/respin_rounds.sh).
-# The router does not see the corners of held wires, and routes a net the
-# same way again in the same surroundings; a blockage changes them.
+# Routing blockages over the corner-spacing markers of a stage that routes
+# nets among held wires, so that the nets routed again in a marker round
+# leave those spots (flow/marker_rounds.sh). The router does not see the
+# corners of held wires, and routes a net the same way again in the same
+# surroundings; a blockage changes them.
 # BLOCKAGE_MODE add reads BLOCKAGE_FROM, puts a blockage on the layer and box
 # of each line of BLOCKAGE_MARKERS (a marker report), bloated by BLOCKAGE_BLOAT
 # um, and writes BLOCKAGE_TO. remove takes every blockage on a routing layer
-# off again: the base has none, which add checks.
+# off again: the design has none of its own, which add checks.
 set corners slow
 source [file join [file dirname [info script]] setup.tcl]
 read_db $build_dir/$::env(BLOCKAGE_FROM).odb

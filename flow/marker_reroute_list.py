@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
-"""The nets to route again for one marker round of the respin.
+"""The nets to route again for one marker round (flow/marker_rounds.sh).
 
-usage: respin_reroute_list.py MARKERS ROUTED OUT
+usage: marker_reroute_list.py MARKERS ROUTED OUT
 
-MARKERS is a report of flow/marker_check.tcl, ROUTED the respin's list of
+MARKERS is a report of flow/marker_check.tcl, ROUTED the stage's list of
 routed nets. OUT gets the same lines, each naming only the nets to route
-again: on M3 and above, those of the pair that the respin routed, since the
-other one is a held wire of the base and a routing blockage over the marker
+again: on M3 and above, those of the pair that the stage routed, since the
+other one is a held wire and a routing blockage over the marker
 steers the new route away; on M1 and M2, where the wires end at pins and a
 blockage can shut a pin off, both nets of the pair, which then see each
 other in the router. A marker without a routed net, or a line that does

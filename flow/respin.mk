@@ -65,14 +65,14 @@ respin: b-synth b-final b-views
 
 # respin on the base's final database, in the ECO's thread count
 $(HASH)/5_respin.odb.sha: flow/respin.tcl flow/respin_lib.tcl flow/eco_route.tcl flow/marker_check.tcl \
-	flow/eco_reroute.tcl flow/respin_rounds.sh flow/respin_reroute_list.py flow/respin_blockages.tcl \
+	flow/eco_reroute.tcl flow/marker_rounds.sh flow/marker_reroute_list.py flow/marker_blockages.tcl \
 	eco/find_nets.py $(SETUP) \
 	$(RESPIN_BASE) FORCE
 	+@$(if $(shell $(hash_inputs)),,rm -f $@.new; false)
 
 # The router does not keep corner spacing against held wires: up to eight
 # marker rounds route the respin's nets of each marker again, with routing
-# blockages over the markers found so far (flow/respin_rounds.sh). Without
+# blockages over the markers found so far (flow/marker_rounds.sh). Without
 # the blockages, on the base signed off at 5f2f946, six rounds that routed
 # both nets of each marker went 13, 8, 11, 10, 3, 3: each round routed nets
 # of the base anew among held wires, and a net routed again in the same
@@ -83,7 +83,7 @@ $(BUILD)/5_respin.odb: $(HASH)/5_respin.odb.sha
 	rm -f $@
 	RESPIN_BASE=$(RESPIN_BASE) $(OPENROAD_ECO) flow/respin.tcl 2>&1 | tee $(BUILD)/logs/5_respin.log
 	test -f $@
-	OPENROAD="$(OPENROAD)" OPENROAD_ECO="$(OPENROAD_ECO)" flow/respin_rounds.sh 8
+	OPENROAD="$(OPENROAD)" OPENROAD_ECO="$(OPENROAD_ECO)" flow/marker_rounds.sh 5_respin 8 report
 
 # the set path of the clamp flag and the read of IRQ_STATUS bit 1
 $(HASH)/6_respin_timing_%.txt.sha: flow/respin_report.tcl $(SETUP) $(HASH)/6_final.odb.built FORCE
