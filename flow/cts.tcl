@@ -200,11 +200,7 @@ estimate_parasitics -placement
 repair_design
 # A clone of a clock gate would hang off the trim, so gates are not cloned.
 repair_timing -setup -setup_margin 10 -sequence "unbuffer,sizeup,swap,buffer" -skip_gate_cloning
-# Hold is repaired to the routed rounds' own 5 ps here and at global route:
-# with 15 ps on estimated wires the tree stage of build m5 inserted 4,223 of
-# its 4,921 hold buffers, and the routed rounds repair hold on extracted
-# wires in any case.
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 15
 # No optimize_mirroring here: on identical input it mirrored one to three
 # different cells in each of four runs, which moved pins and gave every
 # later stage another database; without it the stage repeats exactly.

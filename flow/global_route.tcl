@@ -50,7 +50,7 @@ foreach round {2 3} {
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 10 -sequence "sizeup,swap,buffer" -skip_gate_cloning
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/5_1_congestion_timing.rpt -verbose
