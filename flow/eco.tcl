@@ -332,8 +332,8 @@ if {$session eq "setup"} {
   }
   # dummy loads off, then register clock pins far from their leaf to a
   # nearer leaf of their branch, or else to a leaf of their own beside them.
-  # They act from 55 ps, under the 60 ps limit, since the round's own routes
-  # still move the slew: m5's final had 61.0 ps after this step at 60.
+  # They act from 55 ps, under the 60 ps limit, as a margin for the round's
+  # own routes.
   if {"far" in $steps} {
     eco_drop_dummy_loads 55
     eco_rehome_far_sinks 55 25 25 15
