@@ -444,13 +444,28 @@ west column (x below 17.6 um), the tile-cache row (up to y 86.2 um), the band
 north of it, the line-buffer columns (x 191.7 to 232.6 um) and the
 correlation region.
 
-Macro clock pins are scheduled on the mean unless this section lists an
+Macro clock pins are scheduled on the mean unless the table below lists an
 offset for them. The tile-cache macros are loaded by registers that drive all
-eight of them across 174 um, and the fill path to the farthest macro needed a
-late macro clock in release 1.0; each macro's offset is to be derived from
-its fill, address and read paths. No offset is stated yet, so every macro is
-scheduled on the mean. ``bank_word``, its gate and its scan inputs stay on
-the mean.
+eight of them across 174 um, and the fill path from the west column reaches
+the two eastern macros last. On build m5, with every macro on the mean, that
+path had 7.0 and 8.0 ps of setup slack into macros 6 and 7 at sign-off,
+and the next worst path of the design had 21.2 ps. On the extracted wires
+of that build's first repair round, at the slow corner, the paths out of
+macros 6 and 7 had 409 ps and more of setup slack and their inputs 112 ps of
+hold, and the other six macros had more than 230 ps of setup and hold slack
+on every side, so they stay on the mean.
+
+================================================  ======  ====================================
+macro clock pin                                   offset  reason
+================================================  ======  ====================================
+``u_warp/u_cache/g_macro[6].u_ram/u_macro``       +30 ps  fill path into it, 7.0 ps on m5
+``u_warp/u_cache/g_macro[7].u_ram/u_macro``       +30 ps  fill path into it, 8.0 ps on m5
+================================================  ======  ====================================
+
+A late offset of 30 ps would give the fill path about 37 ps and leave about
+380 ps out of the macros and about 80 ps of hold into them. ``bank_word``,
+its gate and its scan inputs stay on the mean. The offsets are set in
+``flow/clock_offsets.tcl``, which the trims and the clock report read.
 
 RTL freeze
 ----------
