@@ -371,8 +371,10 @@ table names a committed test.
    * - ``flow/eco_draw_merge.py``
      - an unparsed line, more fixes than ``--max``
    * - ``flow/marker_rounds.sh``
-     - a marker check that always finds markers (it fails after the fourth
-       reroute round)
+     - a marker check that always finds markers (the older four-round
+       version failed after its fourth reroute round), a LEFT argument that
+       is neither ``fail`` nor ``report``, a stage with no database (the
+       marker check's ORD-0007, not FLW-0217, stops the rounds)
    * - ``flow/marker_check.tcl``
      - a marker net name that is not in the database (FLW-0218), by its
        ``find_net`` alone, and a list of routed nets with a made-up name
@@ -387,7 +389,7 @@ table names a committed test.
    * - ``flow/eco_models.tcl``
      - a missing or unparsed list of changes (FLW-0184, FLW-0185), a changed
        net that still has a wire (FLW-0186)
-   * - ``flow/respin_reroute_list.py``
+   * - ``flow/marker_reroute_list.py``
      - an unparsed marker line, a marker without a routed net, a count that
        does not match the lines
    * - ``scripts/check_floorplan.tcl``
