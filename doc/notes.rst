@@ -263,8 +263,12 @@ respin route only their nets among held wires and rely on the marker rounds.
 Every new cell whose nets were routed in the rotator or the lanes left
 markers that grew from round to round (record Last fixes drawn from the
 database's own timing). The last fixes therefore swap cells to their SLVT
-twins where that suffices and put buffers off the macros. Markers left after
-four rounds now fail the stage.
+twins where that suffices and put buffers off the macros. They now run the
+respin's marker rounds, under routing blockages over earlier markers, and
+markers left after eight rounds fail the stage. On m5's second round,
+drawn with the older 5 ps hold margin, those rounds went 20, 4 and 0
+markers where the rounds without blockages had stopped at 2 after five
+checks (record Release 1.1 candidate).
 
 Timing in the repair rounds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -518,7 +522,7 @@ sign-off).
      - The B stepping from the base's final database into
        ``build/kafue_corr_b``: the patched RTL and its synthesis, the respin
        by ``flow/respin.tcl`` with up to eight marker rounds under routing
-       blockages by ``flow/respin_rounds.sh``, final stage, GDS and views.
+       blockages by ``flow/marker_rounds.sh``, final stage, GDS and views.
        Then its own checks (``scripts/respin_check.py``,
        ``scripts/layer_xor.py``, ``flow/marker_check.tcl``,
        ``scripts/spare_map.py``) and
