@@ -88,3 +88,82 @@ wires. The macros' capture clock arrived 372.1 ps (early-derated) against
 the launching register's 392.2 ps (late-derated), so the offset was in
 place. The other sixteen macros had 213 ps or more of setup slack into
 them and 64 ps or more of hold.
+
+The last fixes drew 9 fixes: 7 buffers for slew on tile-cache nets and 2
+SLVT swaps of scan-chain drivers for slew at ``bank_word[2][76]`` and
+``u_line_buffer/bank_write[4]``. None was drawn for setup or hold. Their
+marker rounds under blockages went 10, 5, 3 and 0, and the stage wrote
+``5_eco3.odb``.
+
+Final database and sign-off of the base
+---------------------------------------
+
+``signoff run`` in full on the base gave **SIGNOFF FAIL**, 26 checks
+passed, failed ``clocks``, ``electrical`` and ``record``.
+
+===============  ==========================================================
+check            finding
+===============  ==========================================================
+``clocks``       clock pin slew 71.0 ps at TT at ``spare_5_sdfhx1_1/CLK``,
+                 2 of 6,022 pins over 60 ps, in both modes
+``electrical``   22 pins over 320 ps of slew at FF, worst
+                 ``u_fm_in/_2259_/A2`` at 339.1 ps; at SS and TT no pin is
+                 over (worst 313.3 and 310.9 ps)
+``record``       cell area 9,064.5 um2 against 9,297.2 in the figures file,
+                 which still holds release 1.0's figures
+===============  ==========================================================
+
+The clock report on the final SPEF missed two rows: clock pin slew 74.5 ps
+at ``spare_5_sdfhx1_1/CLK`` (SS), and one gated branch,
+``u_rotator/u_data_gate/u_icg_tap9``, 17.4 ps early. Every other row was
+met.
+
+=====================================  ===========  ==================
+quantity                               target       r11
+=====================================  ===========  ==================
+``clk`` insertion mean                 <= 450 ps    405.7 ps (390.1 to
+                                                    433.7)
+``axil_clk`` insertion mean                         403.7 ps
+sinks from their clock's mean          47 ps        -15.6 / +14.0 ps
+gated branches beyond 12 ps            none         1, -17.4 ps
+two clocks' means                      12 ps        2.1 ps apart
+clock pin slew                         <= 60 ps     74.5 ps (2 pins)
+common part over capture insertion     >= 0.50      0.572 over 23 pairs
+clock power                            <= 5.55 mW   6.32 mW
+hold buffers                           <= 3,854     4,903
+setup at SS, sign-off                  >= +15 ps    +6.3 ps
+hold, sign-off                         >= 0         +7.3 ps at FF,
+                                                    +18.8 at TT, +27.4
+                                                    at SS
+=====================================  ===========  ==================
+
+Other sign-off figures: 144.5 mW on the workload, 70,120 placed cells,
+639,599 um of wire, 0 router and DRC violations, IR drop 1.55%, SLVT 23.3%
+of cells, spares 2.22%. 1,412 clock buffers and inverters and 84 clock
+gates. The project's clock report failed on its two misses, as it should.
+
+Causes, as far as read
+----------------------
+
+- The spare flops of cluster 5 hang on a leaf far from them. The far step
+  reads slew at SS on the second round's wires and moves pins over 55 ps
+  and more than 25 um from their leaf; the final's pins were not among
+  those it listed, and sign-off reads 71.0 ps at TT. Not examined further.
+- The last fixes draw slew at the slow corner only. The pins over the
+  limit at FF, all in ``u_fm_in``, are under it at SS and TT, so no fix was
+  drawn for them. Release 1.0's final had none over at FF.
+- ``u_rotator/u_data_gate/u_icg_tap9`` came 17.4 ps early, where the
+  second round's trim had left every gated branch within 12 ps before its
+  route. Not examined further.
+- Setup: the worst paths are still the fill path into the eastern macros,
+  from ``u_warp/u_fill_in/out_data[3]`` to macro 7 (+6.3 ps) and macro 6
+  (+8.1 ps), with their 30 ps offset in place; next come the paths from
+  ``u_warp/u_addr/odd_row_offset[5]`` into ``u_fill_in/out_data`` (+13.4 ps
+  and up). The second round ended at +14.7 ps before its route.
+- Hold buffers: the tree stage inserted 2,177 for 3,294 endpoints under
+  its 15 ps margin, as on m5.
+
+Not done: the figures file was not renewed (``SIGNOFF_FLAGS=--record``),
+since the base did not pass. The B stepping was built by the same run on
+this base; its marker rounds went 12, 6, 5, 2 in the first four rounds
+when the run was read.

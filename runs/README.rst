@@ -68,7 +68,17 @@ record                     commit   stage      WNS (ps)  TNS (ps)  hold (ps)  ov
 26_clock_trim, m5 s/o      44590ec  sign-off   +7.0      \-        +2.6       \-        3 route  70,108        9,062
 26_clock_trim, m6 grt      7d2200a  groute     -91.8     -239      +1.5       \-        not run  \-            \-
 26_clock_trim, m6 drt      7d2200a  droute     \-        \-        \-         \-        0        \-            \-
+27_candidate, r11 grt      db2b45b  groute     -111.0    -416      +10.8      \-        not run  \-            \-
+27_candidate, r11 drt      db2b45b  droute     -85.1     -222      \-         \-        0        \-            \-
+27_candidate, r11 s/o      db2b45b  sign-off   +6.3      \-        +7.3       \-        pass     70,120        9,065
 =========================  =======  =========  ========  ========  =========  ========  =======  ============  ==========
+
+Rows 27 are build r11, one ``make signoff`` at db2b45b from an empty
+folder (record Release 1.1 candidate): the global route on its own
+parasitics, the detailed route timed on extracted wires by the first repair
+round's setup session, and the sign-off run on the final database, which
+gave SIGNOFF FAIL on ``clocks``, ``electrical`` and ``record`` with DRC
+passing.
 
 Area is that of the standard cells, taps and macros, except in the sign-off
 rows from row 15 on, where it is sign-off's standard-cell area. The placed count leaves
