@@ -9,8 +9,8 @@ and testing, and the layout of the repository.
 Pictures
 --------
 
-The README's picture is the routed layout of the base signed off at 5f2f946
-(record Last fixes drawn from the database's own timing), with units
+The README's picture is the routed layout of build r11's final database
+(record Release 1.1 candidate), which did not pass sign-off, with units
 coloured and the supply grid left out. ``flow/routed_picture.tcl`` draws it.
 ``doc/layout.png`` is the placement, drawn by ``flow/picture.tcl``. The
 placement has been identical in every clean run so far. ``runs/clock_tree.png``
@@ -131,6 +131,79 @@ State of each part
        Before the rounds under blockages, on the same base, 3 markers were
        left after six rounds and sign-off gave **SIGNOFF FAIL** on
        ``routing``. See B stepping below.
+
+Release 1.1
+-----------
+
+Release 1.1 rebuilds the base's clock network (specification, Clock trees).
+It is not released. Build r11, one ``make signoff`` at db2b45b from an empty
+build folder, gave SIGNOFF FAIL for the base (record Release 1.1
+candidate). The parts below were built before it, on builds m4 to m6
+(records Clock network with a top tree and taps, Clock trim on extracted
+wires).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 55 20
+
+   * - part
+     - state
+     - record
+   * - specification, Clock trees and Floorplan
+     - written: top tree, taps, gates cloned by tap area, trims, targets
+       and their derivation; offsets of +30 ps for tile-cache macros 6 and 7
+     - \-
+   * - review rows C1 to C5
+     - in the review table
+     - \-
+   * - clock report
+     - holds every row of the Clock trees table and fails on a miss; on
+       release 1.0's database it misses 9
+     - Clock network of release 1.0, measured
+   * - common part, clock census, clock points
+     - ``scripts/clock_common.tcl``, ``scripts/clock_census.tcl``,
+       ``scripts/clock_points.tcl`` with ``scripts/clock_points_diff.py``
+     - Clock network of release 1.0, measured; Clock trim on extracted wires
+   * - where the balance moved
+     - on m4 the top tree's wide nets came 17 to 48 ps later at the taps on
+       extracted wires than on the global route, unevenly by quadrant; the
+       gates' and taps' own trees moved by less than 14 ps
+     - Clock trim on extracted wires
+   * - clock trim on extracted wires
+     - both repair rounds trim taps, gates and macro pins on extracted
+       wires, in whole pads and RVT or SLVT pads (``flow/clock_fine.tcl``);
+       the second round moves or splits far register clock pins
+     - Clock trim on extracted wires
+   * - m5, second repair round, and final
+     - **clock rows met but one**: ``clk`` mean 405.0 ps, sinks -13.9 /
+       +14.9 ps, 0 of 83 gated branches beyond 12 ps, means 0.6 ps apart;
+       clock pin slew **61.0 ps** at two bank registers (limit 60)
+     - Clock trim on extracted wires
+   * - m5, final (from the second round)
+     - ``signoff run`` without the function group: **SIGNOFF FAIL** on
+       routing (3 Rect Only markers where the five-track wire of ``clk``
+       meets its pin) and electrical (slew on three tile-cache nets, which
+       the last fixes would have repaired); 19 checks pass. Setup +7.0 ps
+       at SS with no last fix, hold +2.6 ps at FF, 144.4 mW, clock power
+       **6.33 mW** (1.0: 7.94, target 5.55), skew 30.4 ps, common part
+       0.573, 1,418 clock cells (1.0: 2,096), **4,921 hold buffers**
+       (target 3,854)
+     - Clock trim on extracted wires
+   * - last fixes on m5
+     - **stopped**: markers after four reroute rounds (20, 6, 4, 2, 2) in
+       the west column
+     - Clock trim on extracted wires
+   * - port nets at minimum width
+     - the tree stage no longer puts the five-track rule on ``clk`` and
+       ``axil_clk`` (7d2200a); build m6 routed it with no router violation,
+       where m4 and m5 left three; no repair round on m6 yet
+     - Clock trim on extracted wires
+   * - repair rounds
+     - one corner a session, parasitics first; routed on the new tree (m5)
+     - Repair rounds one corner a session
+   * - one marker check
+     - ``flow/marker_check.tcl`` for the last fixes and the respin
+     - \-
 
 B stepping
 ----------

@@ -167,3 +167,7 @@ Not done: the figures file was not renewed (``SIGNOFF_FLAGS=--record``),
 since the base did not pass. The B stepping was built by the same run on
 this base; its marker rounds went 12, 6, 5, 2 in the first four rounds
 when the run was read.
+
+Pictures of r11's final database: ``runs/clock_tree_r11.png``
+(``flow/clock_picture.tcl``) and the README's ``doc/layout_routed.png``
+(``flow/routed_picture.tcl``).
