@@ -163,10 +163,24 @@ Causes, as far as read
 - Hold buffers: the tree stage inserted 2,177 for 3,294 endpoints under
   its 15 ps margin, as on m5.
 
+- The second round's far step did not list ``spare_5_sdfhx1_1``, so on
+  its wires that pin was at most 55 ps or within 25 um of its leaf; the
+  final's SS figure is 74.5 ps. The round's own route moved it.
+
 Not done: the figures file was not renewed (``SIGNOFF_FLAGS=--record``),
-since the base did not pass. The B stepping was built by the same run on
-this base; its marker rounds went 12, 6, 5, 2 in the first four rounds
-when the run was read.
+since the base did not pass.
+
+B stepping on r11
+-----------------
+
+The same run built the B stepping on this base. Its marker rounds went 12,
+6, 5, 2, 1, 1, 1 and 1, and one marker was left after the eighth: corner
+spacing on M2 at (78.544, 102.528) between the held clock leaf
+``clknet_2_3__leaf_u_warp/u_addr/coordinate_clk`` and
+``u_warp/u_addr/in_range_0``. An M2 marker gets no blockage and both its
+nets are routed again, and the same marker came back in four rounds. The run
+was stopped before the B stepping's final stage and sign-off, so it has no
+sign-off result; with that marker its ``routing`` check would count one.
 
 Pictures of r11's final database: ``runs/clock_tree_r11.png``
 (``flow/clock_picture.tcl``) and the README's ``doc/layout_routed.png``

@@ -16,7 +16,7 @@ partition in ASAP7 with 18 SRAM macros, clocked at 943 ps.
 | release | commit | state |
 | --- | --- | --- |
 | 1.0 | d896327 | released: one `make signoff` from an empty build folder gave **SIGNOFF PASS** for the base (29 checks) and the B stepping (30 checks) |
-| 1.1 | none yet | not released: build r11, one `make signoff` at db2b45b from an empty build folder, gave **SIGNOFF FAIL** for the base (26 checks passed; `clocks`, `electrical`, `record` failed) |
+| 1.1 | none yet | not released: build r11, one `make signoff` at db2b45b from an empty build folder, gave **SIGNOFF FAIL** for the base (26 checks passed; `clocks`, `electrical`, `record` failed); its B stepping left one marker after eight rounds and was stopped before sign-off |
 
 Release 1.1 rebuilds the base's clock network (specification, Clock trees):
 a top tree of strong buffers on M6 and M7 to taps with one arrival, local
@@ -33,7 +33,7 @@ Sign-off's figures are its own; the clock rows come from
 
 | target | required | 1.0 | 1.1 (r11) |
 | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS of both steppings | base and B stepping pass | base fails: clock pin slew 71.0 ps at TT on two spare flops, 22 pins over 320 ps at FF in `u_fm_in`, cell area against 1.0's figures file |
+| sign-off | SIGNOFF PASS of both steppings | base and B stepping pass | base fails: clock pin slew 71.0 ps at TT on two spare flops, 22 pins over 320 ps at FF in `u_fm_in`, cell area against 1.0's figures file; B stepping not signed off (one M2 marker left) |
 | setup at SS | >= 0; 1.1: >= +15 ps with no VT swap in the last fixes | +3.9 ps after four SLVT swaps | **+6.3 ps**, no swap for setup (two SLVT swaps for slew) |
 | hold | >= 0 at every corner | +11.0 ps at FF | +7.3 ps at FF |
 | `clk` insertion mean | 1.1: <= 450 ps (1.0: 500) | 535.9 ps | 405.7 ps |
@@ -77,6 +77,7 @@ commit.
 
 ## Known weaknesses
 
+- The marker rounds give an M2 marker no blockage; on r11's B stepping one M2 marker against a held clock leaf came back in four rounds.
 - The last fixes draw slew at the slow corner only; on r11, 22 pins in `u_fm_in` are over 320 ps at FF and under it at SS and TT.
 - The far step reads clock pin slew at SS on the second round's wires; sign-off reads 71.0 ps at TT at two spare flops that it did not move.
 - Setup closes with +6.3 ps at SS on r11. The worst paths are the fill path from the west column to tile-cache macros 6 and 7, which already carry a 30 ps offset.
