@@ -8,9 +8,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Every scan flop takes its scan input in this mode. The clock gates pass
-# every edge through their test enable.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is timed as data in this mode, against the scan ports' budget
+# below: its buffer tree to the SE pins of the scan flops and to the test
+# enables of the clock gates, with its hold check, covers the edges at which
+# shift turns to capture and back. Both inputs of every scan flop are
+# therefore timed here at the shift period.
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -54,15 +54,17 @@ proc load_stage {odb} {
 }
 
 # Scan shift is held off by case analysis in the functional mode, which would
-# hide the shift paths from hold repair. Repair frees the enable instead and
-# leaves out its own paths, which neither mode times.
+# hide the shift paths from hold repair. Repair frees the enable instead. Its
+# own paths keep their hold check, as in the shift mode, which times them; the
+# shift mode also times their setup at its 10 ns period, so repair leaves
+# their setup out rather than hold them to the functional period.
 proc read_repair_constraints {} {
   global func_sdc
   read_sdc $func_sdc
   setup_optimisation
   set_wire_rc -clock -layer M5
   unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 proc setup_optimisation {} {

@@ -156,7 +156,9 @@ module axil_regs (
   assign start_request = ctrl_write && write_strobe[0] && write_data[0];
   assign width_ok = frame_width >= 12'd8 && frame_width <= 12'd2048;
   assign height_ok = frame_height >= 12'd8 && frame_height <= 12'd2048;
-  assign start_ok = !busy && !core_busy && !core_in_reset && width_ok && height_ok;
+  // core_done counts as busy: on the edge that sets DONE after a register
+  // reset, busy is cleared and core_busy has already fallen
+  assign start_ok = !busy && !core_busy && !core_done && !core_in_reset && width_ok && height_ok;
   assign refused = start_request && !start_ok;
 
   // a write taken on the edge at which the pin first reads 0 must not start a
@@ -263,7 +265,7 @@ module axil_regs (
 
   // read data
   assign read_word = araddr[11:2];
-  assign status_busy = (busy || core_busy) && !core_in_reset;
+  assign status_busy = (busy || core_busy || core_done) && !core_in_reset;
 
   always_comb begin
     case (read_word)

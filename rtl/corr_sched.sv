@@ -163,8 +163,10 @@ module corr_sched #(
                 | (issue_strip == walk_strip && issue_row > walk_last_row)
                 | (issue_strip == walk_strip && issue_row == walk_last_row && issue_column > window_end);
 
+  // Word 0 is read only once the window is issued, because the read holds the
+  // delay line's single port and the first map must run ahead meanwhile.
   assign lanes_free = ~running | (phase == PHASE_LAST);
-  assign candidate = walk_valid & fm_waiting & lanes_free;
+  assign candidate = walk_valid & fm_waiting & lanes_free & issued;
   assign lane_start = primed & issued;
   assign prime = candidate & ~lane_start;
 
