@@ -143,8 +143,10 @@ chains                                       clock     flops     output
 ``scan_en`` at 1 selects the scan input of every flop and also holds every
 clock gate open. The shift mode is timed at 10 ns on both clocks, with
 aligned edges, and budgets of 3,000 ps on the scan ports and 380 ps on every
-other port. Neither mode times a change of ``scan_en`` itself, because the
-functional mode holds it at 0 and the shift mode at 1.
+other port. The functional mode holds ``scan_en`` at 0. The shift mode times
+it as data, with the scan ports' budget, to the SE pin of every scan flop and
+the test enable of every clock gate, setup and hold, so that the turns from
+shift to capture and back are timed as well.
 
 Steppings
 ---------

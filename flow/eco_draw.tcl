@@ -3,9 +3,10 @@
 # where the slow one has unate pairs (STA-1111), and a session with both
 # corners takes the slow library's arcs for both; on the 5_eco2 database of
 # 9f5329e the one-corner session read the slew that sign-off read and the
-# two-corner session 1.5 ps more. The slow session draws the setup and slew
-# fixes and lists the setup slack of every endpoint under 100 ps for the
-# fast session, which draws the hold fixes on the slow sessions' swaps.
+# two-corner session 1.5 ps more. The slow session draws the setup, slew and
+# clock pin fixes and lists the setup slack of every endpoint under 100 ps
+# for the fast session, which draws the slew and hold fixes on the slow
+# sessions' swaps.
 set mode $::env(DRAW_MODE)
 set corner $::env(DRAW_CORNER)
 set corners [list $corner]
@@ -24,7 +25,8 @@ source [file join [file dirname [info script]] setup.tcl]
 # read hold as sign-off does against a limit of 0, and their routes left
 # corner-spacing markers there for five rounds.
 foreach {name default} {DRAW_HOLD 2 DRAW_HOLD_STEP 10 DRAW_SETUP 3 DRAW_SETUP_COST 25
-  DRAW_HOP 15 DRAW_SLEW 320 DRAW_MOVE_UM 25 DRAW_MOVE_SLEW 200} {
+  DRAW_HOP 15 DRAW_SLEW 320 DRAW_MOVE_UM 25 DRAW_MOVE_SLEW 200
+  DRAW_CLOCK_SLEW 56 DRAW_CLOCK_UM 25 DRAW_CLOCK_BRANCH_SLEW 45} {
   set [string tolower $name] [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
 set hold_cell BUFx2_ASAP7_75t_R
@@ -105,6 +107,204 @@ proc swap {cell twin} {
 }
 
 set slack_file $build_dir/reports/${draw_stage}_draw_${mode}_setup.txt
+source [file join [file dirname [info script]] eco_half.tcl]
+
+# the output pin that drives a net, or {}
+proc net_driver {net} {
+  return [get_pins -quiet -of_objects $net -filter "direction==output"]
+}
+proc is_buffer_driver {pin} {
+  if {$pin eq {}} {
+    return 0
+  }
+  set cell [get_cells -of_objects $pin]
+  return [string match BUF* [get_property $cell ref_name]]
+}
+# the net at the top of a net's chain of buffers, as flow/eco_last.tcl finds it
+proc tree_root {net} {
+  while {1} {
+    set driver [net_driver $net]
+    if {![is_buffer_driver $driver]} {
+      return $net
+    }
+    set input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"]
+    set above [get_nets -quiet -of_objects $input]
+    if {$above eq ""} {
+      return $net
+    }
+    set net $above
+  }
+}
+# every net below a root through buffers, the root among them
+proc tree_nets {root} {
+  set nets [list $root]
+  set names [list [get_full_name $root]]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach load [get_pins -quiet -of_objects [lindex $nets $i] -filter "direction==input"] {
+      set cell [get_cells -of_objects $load]
+      if {![string match BUF* [get_property $cell ref_name]]} {
+        continue
+      }
+      set below [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+      if {$below ne "" && [get_full_name $below] ni $names} {
+        lappend nets $below
+        lappend names [get_full_name $below]
+      }
+    }
+  }
+  return $nets
+}
+# another branch of the same tree for a load over the slew limit: the one
+# with the nearest load within DRAW_MOVE_UM and no load over DRAW_MOVE_SLEW
+proc nearer_branch {pin {move_um {}} {move_slew {}}} {
+  global draw_move_um draw_move_slew block
+  if {$move_um eq {}} {
+    set move_um $draw_move_um
+  }
+  if {$move_slew eq {}} {
+    set move_slew $draw_move_slew
+  }
+  set net [get_nets -of_objects $pin]
+  set nets [tree_nets [tree_root $net]]
+  if {[llength $nets] < 2} {
+    return {}
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+  set best {}
+  set best_distance {}
+  foreach other $nets {
+    if {[get_full_name $other] eq [get_full_name $net] || [net_driver $other] eq {}} {
+      continue
+    }
+    set nearest {}
+    set worst 0
+    foreach load [get_pins -quiet -of_objects $other -filter "direction==input"] {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] ok lx ly
+      set distance [expr {double(abs($lx - $x) + abs($ly - $y)) / $dbu}]
+      if {$nearest eq {} || $distance < $nearest} {
+        set nearest $distance
+      }
+      set slew [get_property $load slew_max]
+      if {[string is double -strict $slew] && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$nearest ne {} && $nearest <= $move_um && $worst <= $move_slew
+        && ($best_distance eq {} || $nearest < $best_distance)} {
+      set best [list [sta::sta_to_db_net $other] $nearest $worst]
+      set best_distance $nearest
+    }
+  }
+  return $best
+}
+
+# slew at data inputs, in each session: at the fast corner some cells of the
+# kit switch slower than at the slow one
+proc draw_slew_fixes {} {
+  global build_dir draw_stage mode corner draw_slew swapped half_cell
+  set slew_report $build_dir/reports/${draw_stage}_draw_slew_${mode}_$corner.rpt
+  set_max_transition $draw_slew [current_design]
+  sta::redirect_file_begin $slew_report
+  report_check_types -max_slew -violators
+  sta::redirect_file_end
+  set stream [open $slew_report]
+  foreach line [split [read $stream] \n] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+[-0-9.e]+ \(VIOLATED\)} $line -> name limit slew]} {
+      utl::error FLW 293 "unparsed line of $slew_report: $line"
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      utl::error FLW 294 "slew violator $name not found"
+    }
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] eq "CLOCK"} {
+      unfixed [format "slew %.1f ps at %s, on a clock net" $slew $name]
+      continue
+    }
+    set driven 0
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driven 1
+      }
+    }
+    if {!$driven} {
+      unfixed [format "slew %.1f ps at %s, driven from a port" $slew $name]
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew <= $draw_slew} {
+      continue
+    }
+    set driver_cell [get_cells -of_objects [net_driver $net]]
+    set twin [faster_twin $driver_cell]
+    if {$twin ne {}} {
+      set own [lindex [get_lib_cells -of_objects $driver_cell] 0]
+      replace_cell $driver_cell $twin
+      set now [get_property $pin slew_max]
+      if {$now <= $draw_slew} {
+        set db_name [[sta::sta_to_db_inst $driver_cell] getName]
+        dict set swapped $db_name [get_name $twin]
+        draw [format "slew %.1f ps at %s: its driver %s to SLVT, %.1f ps after" $slew $name $db_name $now] \
+          "swap $db_name [get_name $twin]"
+        continue
+      }
+      replace_cell $driver_cell $own
+    }
+    set branch [nearer_branch $pin]
+    if {$branch ne {}} {
+      lassign $branch other distance worst
+      draw [format "slew %.1f ps at %s (%s): branch %s of the same tree has a load %.1f um away, %.1f ps of slew at worst" \
+        $slew $name [$db_net getName] [$other getName] $distance $worst] "move $name [$other getName]"
+    } else {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+      lassign [[sta::sta_to_db_pin [net_driver $net]] getAvgXY] ok dx dy
+      if {[half_way_off_macros $x $y $dx $dy] eq {}} {
+        unfixed [format "slew %.1f ps at %s, no room for a buffer off the macros" $slew $name]
+      } else {
+        draw [format "slew %.1f ps at %s (%s)" $slew $name [$db_net getName]] "buffer $name $half_cell half"
+      }
+    }
+  }
+  close $stream
+}
+
+# Clock pin slew. Sign-off holds it to 60 ps at the typical corner, and the
+# repair rounds shorten clock wires before their routes only, so a spare
+# flop at the end of a leaf that its route made longer is moved to a nearer
+# leaf of the same tree here. A spare flop drives nothing, so its clock
+# arrival may change; the clock pins of other registers are reported.
+proc draw_clock_slew_fixes {} {
+  global draw_clock_slew draw_clock_um draw_clock_branch_slew
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $draw_clock_slew} {
+      continue
+    }
+    set name [get_full_name $pin]
+    if {![string match spare_* $name]} {
+      unfixed [format "clock pin slew %.1f ps at %s, not a spare flop" $slew $name]
+      continue
+    }
+    set branch [nearer_branch $pin $draw_clock_um $draw_clock_branch_slew]
+    if {$branch eq {}} {
+      unfixed [format "clock pin slew %.1f ps at %s, no leaf within %.0f um" $slew $name $draw_clock_um]
+      continue
+    }
+    lassign $branch other distance worst
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    draw [format "clock pin slew %.1f ps at %s (%s): leaf %s has a load %.1f um away, %.1f ps of slew at worst" \
+      $slew $name [$net getName] [$other getName] $distance $worst] "move $name [$other getName]"
+  }
+}
+
 if {$corner eq "fast"} {
   # setup slack from the slow session
   if {![file exists $slack_file]} {
@@ -144,6 +344,8 @@ if {$corner eq "fast"} {
     close $stream
   }
 
+  draw_slew_fixes
+
   # hold
   foreach pin [sta::endpoints] {
     set hold [worst_slack $pin min]
@@ -164,6 +366,11 @@ if {$corner eq "fast"} {
       }
     }
   }
+  set stream [open $build_dir/reports/${draw_stage}_draw_${mode}_fast_swaps.txt w]
+  dict for {name twin} $swapped {
+    puts $stream [list $name $twin]
+  }
+  close $stream
   close $out
   utl::info FLW 295 "$mode mode, fast corner: $drawn fixes drawn, $unfixed misses without a fix"
   exit
@@ -182,7 +389,6 @@ file rename -force $slack_file.new $slack_file
 
 # setup: the longest wire of each failing endpoint's worst path where a
 # buffer can stand off the macros
-source [file join [file dirname [info script]] eco_half.tcl]
 set hops {}
 foreach pin [sta::endpoints] {
   set setup [worst_slack $pin max]
@@ -264,162 +470,9 @@ dict for {hop comment} $hops {
   draw $comment "buffer $hop $half_cell half"
 }
 
-# the output pin that drives a net, or {}
-proc net_driver {net} {
-  return [get_pins -quiet -of_objects $net -filter "direction==output"]
-}
-proc is_buffer_driver {pin} {
-  if {$pin eq {}} {
-    return 0
-  }
-  set cell [get_cells -of_objects $pin]
-  return [string match BUF* [get_property $cell ref_name]]
-}
-# the net at the top of a net's chain of buffers, as flow/eco_last.tcl finds it
-proc tree_root {net} {
-  while {1} {
-    set driver [net_driver $net]
-    if {![is_buffer_driver $driver]} {
-      return $net
-    }
-    set input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"]
-    set above [get_nets -quiet -of_objects $input]
-    if {$above eq ""} {
-      return $net
-    }
-    set net $above
-  }
-}
-# every net below a root through buffers, the root among them
-proc tree_nets {root} {
-  set nets [list $root]
-  set names [list [get_full_name $root]]
-  for {set i 0} {$i < [llength $nets]} {incr i} {
-    foreach load [get_pins -quiet -of_objects [lindex $nets $i] -filter "direction==input"] {
-      set cell [get_cells -of_objects $load]
-      if {![string match BUF* [get_property $cell ref_name]]} {
-        continue
-      }
-      set below [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
-      if {$below ne "" && [get_full_name $below] ni $names} {
-        lappend nets $below
-        lappend names [get_full_name $below]
-      }
-    }
-  }
-  return $nets
-}
-# another branch of the same tree for a load over the slew limit: the one
-# with the nearest load within DRAW_MOVE_UM and no load over DRAW_MOVE_SLEW
-proc nearer_branch {pin} {
-  global draw_move_um draw_move_slew block
-  set net [get_nets -of_objects $pin]
-  set nets [tree_nets [tree_root $net]]
-  if {[llength $nets] < 2} {
-    return {}
-  }
-  set dbu [$block getDbUnitsPerMicron]
-  lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
-  set best {}
-  set best_distance {}
-  foreach other $nets {
-    if {[get_full_name $other] eq [get_full_name $net] || [net_driver $other] eq {}} {
-      continue
-    }
-    set nearest {}
-    set worst 0
-    foreach load [get_pins -quiet -of_objects $other -filter "direction==input"] {
-      lassign [[sta::sta_to_db_pin $load] getAvgXY] ok lx ly
-      set distance [expr {double(abs($lx - $x) + abs($ly - $y)) / $dbu}]
-      if {$nearest eq {} || $distance < $nearest} {
-        set nearest $distance
-      }
-      set slew [get_property $load slew_max]
-      if {[string is double -strict $slew] && $slew > $worst} {
-        set worst $slew
-      }
-    }
-    if {$nearest ne {} && $nearest <= $draw_move_um && $worst <= $draw_move_slew
-        && ($best_distance eq {} || $nearest < $best_distance)} {
-      set best [list [sta::sta_to_db_net $other] $nearest $worst]
-      set best_distance $nearest
-    }
-  }
-  return $best
-}
+draw_slew_fixes
+draw_clock_slew_fixes
 
-# slew at data inputs
-set slew_report $build_dir/reports/${draw_stage}_draw_slew_$mode.rpt
-set_max_transition $draw_slew [current_design]
-sta::redirect_file_begin $slew_report
-report_check_types -max_slew -violators
-sta::redirect_file_end
-set stream [open $slew_report]
-foreach line [split [read $stream] \n] {
-  if {![string match *VIOLATED* $line]} {
-    continue
-  }
-  if {![regexp {^(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+[-0-9.e]+ \(VIOLATED\)} $line -> name limit slew]} {
-    utl::error FLW 293 "unparsed line of $slew_report: $line"
-  }
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    utl::error FLW 294 "slew violator $name not found"
-  }
-  if {[get_property $pin direction] ne "input"} {
-    continue
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  set db_net [sta::sta_to_db_net $net]
-  if {[$db_net getSigType] eq "CLOCK"} {
-    unfixed [format "slew %.1f ps at %s, on a clock net" $slew $name]
-    continue
-  }
-  set driven 0
-  foreach iterm [$db_net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      set driven 1
-    }
-  }
-  if {!$driven} {
-    unfixed [format "slew %.1f ps at %s, driven from a port" $slew $name]
-    continue
-  }
-  set slew [get_property $pin slew_max]
-  if {$slew <= $draw_slew} {
-    continue
-  }
-  set driver_cell [get_cells -of_objects [net_driver $net]]
-  set twin [faster_twin $driver_cell]
-  if {$twin ne {}} {
-    set own [lindex [get_lib_cells -of_objects $driver_cell] 0]
-    replace_cell $driver_cell $twin
-    set now [get_property $pin slew_max]
-    if {$now <= $draw_slew} {
-      set db_name [[sta::sta_to_db_inst $driver_cell] getName]
-      dict set swapped $db_name [get_name $twin]
-      draw [format "slew %.1f ps at %s: its driver %s to SLVT, %.1f ps after" $slew $name $db_name $now] \
-        "swap $db_name [get_name $twin]"
-      continue
-    }
-    replace_cell $driver_cell $own
-  }
-  set branch [nearer_branch $pin]
-  if {$branch ne {}} {
-    lassign $branch other distance worst
-    draw [format "slew %.1f ps at %s (%s): branch %s of the same tree has a load %.1f um away, %.1f ps of slew at worst" \
-      $slew $name [$db_net getName] [$other getName] $distance $worst] "move $name [$other getName]"
-  } else {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
-    lassign [[sta::sta_to_db_pin [net_driver $net]] getAvgXY] ok dx dy
-    if {[half_way_off_macros $x $y $dx $dy] eq {}} {
-      unfixed [format "slew %.1f ps at %s, no room for a buffer off the macros" $slew $name]
-    } else {
-      draw [format "slew %.1f ps at %s (%s)" $slew $name [$db_net getName]] "buffer $name $half_cell half"
-    }
-  }
-}
-close $stream
 set stream [open $swaps_file w]
 dict for {name twin} $swapped {
   puts $stream [list $name $twin]
