@@ -51,10 +51,11 @@ port                    dir    width  clock     function
 ======================  =====  =====  ========  ==================================================
 
 A transfer on a valid/ready port takes place on a rising edge of ``clk`` at
-which both signals are 1. Valid may be raised without waiting for ready, and
-the data must be held until the transfer. The unit never accepts a transfer
-while the logic behind the port is in reset. ``cost_valid`` has no ready, so
-the receiver must take every beat.
+which both signals are 1. Valid may be raised before or after ready, because
+ready never waits for valid. The data must be held until the transfer. The
+unit never accepts a transfer while the logic behind the port is in reset.
+``cost_valid`` has no ready, so the receiver must take every beat on each
+rising edge of ``clk`` at which ``cost_valid`` is 1.
 
 Streams
 -------
@@ -173,11 +174,12 @@ range) sets ``IRQ_STATUS.START_ERROR`` and changes nothing else, so the
 A level ends when its last cost beat has left and every beat of its input
 streams has been taken, placeholders and beats that complete no window
 included. ``IRQ_STATUS.DONE`` is then set and ``BUSY`` falls on the
-``axil_clk`` edge that follows the last cost beat, or, where an input beat is
-the last event of the level, on the first or second ``axil_clk`` edge after
-that beat. Input beats of the next level are never taken before its start. ``irq`` is 1 while any bit of ``IRQ_STATUS`` is 1 together
-with the same bit of ``IRQ_ENABLE``. It follows a change of either register
-by one ``axil_clk`` cycle.
+``axil_clk`` edge that follows the last cost beat, or, where the last input
+beat is taken on the edge before the last cost beat or later, on the first or
+second ``axil_clk`` edge after that beat. Input beats of the next level are
+never taken before its start. ``irq`` is 1 while any bit of ``IRQ_STATUS`` is
+1 together with the same bit of ``IRQ_ENABLE``. It follows a change of either
+register by one ``axil_clk`` cycle.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -186,12 +188,16 @@ Requests that meet
   from before the write.
 * A write of 1 to an ``IRQ_STATUS`` bit on the edge at which the hardware sets
   it: the bit stays 1.
+* A start write on the edge at which ``DONE`` is set: refused, and
+  ``START_ERROR`` is set.
 * Write address and write data may arrive in either order or together. The
-  write takes effect on the edge at which the second of them is accepted, and
-  ``bvalid`` rises one cycle later. A new write address and data are not
-  accepted while a response waits for ``bready``.
+  write takes effect on the edge at which the second of them is accepted.
+  ``bvalid`` is 1 from that edge, so the response can be taken on the next
+  edge. A new write address and data are not accepted while a response waits
+  for ``bready``.
 * A read address is not accepted while read data waits for ``rready``.
-  ``rvalid`` rises one cycle after the address is accepted.
+  ``rvalid`` and the read data are valid from the edge that accepts the
+  address.
 
 Resets
 ------
@@ -213,14 +219,20 @@ event                         outcome
 ============================  =============================================================
 ``rst_n`` low alone           the level in progress is abandoned, every beat held inside is
                               lost and no further cost beat leaves. The register file keeps
-                              its contents. ``STATUS.BUSY`` reads 0 and ``STATUS.CORE_RESET``
-                              reads 1 until the core is out of reset, ``IRQ_STATUS.DONE``
-                              is not set. The streams restart from the beginning of a level
-                              with the next start.
+                              its contents. A read accepted on an ``axil_clk`` edge shows
+                              ``STATUS.CORE_RESET`` 1 and ``BUSY`` 0, and a start there is
+                              refused, when ``rst_n`` was 0 at either of the two ``clk``
+                              edges before it. A start taken on the edge at which the pin is
+                              first seen at 0 is accepted and its level abandoned.
+                              ``IRQ_STATUS.DONE`` is not set, but a level whose last cost
+                              beat is taken on that first edge may or may not set it. The
+                              streams restart from the beginning of a level with the next
+                              start.
 ``axil_rst_n`` low alone      every register returns to its reset value, an access in
                               progress is dropped without a response. A level in progress
                               continues with its captured settings and sets ``DONE`` when
-                              it ends, unless it ends while ``axil_rst_n`` is still low.
+                              it ends, unless ``DONE`` falls due while the pin is 0 or on
+                              the edge at which it is first seen at 1.
                               ``STATUS.BUSY`` reads 1 while that level runs.
 both                          both of the above.
 ============================  =============================================================

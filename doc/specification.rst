@@ -138,7 +138,8 @@ are rings.
 buffer                        a beat or sample may enter when
 ============================  ===============================================================
 tile cache (18 rows)          fill row ``F`` when the newest sample to have read the cache is
-                              in global row ``F - 9`` or later
+                              in global row ``F - 9`` or later (rows 0 to 9 before the first
+                              sample)
 coarse flow rows (3 rows)     coarse row ``R`` when it is no more than two rows below the
                               lowest coarse row read by the next sample to be upsampled
 line buffer (8 rows)          a sample of global row ``G`` when the lanes are on global row

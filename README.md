@@ -88,7 +88,7 @@ commit.
 - Seven mutants survive, with the bars met; three are proved equivalent and two are killed only by the long level run by hand. The lost resets of `coordinate_valid` and `first_half` are neither killed nor proved.
 - Whether the detailed route and the repair rounds repeat exactly is not shown; synthesis, placement and the tree stage do.
 - `repair_timing` stops on a net routed to one pin (RSZ-0074) and the stage retries; `repair_design` is not run on the routed database for the same reason.
-- `DONE` can come one `axil_clk` cycle later when a level ends on an input beat, which the interface allows. Strips of four columns or fewer run slower than one pixel every 28 cycles.
+- `DONE` can come one `axil_clk` cycle later when the last input beat is taken on the edge before the last cost beat or later, which the interface allows. Strips of four columns or fewer run slower than one pixel every 28 cycles.
 - The `rst_n` paths to the ready registers meet their 470 ps budget only by tens of picoseconds at placement.
 - The B stepping's port-level bench repeats about 150 lines of the other two benches, and the global-route stage writes its trim round out twice.
 
