@@ -51,7 +51,8 @@
       "+test=core_reset",
       "+test=axil_reset",
       "+test=registers",
-      "+test=small"
+      "+test=small",
+      "+test=ahead"
     ]
   },
   "spec": "doc/specification.rst",
