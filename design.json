@@ -52,7 +52,8 @@
       "+test=axil_reset",
       "+test=registers",
       "+test=small",
-      "+test=ahead"
+      "+test=ahead",
+      "+test=done_edge"
     ]
   },
   "spec": "doc/specification.rst",
