@@ -41,7 +41,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=starve_first",
+      "+test=starve_first,ahead",
       "+test=starve_fill",
       "+test=starve_flow",
       "+test=clamp",
@@ -49,11 +49,9 @@
       "+test=strip_change",
       "+test=coarsest",
       "+test=core_reset",
-      "+test=axil_reset",
+      "+test=axil_reset,done_edge",
       "+test=registers",
-      "+test=small",
-      "+test=ahead",
-      "+test=done_edge"
+      "+test=small"
     ]
   },
   "spec": "doc/specification.rst",
