@@ -7,7 +7,8 @@
 # (flow/marker_check.tcl) and routes the nets that
 # flow/marker_reroute_list.py names again (flow/eco_reroute.tcl), with a
 # routing blockage over every marker on M3 and above found so far
-# (flow/marker_blockages.tcl), so that the new route goes elsewhere. Where
+# (flow/marker_blockages.tcl), and on M3 over an M2 marker found in two
+# rounds running, so that the new route goes elsewhere. Where
 # that route stops on a violation against a blockage, the round routes the
 # same nets without blockages, and where that leaves violations against a
 # held net (FLW-0175), once more with that net too. Markers left after the
@@ -53,6 +54,15 @@ for round in $(seq 1 "$rounds"); do
   flow/marker_reroute_list.py "$reports/${stage}_markers_$round.txt" "$reports/${stage}_nets.txt" \
     "$reports/${stage}_reroute_$round.txt" || exit 1
   tail -n +2 "$reports/${stage}_markers_$round.txt" | grep -v ' on M[12] at ' >> "$blockages"
+  # an M2 marker that the last round left too gets a blockage on M3 over it,
+  # since routing both nets again among the same wires draws it again
+  if [ "$round" -gt 1 ]; then
+    tail -n +2 "$reports/${stage}_markers_$round.txt" | grep ' on M2 at ' | cut -d: -f1 | while read -r spot; do
+      if grep -qF "$spot:" "$reports/${stage}_markers_$((round - 1)).txt"; then
+        echo "${spot/ on M2 at / on M3 at }: M3 over a repeated M2 marker"
+      fi
+    done >> "$blockages"
+  fi
   BLOCKAGE_MODE=add BLOCKAGE_FROM=$stage BLOCKAGE_TO=${stage}_blocked BLOCKAGE_BLOAT=0.01 \
     BLOCKAGE_MARKERS=$blockages $OPENROAD flow/marker_blockages.tcl > "$logs/${stage}_block_$round.log" 2>&1 \
     || { tail -5 "$logs/${stage}_block_$round.log"; exit 1; }
