@@ -404,24 +404,27 @@ SIGNOFF_OUT ?= build/signoff/kafue_corr
 # compares each later run with
 SIGNOFF_FLAGS ?=
 
-# The base is signed off first, then the B stepping is built on it and
-# signed off, so that the base's verdict does not wait for the respin. Each
-# sign-off line notes its status in a file and goes on, and the last line
-# fails the target if either failed. The own checks are called directly:
-# a recipe line that names the make command runs even under make -n, so
-# only the line that builds the respin names it.
+# The base is signed off while the B stepping is built on it, then the B
+# stepping is signed off, so that the base's verdict does not wait for the
+# respin. Each sign-off part notes its status in a file and goes on, and the
+# last line fails the target if either failed. The base's part runs in the
+# background with its output in logs/signoff_base.log, which the third line
+# waits for and prints. The own checks are called directly: a recipe line
+# that names the make command runs even under make -n, so only the line that
+# builds the respin names it.
 SIGNOFF_STATUS = $(BUILD)/signoff_status
 signoff: views $(BUILD)/reports/6_final_timing.txt
 	rm -f $(SIGNOFF_STATUS).base $(SIGNOFF_STATUS).b
-	status=0; \
+	{ status=0; \
 	signoff run signoff/kafue_corr.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	scripts/check_figures.py $(SIGNOFF_OUT) || status=1; \
 	CHECK_STAGE=6_final scripts/check_targets.sh || status=1; \
 	{ $(CLOCK_CHECKS); } || status=1; \
 	scripts/scan_shift.sh $(BUILD)/6_final.odb || status=1; \
 	scripts/xcheck.sh || status=1; \
-	echo $$status > $(SIGNOFF_STATUS).base
+	echo $$status > $(SIGNOFF_STATUS).base; } > $(BUILD)/logs/signoff_base.log 2>&1 &
 	$(MAKE) --no-print-directory respin
+	while ! test -f $(SIGNOFF_STATUS).base; do sleep 20; done; cat $(BUILD)/logs/signoff_base.log
 	status=0; \
 	$(RESPIN_SIGNOFF) \
 	$(RESPIN_CHECKS) \
