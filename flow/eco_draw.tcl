@@ -279,8 +279,9 @@ proc draw_slew_fixes {} {
 # Clock pin slew. Sign-off holds it to 60 ps at the typical corner, and the
 # repair rounds shorten clock wires before their routes only, so a spare
 # flop at the end of a leaf that its route made longer is moved to a nearer
-# leaf of the same tree here. A spare flop drives nothing, so its clock
-# arrival may change; the clock pins of other registers are reported.
+# net of the same tree here, a tap's net too. A spare flop drives nothing,
+# so its clock arrival may change; the clock pins of other registers are
+# reported.
 proc draw_clock_slew_fixes {} {
   global draw_clock_slew draw_clock_um draw_clock_branch_slew
   foreach pin [all_registers -clock_pins] {
