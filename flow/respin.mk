@@ -121,9 +121,11 @@ b-checks: respin $(BASE_GDS)
 # base as the start of the frozen check. make signoff runs
 # $(RESPIN_SIGNOFF) $(RESPIN_CHECKS) in its own recipe, after the base's
 # sign-off and the respin's build.
+# It runs alone, so it may take more jobs than the base's (SIGNOFF_B_CORES).
+SIGNOFF_B_CORES ?= $(SIGNOFF_CORES)
 RESPIN_SIGNOFF = \
 	BUILD_B=$(BUILD_B) signoff run signoff/kafue_corr_b.toml -D build=$(BUILD_B) -D base=$(RESPIN_BASE) \
-	  -j $(SIGNOFF_CORES) --out $(SIGNOFF_B_OUT) $(SIGNOFF_FLAGS) || status=1;
+	  -j $(SIGNOFF_B_CORES) --out $(SIGNOFF_B_OUT) $(SIGNOFF_FLAGS) || status=1;
 
 signoff-b: respin $(BASE_GDS)
 	status=0; \
