@@ -575,11 +575,12 @@ sign-off).
        ``5_eco2``, ``5_eco3``), the final database and reports, GDS, and the
        hand-off views.
    * - ``make signoff``
-     - Every stage from a clean checkout, ``signoff run`` in full on the
-       base, then the project's own scripts. The B stepping is then built on
-       the base's database and signed off with its own checks. It fails if
-       either stepping fails. ``SIGNOFF_FLAGS=--record`` renews
-       ``runs/signoff.csv``.
+     - Every stage from a clean checkout, then ``signoff run`` in full on
+       the base with the project's own scripts, in the background while the
+       B stepping is built on the base's database. The B stepping is then
+       signed off with its own checks. It fails if either stepping fails.
+       ``SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv``, and
+       ``SIGNOFF_B_CORES`` sets the B stepping's sign-off jobs.
    * - ``make check-floorplan``, ``make check-flow``, ``make check-targets``,
        ``make xcheck``, ``make scan-shift``, ``make clock-report``,
        ``make check-figures``
@@ -600,7 +601,7 @@ sign-off).
        ``scripts/layer_xor.py``, ``flow/marker_check.tcl``,
        ``scripts/spare_map.py``) and
        ``signoff run signoff/kafue_corr_b.toml``. ``make signoff`` runs all
-       three after the base's sign-off.
+       three, the build beside the base's sign-off.
 
 Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -105,7 +105,7 @@ Icarus Verilog, KLayout and Python 3 with NumPy.
 | --- | --- |
 | `make ci` | the test command, from the bench and mutants to the early sign-off run on the placed database |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds`, `make views` | the flow stages, each saving its outputs under `build/kafue_corr/` |
-| `make signoff` | every stage, `signoff run` in full on the base and the project's own scripts, then the B stepping built and signed off |
+| `make signoff` | every stage, `signoff run` in full on the base with the project's own scripts while the B stepping is built, then the B stepping signed off |
 | `make respin`, `make b-checks`, `make signoff-b` | the B stepping alone, into `build/kafue_corr_b` |
 | `make check-floorplan`, `make check-flow`, `make check-targets`, `make xcheck`, `make scan-shift`, `make clock-report`, `make check-figures` | the project's own checks |
 | `make adopt-hashes` | takes over a build folder kept from an earlier checkout |
