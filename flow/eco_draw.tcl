@@ -284,6 +284,7 @@ proc draw_slew_fixes {} {
 # reported.
 proc draw_clock_slew_fixes {} {
   global draw_clock_slew draw_clock_um draw_clock_branch_slew
+  set loads_left {}
   foreach pin [all_registers -clock_pins] {
     set slew [get_property $pin slew_max]
     if {![string is double -strict $slew] || $slew <= $draw_clock_slew} {
@@ -292,6 +293,15 @@ proc draw_clock_slew_fixes {} {
     set name [get_full_name $pin]
     if {![string match spare_* $name]} {
       unfixed [format "clock pin slew %.1f ps at %s, not a spare flop" $slew $name]
+      continue
+    }
+    # a net left without loads gets no route guide, and the router stops
+    set net_name [get_full_name [get_nets -of_objects $pin]]
+    if {![dict exists $loads_left $net_name]} {
+      dict set loads_left $net_name [llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"]]
+    }
+    if {[dict get $loads_left $net_name] < 2} {
+      unfixed [format "clock pin slew %.1f ps at %s, the last load of its net" $slew $name]
       continue
     }
     set branch [nearer_branch $pin $draw_clock_um $draw_clock_branch_slew]
@@ -303,6 +313,7 @@ proc draw_clock_slew_fixes {} {
     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
     draw [format "clock pin slew %.1f ps at %s (%s): leaf %s has a load %.1f um away, %.1f ps of slew at worst" \
       $slew $name [$net getName] [$other getName] $distance $worst] "move $name [$other getName]"
+    dict incr loads_left $net_name -1
   }
 }
 
