@@ -13,13 +13,16 @@ source [file join [file dirname [info script]] respin_lib.tcl]
 # found nothing for such a name, and the marker, left with one net, was not
 # counted: on the B stepping built on the base signed off at 5f2f946 that hid
 # the marker between that leaf and u_warp/u_addr/_0325_, which sign-off
-# found. Such a name is also looked up with its slashes escaped, and a name
+# found. Such a name is also looked up with its slashes escaped, and with
+# its slashes and brackets escaped (clknet_1_1__leaf_g_lane[5].u_lane/sum_clk
+# on r12's last fixes), and a name
 # still not found, in the report or in the list of routed nets, stops the
 # check.
 proc find_net {name} {
   global block
   foreach candidate [list $name [string map {[ \\[ ] \\]} [string map {\\ {}} $name]] \
-      [string map {/ \\/} [string map {\\ {}} $name]]] {
+      [string map {/ \\/} [string map {\\ {}} $name]] \
+      [string map {/ \\/ [ \\[ ] \\]} [string map {\\ {}} $name]]] {
     set net [$block findNet $candidate]
     if {$net ne "NULL"} {
       return $net
