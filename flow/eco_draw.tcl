@@ -3,10 +3,10 @@
 # where the slow one has unate pairs (STA-1111), and a session with both
 # corners takes the slow library's arcs for both; on the 5_eco2 database of
 # 9f5329e the one-corner session read the slew that sign-off read and the
-# two-corner session 1.5 ps more. The slow session draws the setup, slew and
-# clock pin fixes and lists the setup slack of every endpoint under 100 ps
-# for the fast session, which draws the slew and hold fixes on the slow
-# sessions' swaps.
+# two-corner session 1.5 ps more. The slow session draws the setup and slew
+# fixes, lists clock pin slew over 56 ps, and lists the setup slack of every
+# endpoint under 100 ps for the fast session, which draws the slew and hold
+# fixes on the slow sessions' swaps.
 set mode $::env(DRAW_MODE)
 set corner $::env(DRAW_CORNER)
 set corners [list $corner]
@@ -25,8 +25,7 @@ source [file join [file dirname [info script]] setup.tcl]
 # read hold as sign-off does against a limit of 0, and their routes left
 # corner-spacing markers there for five rounds.
 foreach {name default} {DRAW_HOLD 2 DRAW_HOLD_STEP 10 DRAW_SETUP 3 DRAW_SETUP_COST 25
-  DRAW_HOP 15 DRAW_SLEW 320 DRAW_MOVE_UM 25 DRAW_MOVE_SLEW 200
-  DRAW_CLOCK_SLEW 56 DRAW_CLOCK_UM 25 DRAW_CLOCK_BRANCH_SLEW 45} {
+  DRAW_HOP 15 DRAW_SLEW 320 DRAW_MOVE_UM 25 DRAW_MOVE_SLEW 200 DRAW_CLOCK_SLEW 56} {
   set [string tolower $name] [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
 set hold_cell BUFx2_ASAP7_75t_R
@@ -276,44 +275,17 @@ proc draw_slew_fixes {} {
   close $stream
 }
 
-# Clock pin slew. Sign-off holds it to 60 ps at the typical corner, and the
-# repair rounds shorten clock wires before their routes only, so a spare
-# flop at the end of a leaf that its route made longer is moved to a nearer
-# net of the same tree here, a tap's net too. A spare flop drives nothing,
-# so its clock arrival may change; the clock pins of other registers are
-# reported.
+# Clock pin slew over 56 ps at SS is listed, not fixed. Sign-off holds it to
+# 60 ps at TT. A move to a nearer net of the tree shifts the register's clock
+# arrival: on r12 it moved spare_4_sdfhx1_1 onto its tap's net, and the
+# scan path from it to spare_12_sdfhx1_1 missed hold by 4.3 ps at FF.
 proc draw_clock_slew_fixes {} {
-  global draw_clock_slew draw_clock_um draw_clock_branch_slew
-  set loads_left {}
+  global draw_clock_slew
   foreach pin [all_registers -clock_pins] {
     set slew [get_property $pin slew_max]
-    if {![string is double -strict $slew] || $slew <= $draw_clock_slew} {
-      continue
+    if {[string is double -strict $slew] && $slew > $draw_clock_slew} {
+      unfixed [format "clock pin slew %.1f ps at %s" $slew [get_full_name $pin]]
     }
-    set name [get_full_name $pin]
-    if {![string match spare_* $name]} {
-      unfixed [format "clock pin slew %.1f ps at %s, not a spare flop" $slew $name]
-      continue
-    }
-    # a net left without loads gets no route guide, and the router stops
-    set net_name [get_full_name [get_nets -of_objects $pin]]
-    if {![dict exists $loads_left $net_name]} {
-      dict set loads_left $net_name [llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"]]
-    }
-    if {[dict get $loads_left $net_name] < 2} {
-      unfixed [format "clock pin slew %.1f ps at %s, the last load of its net" $slew $name]
-      continue
-    }
-    set branch [nearer_branch $pin $draw_clock_um $draw_clock_branch_slew]
-    if {$branch eq {}} {
-      unfixed [format "clock pin slew %.1f ps at %s, no leaf within %.0f um" $slew $name $draw_clock_um]
-      continue
-    }
-    lassign $branch other distance worst
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    draw [format "clock pin slew %.1f ps at %s (%s): leaf %s has a load %.1f um away, %.1f ps of slew at worst" \
-      $slew $name [$net getName] [$other getName] $distance $worst] "move $name [$other getName]"
-    dict incr loads_left $net_name -1
   }
 }
 
