@@ -71,6 +71,8 @@ record                     commit   stage      WNS (ps)  TNS (ps)  hold (ps)  ov
 27_candidate, r11 grt      db2b45b  groute     -111.0    -416      +10.8      \-        not run  \-            \-
 27_candidate, r11 drt      db2b45b  droute     -85.1     -222      \-         \-        0        \-            \-
 27_candidate, r11 s/o      db2b45b  sign-off   +6.3      \-        +7.3       \-        pass     70,120        9,065
+28_rtl_fixes, r12 grt      056559f  groute     -93.5     -701      -30.5      \-        not run  \-            \-
+28_rtl_fixes, r12 s/o      056559f  sign-off   +14.4     \-        +11.5      \-        pass     70,329        9,079
 =========================  =======  =========  ========  ========  =========  ========  =======  ============  ==========
 
 Rows 27 are build r11, one ``make signoff`` at db2b45b from an empty

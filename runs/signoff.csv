@@ -1,18 +1,18 @@
 name,figure,value
 kafue_corr,bench_cycles_per_vector,28
 kafue_corr,bench_latency_cycles,26
-kafue_corr,cell_area_um2,9297.23
+kafue_corr,cell_area_um2,9078.53
 kafue_corr,core_area_um2,46764.2
 kafue_corr,die_area_um2,48792.8
 kafue_corr,excepted_endpoints,0
-kafue_corr,exceptions,2
-kafue_corr,hold_slack_ns,0.009118
+kafue_corr,exceptions,1
+kafue_corr,hold_slack_ns,0.011539
 kafue_corr,period_ns,0.943
-kafue_corr,power_mw,146.013
-kafue_corr,setup_slack_ns,0.000217
-kafue_corr,synth_cells,61190
-kafue_corr,timed_endpoints,28168
-kafue_corr,wire_length_um,644780
+kafue_corr,power_mw,144.369
+kafue_corr,setup_slack_ns,0.014404
+kafue_corr,synth_cells,60892
+kafue_corr,timed_endpoints,34330
+kafue_corr,wire_length_um,637008
 kafue_corr_b,bench_cycles_per_vector,28
 kafue_corr_b,bench_latency_cycles,26
 kafue_corr_b,cell_area_um2,9297.04

@@ -15,7 +15,8 @@ partition in ASAP7 with 18 SRAM macros, clocked at 943 ps.
 
 | release | commit | state |
 | --- | --- | --- |
-| 1.0 | d896327 | released: one `make signoff` from an empty build folder gave **SIGNOFF PASS** for the base (29 checks) and the B stepping (30 checks) |
+| 1.0 | d896327 | released: one `make signoff` from an empty build folder gave **SIGNOFF PASS** for the base (29 checks) and the B stepping (30 checks); its RTL has two faults and `scan_en` was untimed, mended on main (record RTL fixes and scan-enable timing) |
+| fixes of 1.0 | none yet | not released: build r12, one `make signoff` of the mended RTL with the release 1.1 flow at 056559f, gave **SIGNOFF FAIL** on `clocks` alone (27 checks passed: setup +14.4 ps, hold +11.5 ps, slew, DRC, LVS, routing, IR), one clock pin at 96.4 ps at TT, now a pending row for the base; its B stepping was stopped before its sign-off |
 | 1.1 | none yet | not released: build r11, one `make signoff` at db2b45b from an empty build folder, gave **SIGNOFF FAIL** for the base (26 checks passed; `clocks`, `electrical`, `record` failed); its B stepping left one marker after eight rounds and was stopped before sign-off |
 
 Release 1.1 rebuilds the base's clock network (specification, Clock trees):
@@ -30,6 +31,13 @@ routing blockages), and those of 1.1 from build r11, one `make signoff` at
 db2b45b from an empty build folder (record Release 1.1 candidate).
 Sign-off's figures are its own; the clock rows come from
 `scripts/clock_report.tcl` on the final SPEF at SS, late-derated.
+
+Build r12 laid out the mended RTL of 1.0 with the same flow, whose last
+fixes now draw slew at FF too (record RTL fixes and scan-enable timing).
+Its base's sign-off at 056559f: setup +14.4 ps at SS, hold +11.5 ps at FF,
+no data pin over 320 ps at any corner, 144.4 mW, 70,329 cells, 637,010 um
+of wire, `scan_en` timed in the shift mode with every slack check passed,
+and one clock pin over 60 ps (`bank_word[1][77]`, 96.4 ps at TT).
 
 | target | required | 1.0 | 1.1 (r11) |
 | --- | --- | --- | --- |
@@ -75,11 +83,20 @@ registers by their macros, the figures file (`runs/signoff.csv`) renewed
 from a passing run, and one `make signoff` of both steppings from one
 commit.
 
+Closed for the fixes of 1.0: the first map runs ahead into the delay line
+while the lanes wait for the warp, `STATUS.BUSY` reads 1 on the edge that
+sets DONE after a register reset and a start there is refused, and
+`scan_en` is timed as data in the shift mode. The bench has a test for each
+RTL fault that fails on 1.0's RTL, and the whole bench passes at 28 cycles
+a pixel and 26 cycles of latency. Open: the clock pin slew of build r12's
+`bank_word[1][77]` (pending list), SIGNOFF PASS of the base, and the B
+stepping on r12, which was stopped in its marker rounds before sign-off.
+`runs/signoff.csv` holds r12's base figures and 1.0's B-stepping figures.
+
 ## Known weaknesses
 
-- The marker rounds give an M2 marker no blockage; on r11's B stepping one M2 marker against a held clock leaf came back in four rounds.
-- The last fixes draw slew at the slow corner only; on r11, 22 pins in `u_fm_in` are over 320 ps at FF and under it at SS and TT.
-- The far step reads clock pin slew at SS on the second round's wires; sign-off reads 71.0 ps at TT at two spare flops that it did not move.
+- An M2 marker found in two rounds running gets a blockage on M3 over it; whether that clears the one that r11's B stepping kept for four rounds is not yet seen.
+- The far step reads clock pin slew on the second round's wires before its route, and its leaf split puts a new leaf buffer at the mean of its far sinks however far apart they lie (r12: 96.4 ps at TT at `bank_word[1][77]`, 127 um from its buffer). The last fixes list clock pin slew and fix none.
 - Setup closes with +6.3 ps at SS on r11. The worst paths are the fill path from the west column to tile-cache macros 6 and 7, which already carry a 30 ps offset.
 - Hold repair works to 15 ps at the tree stage and in the repair rounds; the tree stage alone inserts about 2,200, so the count stays near 4,900.
 - The trees are balanced before routing on estimates that take each clock wire as a minimum-width track, which misjudge the top tree by 17 to 48 ps at the taps; only the repair rounds' trim on extracted wires brings the branches together.
@@ -90,6 +107,7 @@ commit.
 - `repair_timing` stops on a net routed to one pin (RSZ-0074) and the stage retries; `repair_design` is not run on the routed database for the same reason.
 - `DONE` can come one `axil_clk` cycle later when the last input beat is taken on the edge before the last cost beat or later, which the interface allows. Strips of four columns or fewer run slower than one pixel every 28 cycles.
 - The `rst_n` paths to the ready registers meet their 470 ps budget only by tens of picoseconds at placement.
+- The main bench runs under Verilator only; under Icarus every run stops at clk edge 63 on an unknown ready or `cost_valid`. The `ahead` test bounds the delay line's waiting pixels from below only.
 - The B stepping's port-level bench repeats about 150 lines of the other two benches, and the global-route stage writes its trim round out twice.
 
 Each is explained at length in Project notes, Known weaknesses, and in the records that it names.
