@@ -159,6 +159,19 @@ sinks lie 35 um from it and ``bank_word[1][77]`` 127 um away at (96.5,
 118.1). The split step does not yet group far sinks by place. The miss is a
 row of the pending list.
 
-The project's own checks on the base (figures, targets) passed. The B
+The project's own checks on the base passed but the clock report: figures,
+targets, scan shift through all 16 chains and the four-state check pass.
+The clock report, whose targets are release 1.1's, missed four rows:
+
+::
+
+  target sink early clk        -63.1  within 47.0  MISS  u_rotator/lane_data[111]$_DFF_P_/CLK
+  target gated branch clk      -62.8  within 12.0  MISS  u_rotator/u_data_gate/u_icg_tap10, 2 gates beyond
+  target clock pin slew clk    102.6  <=     60.0  MISS  u_warp/u_cache/bank_word[1][77]$_DFF_P_/CLK
+  summary clock buffers and inverters 1488, clock gates 76, hold buffers 5192
+  summary common over capture insertion, average 0.542 over 23 pairs, at least 0.50 PASS
+
+The fourth miss is the sink row of the correlation region, the same
+rotator pin. The rotator's tap-10 data gate was not examined. The B
 stepping was built on this base beside the sign-off and stopped in its
 marker rounds, so it has no sign-off result.

@@ -37,7 +37,10 @@ fixes now draw slew at FF too (record RTL fixes and scan-enable timing).
 Its base's sign-off at 056559f: setup +14.4 ps at SS, hold +11.5 ps at FF,
 no data pin over 320 ps at any corner, 144.4 mW, 70,329 cells, 637,010 um
 of wire, `scan_en` timed in the shift mode with every slack check passed,
-and one clock pin over 60 ps (`bank_word[1][77]`, 96.4 ps at TT).
+and one clock pin over 60 ps (`bank_word[1][77]`, 96.4 ps at TT). Its
+clock report misses release 1.1's rows for that pin, for the rotator's
+tap-10 data gate (-62.8 ps) and for one rotator sink (-63.1 ps), with
+1,488 clock cells and 5,192 hold buffers.
 
 | target | required | 1.0 | 1.1 (r11) |
 | --- | --- | --- | --- |
