@@ -173,5 +173,6 @@ The clock report, whose targets are release 1.1's, missed four rows:
 
 The fourth miss is the sink row of the correlation region, the same
 rotator pin. The rotator's tap-10 data gate was not examined. The B
-stepping was built on this base beside the sign-off and stopped in its
-marker rounds, so it has no sign-off result.
+stepping was built on this base beside the sign-off. Its marker rounds went
+10, 4, 4, 2, 1 and 0, so the respin left no marker, and the run was stopped
+in its final stage, so it has no sign-off result.

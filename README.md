@@ -16,7 +16,7 @@ partition in ASAP7 with 18 SRAM macros, clocked at 943 ps.
 | release | commit | state |
 | --- | --- | --- |
 | 1.0 | d896327 | released: one `make signoff` from an empty build folder gave **SIGNOFF PASS** for the base (29 checks) and the B stepping (30 checks); its RTL has two faults and `scan_en` was untimed, mended on main (record RTL fixes and scan-enable timing) |
-| fixes of 1.0 | none yet | not released: build r12, one `make signoff` of the mended RTL with the release 1.1 flow at 056559f, gave **SIGNOFF FAIL** on `clocks` alone (27 checks passed: setup +14.4 ps, hold +11.5 ps, slew, DRC, LVS, routing, IR), one clock pin at 96.4 ps at TT, now a pending row for the base; its B stepping was stopped before its sign-off |
+| fixes of 1.0 | none yet | not released: build r12, one `make signoff` of the mended RTL with the release 1.1 flow at 056559f, gave **SIGNOFF FAIL** on `clocks` alone (27 checks passed: setup +14.4 ps, hold +11.5 ps, slew, DRC, LVS, routing, IR), one clock pin at 96.4 ps at TT, now a pending row for the base; its B stepping's respin left no marker after six rounds and was stopped before its sign-off |
 | 1.1 | none yet | not released: build r11, one `make signoff` at db2b45b from an empty build folder, gave **SIGNOFF FAIL** for the base (26 checks passed; `clocks`, `electrical`, `record` failed); its B stepping left one marker after eight rounds and was stopped before sign-off |
 
 Release 1.1 rebuilds the base's clock network (specification, Clock trees):
@@ -93,7 +93,8 @@ sets DONE after a register reset and a start there is refused, and
 RTL fault that fails on 1.0's RTL, and the whole bench passes at 28 cycles
 a pixel and 26 cycles of latency. Open: the clock pin slew of build r12's
 `bank_word[1][77]` (pending list), SIGNOFF PASS of the base, and the B
-stepping on r12, which was stopped in its marker rounds before sign-off.
+stepping on r12, whose respin left no marker and which was stopped before
+sign-off.
 `runs/signoff.csv` holds r12's base figures and 1.0's B-stepping figures.
 
 ## Known weaknesses
