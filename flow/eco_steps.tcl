@@ -189,8 +189,17 @@ proc eco_reparent_leaves {slew_limit min_gain_um} {
 # leaves are the cells that match pattern; with registers_only, only
 # register clock pins count as sinks, for patterns that take in inner
 # levels of a tree too.
+#
+# The far sinks of one leaf are grouped by place, and each group gets its
+# own buffer in the middle of its box. A group's box spans at most
+# min_distance_um in width plus height, so every sink stands within half of
+# that from its buffer. One buffer at the mean of all far sinks stood 127 um
+# from one of them on build r12 (three sinks of the tile cache's bank clock,
+# two near (198, 32) and one at (96, 118)), and that pin got 96.4 ps of
+# clock slew at the typical corner, against 60.
 proc eco_split_leaves {slew_limit min_distance_um {pattern clkbuf_leaf_*} {registers_only 0}} {
   set block [ord::get_db_block]
+  set span [expr {round($min_distance_um * [$block getDbUnitsPerMicron])}]
   set added 0
   foreach cell [get_cells -quiet $pattern] {
     set output [get_pins -of_objects $cell -filter "direction==output"]
@@ -200,7 +209,8 @@ proc eco_split_leaves {slew_limit min_distance_um {pattern clkbuf_leaf_*} {regis
     }
     set leaf [sta::sta_to_db_inst $cell]
     lassign [eco_centre $leaf] x y
-    set far {}
+    # groups: {x_low y_low x_high y_high {iterm ...}}
+    set groups {}
     foreach sink [get_pins -quiet -of_objects $net -filter "direction==input"] {
       if {$registers_only && (![get_property $sink is_register_clock] ||
           [string match ICG* [get_property [get_lib_cells -of_objects [get_cells -of_objects $sink]] name]] ||
@@ -210,41 +220,57 @@ proc eco_split_leaves {slew_limit min_distance_um {pattern clkbuf_leaf_*} {regis
       set slew [get_property $sink slew_max]
       set iterm [sta::sta_to_db_pin $sink]
       lassign [eco_centre [$iterm getInst]] sx sy
-      if {[eco_number $slew] && $slew > $slew_limit &&
-          [eco_um [expr {abs($sx - $x) + abs($sy - $y)}]] > $min_distance_um} {
-        lappend far $iterm
+      if {!([eco_number $slew] && $slew > $slew_limit &&
+          [eco_um [expr {abs($sx - $x) + abs($sy - $y)}]] > $min_distance_um)} {
+        continue
+      }
+      set joined 0
+      for {set i 0} {$i < [llength $groups]} {incr i} {
+        lassign [lindex $groups $i] x0 y0 x1 y1 members
+        set x0 [expr {min($x0, $sx)}]
+        set y0 [expr {min($y0, $sy)}]
+        set x1 [expr {max($x1, $sx)}]
+        set y1 [expr {max($y1, $sy)}]
+        if {($x1 - $x0) + ($y1 - $y0) <= $span} {
+          lappend members $iterm
+          lset groups $i [list $x0 $y0 $x1 $y1 $members]
+          set joined 1
+          break
+        }
+      }
+      if {!$joined} {
+        lappend groups [list $sx $sy $sx $sy [list $iterm]]
       }
     }
-    if {[llength $far] == 0} {
-      continue
-    }
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $far {
-      lassign [eco_centre [$iterm getInst]] sx sy
-      incr sum_x $sx
-      incr sum_y $sy
-    }
-    # from the database's name, as for the repeaters above
-    set name [$leaf getName]_split
     set master [$leaf getMaster]
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setLocation [expr {$sum_x / [llength $far] - [$master getWidth] / 2}] \
-      [expr {$sum_y / [llength $far]}]
-    $inst setPlacementStatus PLACED
-    set split_net [odb::dbNet_create $block clknet_[string range $name 7 end]]
-    $split_net setSigType CLOCK
     set input_net [[$leaf findITerm A] getNet]
-    [$inst findITerm A] connect $input_net
-    [$inst findITerm Y] connect $split_net
-    set names {}
-    foreach iterm $far {
-      $iterm disconnect
-      $iterm connect $split_net
-      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set index 0
+    foreach group $groups {
+      lassign $group x0 y0 x1 y1 members
+      incr index
+      # from the database's name, as for the repeaters above; the first
+      # group keeps the name that a single buffer had
+      set name [$leaf getName]_split
+      if {$index > 1} {
+        append name _$index
+      }
+      set inst [odb::dbInst_create $block $master $name]
+      $inst setLocation [expr {($x0 + $x1) / 2 - [$master getWidth] / 2}] [expr {($y0 + $y1) / 2}]
+      $inst setPlacementStatus PLACED
+      set split_net [odb::dbNet_create $block clknet_[string range $name 7 end]]
+      $split_net setSigType CLOCK
+      [$inst findITerm A] connect $input_net
+      [$inst findITerm Y] connect $split_net
+      set names {}
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $split_net
+        lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
+      utl::info FLW 255 [format "%s added for %d sinks of %s in a box of %.1f by %.1f um: %s" \
+        $name [llength $members] [get_full_name $cell] [eco_um [expr {$x1 - $x0}]] [eco_um [expr {$y1 - $y0}]] $names]
+      incr added
     }
-    utl::info FLW 255 "$name added for [llength $far] sinks of [get_full_name $cell]: $names"
-    incr added
   }
   utl::info FLW 256 "$added leaf buffers added"
 }
