@@ -63,7 +63,9 @@ b-views: $(RESPIN_BASE)
 
 respin: b-synth b-final b-views
 
-# respin on the base's final database, in the ECO's thread count
+# respin on the base's final database, in the ECO's thread count; where its
+# route leaves violations against a held net (FLW-0175), the session runs
+# once more from the base with that net routed too
 $(HASH)/5_respin.odb.sha: flow/respin.tcl flow/respin_lib.tcl flow/eco_route.tcl flow/marker_check.tcl \
 	flow/eco_reroute.tcl flow/marker_rounds.sh flow/marker_reroute_list.py flow/marker_blockages.tcl \
 	eco/find_nets.py $(SETUP) \
@@ -81,7 +83,11 @@ $(HASH)/5_respin.odb.sha: flow/respin.tcl flow/respin_lib.tcl flow/eco_route.tcl
 $(BUILD)/5_respin.odb: $(HASH)/5_respin.odb.sha
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
 	rm -f $@
-	RESPIN_BASE=$(RESPIN_BASE) $(OPENROAD_ECO) flow/respin.tcl 2>&1 | tee $(BUILD)/logs/5_respin.log
+	RESPIN_BASE=$(RESPIN_BASE) $(OPENROAD_ECO) flow/respin.tcl 2>&1 | tee $(BUILD)/logs/5_respin.log || { \
+	  held=$$(grep -m 1 -o 'FLW-0175\].*held nets in them: .*' $(BUILD)/logs/5_respin.log | sed 's/.*held nets in them: //'); \
+	  test -n "$$held" || exit 1; \
+	  echo "respin: violations against $$held, which are routed too"; \
+	  RESPIN_HELD="$$held" RESPIN_BASE=$(RESPIN_BASE) $(OPENROAD_ECO) flow/respin.tcl 2>&1 | tee $(BUILD)/logs/5_respin_held.log; }
 	test -f $@
 	OPENROAD="$(OPENROAD)" OPENROAD_ECO="$(OPENROAD_ECO)" flow/marker_rounds.sh 5_respin 8 report
 

@@ -235,6 +235,24 @@ dict for {change cells} $changes {
   }
 }
 
+# A held net that an earlier run of this session left a routing violation
+# against (FLW-0175) is named in RESPIN_HELD, and flow/respin.mk runs the
+# session once more from the base with it: the net is routed with the
+# respin's nets, as the marker rounds do with such nets
+# (flow/marker_rounds.sh). On r13's base the first route left four M2
+# spacing violations between the respin's u_regs/net5952 and the held
+# u_regs/_0388_.
+if {[info exists ::env(RESPIN_HELD)]} {
+  foreach name $::env(RESPIN_HELD) {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      utl::error FLW 323 "held net $name is no signal net of the block"
+    }
+    dict set touched $name $net
+    utl::info FLW 324 "held net $name routed with the respin's nets"
+  }
+}
+
 # The touched nets lose their wires and are routed with every other net held.
 dict for {name net} $touched {
   set wire [$net getWire]
