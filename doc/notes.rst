@@ -307,7 +307,8 @@ The clock balance made on one set of parasitics does not hold on the next.
 The global route's trims follow its last full route, and the repair on the
 routed database then mends what the extracted wires show. Late sinks are
 moved to leaves at the mean, far leaves are fed through repeaters or moved to
-a nearer parent, and far sinks are given a leaf of their own.
+a nearer parent, and far sinks are given a leaf of their own, one for each
+group of them that lies close together.
 
 On the final SPEF of release 1.0 the trees miss five rows of the
 specification's Clock trees table as it stood at that release. The ``clk``
