@@ -96,3 +96,44 @@ route: four M2 spacing markers between the respin's ``u_regs/net5952`` and
 the held ``u_regs/_0388_`` (FLW-0175). ``flow/respin.mk`` now runs the
 session once more from the base with such held nets routed too
 (``RESPIN_HELD``), as the marker rounds already do for theirs.
+
+Sign-off of r13
+---------------
+
+One ``make signoff`` at dd202c2 (``NUM_CORES=8 ECO_ROUTE_CORES=12
+SIGNOFF_B_CORES=14 SIGNOFF_FLAGS=--record``) on the base's stages above,
+with the pending list empty. ``record`` renewed ``runs/signoff.csv`` for
+both steppings.
+
+::
+
+  SIGNOFF PASS kafue_corr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS kafue_corr_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+==============================  ============  ============  ============
+figure                          r12 base      r13 base      r13 B
+==============================  ============  ============  ============
+setup at SS                     +14.4 ps      +10.6 ps      +10.6 ps
+hold at FF                      +11.5 ps      +11.3 ps      +11.3 ps
+worst data slew (SS)            under 320     318.6 ps      318.6 ps
+worst clock pin slew (TT)       96.4 ps       58.2 ps       58.2 ps
+power on the workload           144.4 mW      144.4 mW      144.4 mW
+placed cells                    70,329        70,333        70,333
+wire                            637,010 um    636,664 um    637,173 um
+timed endpoints                 34,330        34,330        34,332
+==============================  ============  ============  ============
+
+The worst setup path is the fill path from ``u_warp/u_fill_in/out_data[4]``
+to tile-cache macro 6's ``wd_in[4]``, and the worst hold path the scan path
+``bank_word[2][43]`` to ``bank_word[2][36]/SI`` at FF. The worst clock pin
+is ``spare_4_sdfhx1_1``, which the last fixes list at 62.4 ps at SS and do
+not fix, and the worst data pin ``u_warp/u_cache/hold10481/Y``.
+
+The B stepping's respin ran its session twice (the second with
+``u_regs/_0388_`` routed too), and its marker rounds went 9, 4, 0, with no
+M2 marker found twice. Sign-off counts 2 cells added, 2 removed and 45 nets
+routed again against the base. Its own checks (flag, read, cones) pass.
+
+The base's own checks: scan shift, xcheck, targets and figures pass, and the
+clock report fails on the four rows of release 1.1's targets named above,
+so ``make signoff`` itself ends with an error.

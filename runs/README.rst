@@ -73,6 +73,9 @@ record                     commit   stage      WNS (ps)  TNS (ps)  hold (ps)  ov
 27_candidate, r11 s/o      db2b45b  sign-off   +6.3      \-        +7.3       \-        pass     70,120        9,065
 28_rtl_fixes, r12 grt      056559f  groute     -93.5     -701      -30.5      \-        not run  \-            \-
 28_rtl_fixes, r12 s/o      056559f  sign-off   +14.4     \-        +11.5      \-        pass     70,329        9,079
+29_leaf_split, r13 final   e4a6767  final      +10.6     0         +11.3      \-        0        \-            \-
+29_leaf_split, r13 s/o     dd202c2  sign-off   +10.6     \-        +11.3      \-        pass     70,333        9,080
+29_leaf_split, r13 B       dd202c2  sign-off   +10.6     \-        +11.3      \-        pass     70,333        9,080
 =========================  =======  =========  ========  ========  =========  ========  =======  ============  ==========
 
 Rows 27 are build r11, one ``make signoff`` at db2b45b from an empty
@@ -156,3 +159,11 @@ Row 25 is the first repair round in sessions of one corner each, on the
 routed database of a rebuild of release 1.0, timed by its own sessions
 before the block is routed again: setup at SS after the check session,
 hold at FF after the hold session.
+Rows 28 are build r12 (record RTL fixes and scan-enable timing): the global
+route on its own parasitics and the base's sign-off run, which gave SIGNOFF
+FAIL on ``clocks`` alone. Rows 29 are build r13, the same build folder run
+again from the first repair round (record Leaf split by place): the final
+database timed by ``make final``, its DRC the marker count after the last
+fixes' rounds, and the base's and the B stepping's sign-off runs of one
+``make signoff``, both SIGNOFF PASS, at the commit of the pending list and
+respin script they were judged and built with.

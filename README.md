@@ -9,14 +9,14 @@ partition in ASAP7 with 18 SRAM macros, clocked at 943 ps.
 
 ![routed layout](doc/layout_routed.png)
 
-*Routed layout of build r11, the first full build of release 1.1's clock network at db2b45b (record Release 1.1 candidate), units coloured and supply grid left out, drawn by `flow/routed_picture.tcl`.*
+*Routed layout of build r13's base, the mended RTL of 1.0 at dd202c2 (record Leaf split by place), units coloured and supply grid left out, drawn by `flow/routed_picture.tcl`.*
 
 ## Releases
 
 | release | commit | state |
 | --- | --- | --- |
 | 1.0 | d896327 | released: one `make signoff` from an empty build folder gave **SIGNOFF PASS** for the base (29 checks) and the B stepping (30 checks); its RTL has two faults and `scan_en` was untimed, mended on main (record RTL fixes and scan-enable timing) |
-| fixes of 1.0 | none yet | not released: build r12, one `make signoff` of the mended RTL with the release 1.1 flow at 056559f, gave **SIGNOFF FAIL** on `clocks` alone (27 checks passed: setup +14.4 ps, hold +11.5 ps, slew, DRC, LVS, routing, IR), one clock pin at 96.4 ps at TT, now a pending row for the base; its B stepping's respin left no marker after six rounds and was stopped before its sign-off |
+| fixes of 1.0 | none yet | not released: build r13, the mended RTL laid out with the release 1.1 flow, gave at dd202c2 **SIGNOFF PASS** for the base (28 checks) and for the B stepping (29 checks), with an empty pending list; the release 1.1 clock report misses four of its rows on it, and it was built on r12's build folder from the first repair round on, not yet from an empty folder |
 | 1.1 | none yet | not released: build r11, one `make signoff` at db2b45b from an empty build folder, gave **SIGNOFF FAIL** for the base (26 checks passed; `clocks`, `electrical`, `record` failed); its B stepping left one marker after eight rounds and was stopped before sign-off |
 
 Release 1.1 rebuilds the base's clock network (specification, Clock trees):
@@ -32,15 +32,18 @@ db2b45b from an empty build folder (record Release 1.1 candidate).
 Sign-off's figures are its own; the clock rows come from
 `scripts/clock_report.tcl` on the final SPEF at SS, late-derated.
 
-Build r12 laid out the mended RTL of 1.0 with the same flow, whose last
-fixes now draw slew at FF too (record RTL fixes and scan-enable timing).
-Its base's sign-off at 056559f: setup +14.4 ps at SS, hold +11.5 ps at FF,
-no data pin over 320 ps at any corner, 144.4 mW, 70,329 cells, 637,010 um
-of wire, `scan_en` timed in the shift mode with every slack check passed,
-and one clock pin over 60 ps (`bank_word[1][77]`, 96.4 ps at TT). Its
-clock report misses release 1.1's rows for that pin, for the rotator's
-tap-10 data gate (-62.8 ps) and for one rotator sink (-63.1 ps), with
-1,488 clock cells and 5,192 hold buffers.
+Build r13 laid out the mended RTL of 1.0 with the same flow, whose last
+fixes draw slew at FF too and whose second repair round splits far clock
+sinks in groups by place (records RTL fixes and scan-enable timing, and
+Leaf split by place). Its base's sign-off at dd202c2 gave **SIGNOFF PASS**
+(28 checks): setup +10.6 ps at SS, hold +11.3 ps at FF, worst data slew
+318.6 ps at SS, worst clock pin slew 58.2 ps at TT (`spare_4_sdfhx1_1`),
+144.4 mW, 70,333 cells, 636,664 um of wire, and `scan_en` timed in the
+shift mode with every slack check passed. Its clock report misses four of
+release 1.1's rows: the earliest sink and the correlation region's sink
+(both `u_rotator/lane_data[77]`, -62.7 ps), the rotator's tap-10 data gate
+(-62.2 ps) and clock pin slew at SS (62.5 ps at `spare_4_sdfhx1_1`), with
+1,492 clock cells and 5,192 hold buffers.
 
 | target | required | 1.0 | 1.1 (r11) |
 | --- | --- | --- | --- |
@@ -91,18 +94,21 @@ while the lanes wait for the warp, `STATUS.BUSY` reads 1 on the edge that
 sets DONE after a register reset and a start there is refused, and
 `scan_en` is timed as data in the shift mode. The bench has a test for each
 RTL fault that fails on 1.0's RTL, and the whole bench passes at 28 cycles
-a pixel and 26 cycles of latency. Open: the clock pin slew of build r12's
-`bank_word[1][77]` (pending list), SIGNOFF PASS of the base, and the B
-stepping on r12, whose respin left no marker and which was stopped before
-sign-off.
-`runs/signoff.csv` holds r12's base figures and 1.0's B-stepping figures.
+a pixel and 26 cycles of latency. Build r13 lays both steppings out: SIGNOFF
+PASS for the base and for the B stepping at dd202c2, whose marker rounds
+went 9, 4, 0 (record Leaf split by place). `runs/signoff.csv` holds r13's
+figures for both. Open: one `make signoff` of both steppings from an empty
+build folder (r13 kept r12's stages up to the routed database), and the
+release 1.1 targets above, which `make signoff` still fails on through the
+clock report.
 
 ## Known weaknesses
 
-- An M2 marker found in two rounds running gets a blockage on M3 over it; whether that clears the one that r11's B stepping kept for four rounds is not yet seen.
-- The far step reads clock pin slew on the second round's wires before its route, and its leaf split puts a new leaf buffer at the mean of its far sinks however far apart they lie (r12: 96.4 ps at TT at `bank_word[1][77]`, 127 um from its buffer). The last fixes list clock pin slew and fix none.
-- Setup closes with +6.3 ps at SS on r11. The worst paths are the fill path from the west column to tile-cache macros 6 and 7, which already carry a 30 ps offset.
-- Hold repair works to 15 ps at the tree stage and in the repair rounds; the tree stage alone inserts about 2,200, so the count stays near 4,900.
+- An M2 marker found in two rounds running gets a blockage on M3 over it; whether that clears the one that r11's B stepping kept for four rounds is not yet seen (in r13 neither stepping's rounds found an M2 marker twice).
+- The far step reads clock pin slew on the second round's wires before its route; its leaf split groups far sinks by place since r13 (r12 put one buffer 127 um from `bank_word[1][77]`, 96.4 ps at TT). The last fixes list clock pin slew and fix none: on r13 both `spare_4` flops are at 62.4 ps at SS and 58.2 ps at TT, 1.8 ps under sign-off's limit.
+- Data slew on r13 is 318.6 ps at SS at its worst (`u_warp/u_cache/hold10481/Y`), 1.4 ps under the limit.
+- Setup closes with +10.6 ps at SS on r13 (+6.3 on r11). The worst paths are the fill path from the west column to tile-cache macros 6 and 7, which already carry a 30 ps offset.
+- Hold repair works to 15 ps at the tree stage and in the repair rounds. On r12 and r13 the tree stage inserted 4,189 hold buffers (r11: 2,177) for about the same number of endpoints (the worst, -70.7 ps, at a scan input), and the count is 5,192; the cause is not examined.
 - The trees are balanced before routing on estimates that take each clock wire as a minimum-width track, which misjudge the top tree by 17 to 48 ps at the taps; only the repair rounds' trim on extracted wires brings the branches together.
 - The leaf steps of the first repair round look for release 1.0's leaf names and find none on the new trees.
 - Each repair round routes the whole block again (about 25 to 45 minutes and 29 GB), because the router does not keep M2 and M3 corner spacing against held wires.
