@@ -82,12 +82,15 @@ respin, repair rounds of one corner a session, the clock trim on extracted
 wires, and the tile-cache macro offsets (specification, Clock trees). On
 r11 the mean, sink, two-clock and common-part rows are met.
 
-Open for release 1.1: SIGNOFF PASS of the base and of the B stepping on the
-new base, clock pin slew at the spare flops, slew at FF, one gated branch,
-setup margin, clock power and hold buffers against their targets, the bank
-registers by their macros, the figures file (`runs/signoff.csv`) renewed
-from a passing run, and one `make signoff` of both steppings from one
-commit.
+Build r13 (below) runs release 1.1's flow on the mended RTL. On it these
+release 1.1 items are met: SIGNOFF PASS of both steppings, no data pin over
+320 ps at FF, and the figures file renewed from a passing run. Open for
+release 1.1, with r13's figures: the four clock report rows named above
+(the rotator's tap-10 data gate and its sinks, clock pin slew at SS on
+`spare_4`), setup margin (+10.6 ps against +15 ps), clock power (6.28 mW
+against 5.55 mW), hold buffers (5,192 against 3,854), the bank registers by
+their macros, and one `make signoff` of both steppings from one commit in
+an empty build folder.
 
 Closed for the fixes of 1.0: the first map runs ahead into the delay line
 while the lanes wait for the warp, `STATUS.BUSY` reads 1 on the edge that
