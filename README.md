@@ -28,7 +28,8 @@ scheduled offsets for tile-cache macros 6 and 7.
 
 Figures of 1.0 come from its release run (record Respin marker rounds under
 routing blockages), and those of 1.1 from build r11, one `make signoff` at
-db2b45b from an empty build folder (record Release 1.1 candidate).
+db2b45b from an empty build folder (record Release 1.1 candidate), and
+those of r13 from its sign-off at dd202c2 (record Leaf split by place).
 Sign-off's figures are its own; the clock rows come from
 `scripts/clock_report.tcl` on the final SPEF at SS, late-derated.
 
@@ -45,30 +46,30 @@ release 1.1's rows: the earliest sink and the correlation region's sink
 (-62.2 ps) and clock pin slew at SS (62.5 ps at `spare_4_sdfhx1_1`), with
 1,492 clock cells and 5,192 hold buffers.
 
-| target | required | 1.0 | 1.1 (r11) |
-| --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS of both steppings | base and B stepping pass | base fails: clock pin slew 71.0 ps at TT on two spare flops, 22 pins over 320 ps at FF in `u_fm_in`, cell area against 1.0's figures file; B stepping not signed off (one M2 marker left) |
-| setup at SS | >= 0; 1.1: >= +15 ps with no VT swap in the last fixes | +3.9 ps after four SLVT swaps | **+6.3 ps**, no swap for setup (two SLVT swaps for slew) |
-| hold | >= 0 at every corner | +11.0 ps at FF | +7.3 ps at FF |
-| `clk` insertion mean | 1.1: <= 450 ps (1.0: 500) | 535.9 ps | 405.7 ps |
-| sinks from their clock's mean | within 47 ps | -51.2 / +67.8 ps | -15.6 / +14.0 ps |
-| gated branches against ungated registers | within 12 ps | 15 of 42 beyond, worst +33.2 ps | **1 beyond**, `u_rotator/u_data_gate/u_icg_tap9` -17.4 ps |
-| the two clocks' means | within 12 ps | 32.1 ps apart | 2.1 ps apart |
-| clock pin slew | <= 60 ps | 120.0 ps at macro `g_macro[5]` (clock report); sign-off's check 35.0 ps | **74.5 ps** at `spare_5_sdfhx1_1` (clock report, SS), 71.0 ps at TT (sign-off) |
-| common part over capture insertion | 1.1: average >= 0.50 | 0.507 | 0.572 over 23 region pairs |
-| clock-network power | 1.1: <= 5.55 mW | 7.94 mW | **6.32 mW** |
-| hold buffers | 1.1: <= 3,854 | 7,708 | **4,903** |
-| clock buffers and inverters | | 2,096 | 1,412 |
-| data slew | <= 320 ps | none over | **22 pins over at FF**, worst 339.1 ps |
-| throughput, latency | 28 cycles a vector at M = 4, <= 36 cycles | 28, 26 | 28, 26 |
-| placed cells | about 48,000 | 73,516 | 70,120 |
-| SLVT share, spares | <= 28%, >= 2% within 30 um | 22.2%, 2.17% | 23.3%, 2.22% (worst 28.4 um) |
-| outline | die at most 48,800 um2 | 322.704 x 151.2 um | same |
-| routing, DRC, LVS | M2 to M7, clean | pass, 653,255 um | pass, 639,599 um |
-| static IR drop | <= 3% | 1.54% | 1.55% |
-| power on the workload | measured | 146.2 mW | 144.5 mW |
-| scan | 16 chains shift | pass | pass |
-| mutants, coverage | 85% and 70%, 90% lines and branches | 90%, 80%; 99.9%, 99.8% | same |
+| target | required | 1.0 | 1.1 (r11) | r13 (dd202c2) |
+| --- | --- | --- | --- | --- |
+| sign-off | SIGNOFF PASS of both steppings | base and B stepping pass | base fails: clock pin slew 71.0 ps at TT on two spare flops, 22 pins over 320 ps at FF in `u_fm_in`, cell area against 1.0's figures file; B stepping not signed off (one M2 marker left) | base and B stepping pass |
+| setup at SS | >= 0; 1.1: >= +15 ps with no VT swap in the last fixes | +3.9 ps after four SLVT swaps | **+6.3 ps**, no swap for setup (two SLVT swaps for slew) | **+10.6 ps**, no swap for setup (two SLVT swaps for slew) |
+| hold | >= 0 at every corner | +11.0 ps at FF | +7.3 ps at FF | +11.3 ps at FF |
+| `clk` insertion mean | 1.1: <= 450 ps (1.0: 500) | 535.9 ps | 405.7 ps | 408.8 ps |
+| sinks from their clock's mean | within 47 ps | -51.2 / +67.8 ps | -15.6 / +14.0 ps | **-62.7** / +28.3 ps |
+| gated branches against ungated registers | within 12 ps | 15 of 42 beyond, worst +33.2 ps | **1 beyond**, `u_rotator/u_data_gate/u_icg_tap9` -17.4 ps | **2 beyond**, `u_rotator/u_data_gate/u_icg_tap10` -62.2 ps |
+| the two clocks' means | within 12 ps | 32.1 ps apart | 2.1 ps apart | 0.1 ps apart |
+| clock pin slew | <= 60 ps | 120.0 ps at macro `g_macro[5]` (clock report); sign-off's check 35.0 ps | **74.5 ps** at `spare_5_sdfhx1_1` (clock report, SS), 71.0 ps at TT (sign-off) | **62.5 ps** at `spare_4_sdfhx1_1` (clock report, SS), 58.2 ps at TT (sign-off) |
+| common part over capture insertion | 1.1: average >= 0.50 | 0.507 | 0.572 over 23 region pairs | 0.543 over 23 region pairs |
+| clock-network power | 1.1: <= 5.55 mW | 7.94 mW | **6.32 mW** | **6.28 mW** |
+| hold buffers | 1.1: <= 3,854 | 7,708 | **4,903** | **5,192** |
+| clock buffers and inverters | | 2,096 | 1,412 | 1,492 |
+| data slew | <= 320 ps | none over | **22 pins over at FF**, worst 339.1 ps | none over, worst 318.6 ps at SS |
+| throughput, latency | 28 cycles a vector at M = 4, <= 36 cycles | 28, 26 | 28, 26 | 28, 26 |
+| placed cells | about 48,000 | 73,516 | 70,120 | 70,333 |
+| SLVT share, spares | <= 28%, >= 2% within 30 um | 22.2%, 2.17% | 23.3%, 2.22% (worst 28.4 um) | 22.5%, 2.22% (worst 27.8 um) |
+| outline | die at most 48,800 um2 | 322.704 x 151.2 um | same | same |
+| routing, DRC, LVS | M2 to M7, clean | pass, 653,255 um | pass, 639,599 um | pass, 636,664 um |
+| static IR drop | <= 3% | 1.54% | 1.55% | 1.54% |
+| power on the workload | measured | 146.2 mW | 144.5 mW | 144.4 mW |
+| scan | 16 chains shift | pass | pass | pass |
+| mutants, coverage | 85% and 70%, 90% lines and branches | 90%, 80%; 99.9%, 99.8% | same | 90%, 80%; 99.9%, 99.8% |
 
 ## What is closed and what is open
 
