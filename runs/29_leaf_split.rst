@@ -137,3 +137,16 @@ routed again against the base. Its own checks (flag, read, cones) pass.
 The base's own checks: scan shift, xcheck, targets and figures pass, and the
 clock report fails on the four rows of release 1.1's targets named above,
 so ``make signoff`` itself ends with an error.
+
+Rotator tap-10 data gate, read once
+-----------------------------------
+
+The earliest sinks of r13 lie under ``u_rotator/u_data_gate/u_icg_tap10``
+(61 sinks, 346.1 to 350.0 ps at SS against a mean of 408.8 ps). A min
+report on the final database at SS shows the gate's clock pin fed straight
+from ``clock_gate_tap_30`` with no pad, while its neighbour
+``u_rotator/u_select_gate/u_icg_tap10`` on the same net keeps one
+(``clock_pad_335``). The second round's fine trim read the data gate's
+branch at 426.3 ps with one pad and took that pad out, aiming at 404.3 ps
+(FLW-0315); the final SPEF reads 348.4 ps. Why the branch ends 56 ps
+earlier than the trim aimed is not examined.
