@@ -325,9 +325,18 @@ module warp_seq (
   logic        walk_stepped;
   logic [23:0] paced_after;
 
+  // On the level start walk_base is being loaded and may hold its power-up value, so the pair is
+  // loaded with 0 and 1 instead. fill_room is 0 in the cycle after, so the caps are 0 either way,
+  // and walk_stepped, set by the level start, keeps the walk from comparing on the pair then; a
+  // four-state model now sees the caps known.
   always_ff @(posedge clk) begin
-    paced_beat <= walk_base + {6'd0, walk_fill_dep};
-    paced_after <= walk_base + {6'd0, walk_fill_dep} + 24'd1;
+    if (level_start) begin
+      paced_beat <= '0;
+      paced_after <= 24'd1;
+    end else begin
+      paced_beat <= walk_base + {6'd0, walk_fill_dep};
+      paced_after <= walk_base + {6'd0, walk_fill_dep} + 24'd1;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -47,6 +47,9 @@ module xcheck_tb;
   logic [9:0]   control;
 
   int           failures;
+  int           levels_done;
+  bit           level_check;
+  int           edge_count;
 
   kafue_corr dut (
     .clk            (clk),
@@ -144,13 +147,135 @@ module xcheck_tb;
       end
     end
 
+    if (failures == 0)
+      $display("xcheck: known for %0d cycles after reset with no level started", CHECK_CYCLES);
+
+    // levels with all three streams offered with known data before the start, checked at every edge
+    levels_phase();
+
     if (failures == 0) begin
-      $display("xcheck: PASS, control outputs known for %0d cycles after reset", CHECK_CYCLES);
+      $display("xcheck: PASS, control outputs known for %0d cycles after reset and through %0d levels, a core reset and a register reset",
+               CHECK_CYCLES, levels_done);
       $finish;
     end
     else begin
-      $fatal(1, "xcheck: FAIL, control outputs unknown in %0d of %0d cycles after reset", failures, CHECK_CYCLES);
+      $fatal(1, "xcheck: FAIL, control outputs unknown in %0d checked cycles", failures);
     end
   end
+
+  // ------------------------------------------------------------------------------------------------
+  // Level phase. The streams are offered with known data before the start, as the interface allows
+  // (valid may be raised before ready). FRAME is 8 x 8, and each level runs to DONE, seen on irq.
+
+  localparam int LEVEL_LIMIT = 20000;
+
+  always @(posedge clk)
+    edge_count++;
+
+  // every edge of the level phase, not only the edges of a level
+  always @(negedge clk) begin
+    if (level_check && $isunknown(control)) begin
+      if (failures < 5)
+        $display("xcheck: clk edge %0d of the level phase: fm_ready=%b sm_ready=%b cf_ready=%b cost_valid=%b awready=%b wready=%b bvalid=%b arready=%b rvalid=%b irq=%b",
+                 edge_count, fm_ready, sm_ready, cf_ready, cost_valid, s_axil_awready, s_axil_wready, s_axil_bvalid,
+                 s_axil_arready, s_axil_rvalid, irq);
+      failures++;
+    end
+  end
+
+  task automatic axil_write(input logic [11:0] address, input logic [31:0] data);
+    int waited;
+    @(negedge clk);
+    s_axil_awaddr = address;
+    s_axil_wdata = data;
+    s_axil_wstrb = 4'hf;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    waited = 0;
+    while (s_axil_awvalid || s_axil_wvalid) begin
+      @(posedge axil_clk);
+      waited++;
+      if (s_axil_awready === 1'b1)
+        s_axil_awvalid <= 1'b0;
+      if (s_axil_wready === 1'b1)
+        s_axil_wvalid <= 1'b0;
+      if (waited > 100) begin
+        $fatal(1, "xcheck: FAIL, the write to %h was not taken", address);
+      end
+      @(negedge clk);
+    end
+    s_axil_awaddr = 'x;
+    s_axil_wdata = 'x;
+    s_axil_wstrb = 'x;
+    waited = 0;
+    while (s_axil_bvalid !== 1'b1) begin
+      @(posedge axil_clk);
+      waited++;
+      if (waited > 100)
+        $fatal(1, "xcheck: FAIL, no write response for %h", address);
+    end
+    @(negedge clk);
+  endtask
+
+  task automatic run_level(input string name);
+    int waited;
+    axil_write(12'h000, 32'h1);
+    waited = 0;
+    while (irq !== 1'b1) begin
+      @(negedge clk);
+      waited++;
+      if (waited > LEVEL_LIMIT)
+        $fatal(1, "xcheck: FAIL, %s did not set DONE within %0d cycles (irq=%b)", name, LEVEL_LIMIT, irq);
+    end
+    // clear DONE, which drops irq
+    axil_write(12'h010, 32'h5);
+    levels_done++;
+    $display("xcheck: %s done at clk edge %0d", name, edge_count);
+  endtask
+
+  task automatic offer_streams();
+    fm_data = {8{16'h1357}};
+    sm_data = {8{16'h2468}};
+    cf_data = 32'h0003_fffd;
+    fm_valid = 1'b1;
+    sm_valid = 1'b1;
+    cf_valid = 1'b1;
+  endtask
+
+  task automatic configure();
+    axil_write(12'h014, 32'h1);
+    axil_write(12'h004, {4'd0, 12'd8, 4'd0, 12'd8});
+    axil_write(12'h008, 32'h0000_0301);
+  endtask
+
+  task automatic levels_phase();
+    levels_done = 0;
+    @(negedge clk);
+    level_check = 1'b1;
+    offer_streams();
+    configure();
+    run_level("level 1");
+    run_level("level 2");
+
+    // a core reset in the middle of a level, then a level after it
+    axil_write(12'h000, 32'h1);
+    repeat (60) @(negedge clk);
+    rst_n = 1'b0;
+    repeat (8) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (40) @(negedge clk);
+    run_level("level after the core reset");
+
+    // a register reset, which clears the settings, then a level configured again
+    axil_rst_n = 1'b0;
+    repeat (8) @(posedge axil_clk);
+    @(negedge clk);
+    axil_rst_n = 1'b1;
+    repeat (8) @(negedge clk);
+    configure();
+    run_level("level after the register reset");
+    repeat (200) @(negedge clk);
+    level_check = 1'b0;
+  endtask
 
 endmodule
