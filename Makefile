@@ -379,10 +379,13 @@ scan-shift: $(BUILD)/6_final.odb
 	scripts/scan_shift.sh $(BUILD)/6_final.odb
 
 # the clock report, the common part between regions and the census on the
-# final database; each report prints, and any failure fails the target
+# final database; each report prints, and any failure fails the target. The
+# clock report stops with FLW-0140 on a missed target, and its misses are
+# then judged against the pending list's clock_report rows.
 CLOCK_CHECKS = clock_status=0; \
 	CLOCK_STAGE=6_final CLOCK_SPEF=$(BUILD)/6_final.spef $(OPENROAD) scripts/clock_report.tcl \
-	  > $(BUILD)/logs/6_final_clock.log 2>&1 || clock_status=1; \
+	  > $(BUILD)/logs/6_final_clock.log 2>&1 || grep -q 'ERROR FLW-0140' $(BUILD)/logs/6_final_clock.log || clock_status=1; \
+	scripts/clock_pending.py $(BUILD)/reports/6_final_clock.txt || clock_status=1; \
 	{ $(call spef_names,$(BUILD)/logs/6_final_clock.log); } || clock_status=1; \
 	CLOCK_STAGE=6_final CLOCK_SPEF=$(BUILD)/6_final.spef $(OPENROAD) scripts/clock_common.tcl \
 	  > $(BUILD)/logs/6_final_clock_common.log 2>&1 || clock_status=1; \
@@ -392,7 +395,8 @@ CLOCK_CHECKS = clock_status=0; \
 	  $(BUILD)/reports/6_final_clock_census.txt; \
 	test $$clock_status = 0
 
-clock-report: $(BUILD)/6_final.odb scripts/clock_report.tcl scripts/clock_common.tcl scripts/clock_census.tcl
+clock-report: $(BUILD)/6_final.odb scripts/clock_report.tcl scripts/clock_common.tcl scripts/clock_census.tcl \
+	  scripts/clock_pending.py
 	rm -f $(BUILD)/reports/6_final_clock.txt $(BUILD)/reports/6_final_clock_common.txt \
 	  $(BUILD)/reports/6_final_clock_census.txt
 	$(CLOCK_CHECKS)
@@ -442,6 +446,7 @@ ci:
 	scripts/check_figures.py build/signoff/ci_function
 	$(MAKE) long-levels
 	$(MAKE) xcheck
+	tests/clock_pending.sh
 	tests/stale_lines.sh build/stale_lines
 	$(MAKE) place
 	$(MAKE) check-flow
