@@ -157,7 +157,8 @@ wires).
      - in the review table
      - \-
    * - clock report
-     - holds every row of the Clock trees table and fails on a miss; on
+     - holds every row of the Clock trees table and fails on a miss that
+       has no ``clock_report:`` row in the sign-off pending list; on
        release 1.0's database it misses 9
      - Clock network of release 1.0, measured
    * - common part, clock census, clock points
@@ -418,6 +419,20 @@ loading of the white-box bench and of the main bench (about 150 lines each)
 instead of sharing them. The global-route stage writes its incremental trim
 round out twice.
 
+Cost data in four-state simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The main bench runs under Verilator. Under Icarus, ``small``,
+``core_reset`` and ``axil_reset`` stop on an unknown byte of cost data at
+the first pixel of a level that follows power-up or a coarsest level. The
+coarse-flow taps of ``flow_rows`` have no reset and are loaded only for
+samples in the frame, while the padding samples issued before them take
+their interpolation weights from the taps. The padding's taps are zero,
+so the weights do not matter in silicon, but a four-state model multiplies
+an unknown weight by zero and gets an unknown. No control output depends on
+them. The main bench with random power-up state under Verilator passed
+every run tried (record Stream readies known from the first level).
+
 Reset budget
 ~~~~~~~~~~~~
 
@@ -478,7 +493,14 @@ table names a committed test.
        another, one cell's VDD pin disconnected
    * - ``scripts/xcheck.sh``
      - a syntax error in the RTL, a ready register without reset, a harness
-       that ends before its verdict, a missing root, a simulation that hangs
+       that ends before its verdict, a missing root, a simulation that hangs,
+       the RTL of dbbb9eb, whose paced beat without a load on the
+       level start leaves ``sm_ready`` unknown from clk edge 233 of the
+       level phase
+   * - ``scripts/clock_pending.py``
+     - a missed target without its row, a row whose target is met, a report
+       without its summary, an unparsed target line, a missing pending list
+       (``tests/clock_pending.sh`` on ``tests/cases/clock_pending/``)
    * - ``scripts/scan_shift.sh``
      - the netlist of a placement whose scan outputs kept a second driver
        (all 16 chains failed), one flop's SI tied low, one flop's SE tied

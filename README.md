@@ -121,7 +121,7 @@ clock report.
 - `repair_timing` stops on a net routed to one pin (RSZ-0074) and the stage retries; `repair_design` is not run on the routed database for the same reason.
 - `DONE` can come one `axil_clk` cycle later when the last input beat is taken on the edge before the last cost beat or later, which the interface allows. Strips of four columns or fewer run slower than one pixel every 28 cycles.
 - The `rst_n` paths to the ready registers meet their 470 ps budget only by tens of picoseconds at placement.
-- The main bench runs under Verilator only; under Icarus every run stops at clk edge 63 on an unknown ready or `cost_valid`. The `ahead` test bounds the delay line's waiting pixels from below only.
+- The main bench runs under Verilator only. Under Icarus three of its runs stop on an unknown cost byte at a level's first pixel: padding samples take interpolation weights from coarse-flow taps that have no reset, and a four-state model multiplies the unknown weight by the padding's zero taps. No control output depends on them, and the bench passes under Verilator with random power-up state (record Stream readies known from the first level). The `ahead` test bounds the delay line's waiting pixels from below only.
 - The B stepping's port-level bench repeats about 150 lines of the other two benches, and the global-route stage writes its trim round out twice.
 
 Each is explained at length in Project notes, Known weaknesses, and in the records that it names.
