@@ -168,12 +168,26 @@ proc nearer_branch {pin {move_um {}} {move_slew {}}} {
   if {[llength $nets] < 2} {
     return {}
   }
+
+  # A buffer of the tree moved onto a branch below itself would close a loop,
+  # so the branches that it drives are left out.
+  set own_branches {}
+  set cell [get_cells -of_objects $pin]
+  if {[string match BUF* [get_property $cell ref_name]]} {
+    set output [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+    if {$output ne ""} {
+      foreach below [tree_nets $output] {
+        lappend own_branches [get_full_name $below]
+      }
+    }
+  }
   set dbu [$block getDbUnitsPerMicron]
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
   set best {}
   set best_distance {}
   foreach other $nets {
-    if {[get_full_name $other] eq [get_full_name $net] || [net_driver $other] eq {}} {
+    if {[get_full_name $other] eq [get_full_name $net] || [get_full_name $other] in $own_branches
+        || [net_driver $other] eq {}} {
       continue
     }
     set nearest {}
