@@ -96,3 +96,49 @@ The output does not depend on the power-up state in silicon:
 This one is data only and is not mended. Masking the weights with
 ``tap_in_frame`` in ``warp_addr``, tried outside the project, let every run
 of the main bench pass under Icarus.
+
+Build r14
+---------
+
+``make signoff`` in the main checkout with ``NUM_CORES=8 ECO_ROUTE_CORES=12
+SIGNOFF_B_CORES=14 SIGNOFF_FLAGS=--record``, at 355e6fd in an empty build
+folder.
+
+================  =======================================================
+stage             result
+================  =======================================================
+synthesis to the  60,882 cells synthesised; the tree stage inserted 4,826
+tree stage        hold buffers (r13: 4,189)
+global route      setup -99.1 ps, hold -32.4 ps
+first round       setup -118.5 ps before it, +2.1 ps after its check
+                  session, hold +15.0 ps; 453 cells changed
+second round      11 dummy loads off, 24 leaf buffers added by the split
+                  (r13: 10), 21 of them under the tile-cache bank clock;
+                  setup -17.5 ps before it, +11.2 ps after its check
+                  session; 361 cells changed
+last fixes        6 fixes, one of them a slew move of
+                  ``u_line_buffer/place6217/A`` onto ``net6216``
+final timing      setup +15.7 ps at SS, hold +7.7 ps at FF
+================  =======================================================
+
+The base's sign-off gave SIGNOFF FAIL with 20 checks passed. The move had
+put ``place6217`` onto a branch that it drives itself, and the loop it
+closed failed ``structure``, ``equiv``, ``rtl``, ``constrained``,
+``gatesim`` (every run, on line-buffer data) and with it ``power`` and
+``ir``. The last fixes now leave out the branches below a moved buffer of
+the tree (09542de). The run was stopped, and ``make signoff`` at 09542de
+ran again from the last fixes on the same build folder, whose earlier
+stages are those above. The B stepping was not built on the failed base.
+
+``clocks`` also failed on ``port_skew``: 3 of 714 port registers lie over
+47.15 ps from the mean, worst ``u_warp/u_cache/bank_word[3][6]`` at 92.7 ps
+at SS. The clock report reads the tile-cache bank gate's own branch
+(``u_warp/u_cache/u_bank_gate/u_icg``, 162 sinks) at a mean of 469.2 ps,
+63.6 ps after the registers (r13: 405.1 ps). The second round's fine trim
+had read that branch at 367.3 ps and added two SLVT pads, aiming at
+401.9 ps. Just before, the split had moved 133 of the bank clock's sinks
+under 21 new buffers, whose nets were not yet routed when the trim timed
+them.
+That the trim timed them without their wires is the likely cause of the
+67 ps it missed by, and it is not confirmed. The last fixes do not change
+the trees, so the rerun keeps this miss.

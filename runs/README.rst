@@ -76,6 +76,8 @@ record                     commit   stage      WNS (ps)  TNS (ps)  hold (ps)  ov
 29_leaf_split, r13 final   e4a6767  final      +10.6     0         +11.3      \-        0        \-            \-
 29_leaf_split, r13 s/o     dd202c2  sign-off   +10.6     \-        +11.3      \-        pass     70,333        9,080
 29_leaf_split, r13 B       dd202c2  sign-off   +10.6     \-        +11.3      \-        pass     70,333        9,080
+30_four_state, r14 grt     355e6fd  groute     -99.1     \-        -32.4      \-        not run  \-            \-
+30_four_state, r14 s/o     355e6fd  sign-off   +15.7     \-        +7.7       \-        FAIL     70,649        9,099
 =========================  =======  =========  ========  ========  =========  ========  =======  ============  ==========
 
 Rows 27 are build r11, one ``make signoff`` at db2b45b from an empty
@@ -167,3 +169,7 @@ database timed by ``make final``, its DRC the marker count after the last
 fixes' rounds, and the base's and the B stepping's sign-off runs of one
 ``make signoff``, both SIGNOFF PASS, at the commit of the pending list and
 respin script they were judged and built with.
+Rows 30 are build r14 (record Stream readies known from the first level),
+one ``make signoff`` from an empty build folder: the global route on its
+own parasitics and the base's sign-off run, which gave SIGNOFF FAIL on a
+loop closed by a last fix and on port skew (its DRC column the verdict).

@@ -16,7 +16,7 @@ partition in ASAP7 with 18 SRAM macros, clocked at 943 ps.
 | release | commit | state |
 | --- | --- | --- |
 | 1.0 | d896327 | released: one `make signoff` from an empty build folder gave **SIGNOFF PASS** for the base (29 checks) and the B stepping (30 checks); its RTL has two faults and `scan_en` was untimed, mended on main (record RTL fixes and scan-enable timing) |
-| fixes of 1.0 | none yet | not released: build r13, the mended RTL laid out with the release 1.1 flow, gave at dd202c2 **SIGNOFF PASS** for the base (28 checks) and for the B stepping (29 checks), with an empty pending list; the release 1.1 clock report misses four of its rows on it, and it was built on r12's build folder from the first repair round on, not yet from an empty folder |
+| fixes of 1.0 | none yet | not released: the RTL now also keeps the stream readies known in four-state simulation (29faf6d). Build r14 laid it out with one `make signoff` at 355e6fd from an empty build folder; the base gave **SIGNOFF FAIL** (20 checks passed) on a loop that a last fix closed and on port skew, and the B stepping was not built on it. The last fixes are mended at 09542de and the base was being built again from them when these figures were written. Build r13, the RTL before the four-state mend, gave at dd202c2 **SIGNOFF PASS** for both steppings |
 | 1.1 | none yet | not released: build r11, one `make signoff` at db2b45b from an empty build folder, gave **SIGNOFF FAIL** for the base (26 checks passed; `clocks`, `electrical`, `record` failed); its B stepping left one marker after eight rounds and was stopped before sign-off |
 
 Release 1.1 rebuilds the base's clock network (specification, Clock trees):
@@ -28,8 +28,10 @@ scheduled offsets for tile-cache macros 6 and 7.
 
 Figures of 1.0 come from its release run (record Respin marker rounds under
 routing blockages), and those of 1.1 from build r11, one `make signoff` at
-db2b45b from an empty build folder (record Release 1.1 candidate), and
-those of r13 from its sign-off at dd202c2 (record Leaf split by place).
+db2b45b from an empty build folder (record Release 1.1 candidate), those of
+r13 from its sign-off at dd202c2 (record Leaf split by place), and those of
+r14 from the base's sign-off of one `make signoff` at 355e6fd from an empty
+build folder (record Stream readies known from the first level).
 Sign-off's figures are its own; the clock rows come from
 `scripts/clock_report.tcl` on the final SPEF at SS, late-derated.
 
@@ -46,30 +48,44 @@ release 1.1's rows: the earliest sink and the correlation region's sink
 (-62.2 ps) and clock pin slew at SS (62.5 ps at `spare_4_sdfhx1_1`), with
 1,492 clock cells and 5,192 hold buffers.
 
-| target | required | 1.0 | 1.1 (r11) | r13 (dd202c2) |
-| --- | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS of both steppings | base and B stepping pass | base fails: clock pin slew 71.0 ps at TT on two spare flops, 22 pins over 320 ps at FF in `u_fm_in`, cell area against 1.0's figures file; B stepping not signed off (one M2 marker left) | base and B stepping pass |
-| setup at SS | >= 0; 1.1: >= +15 ps with no VT swap in the last fixes | +3.9 ps after four SLVT swaps | **+6.3 ps**, no swap for setup (two SLVT swaps for slew) | **+10.6 ps**, no swap for setup (two SLVT swaps for slew) |
-| hold | >= 0 at every corner | +11.0 ps at FF | +7.3 ps at FF | +11.3 ps at FF |
-| `clk` insertion mean | 1.1: <= 450 ps (1.0: 500) | 535.9 ps | 405.7 ps | 408.8 ps |
-| sinks from their clock's mean | within 47 ps | -51.2 / +67.8 ps | -15.6 / +14.0 ps | **-62.7** / +28.3 ps |
-| gated branches against ungated registers | within 12 ps | 15 of 42 beyond, worst +33.2 ps | **1 beyond**, `u_rotator/u_data_gate/u_icg_tap9` -17.4 ps | **2 beyond**, `u_rotator/u_data_gate/u_icg_tap10` -62.2 ps |
-| the two clocks' means | within 12 ps | 32.1 ps apart | 2.1 ps apart | 0.1 ps apart |
-| clock pin slew | <= 60 ps | 120.0 ps at macro `g_macro[5]` (clock report); sign-off's check 35.0 ps | **74.5 ps** at `spare_5_sdfhx1_1` (clock report, SS), 71.0 ps at TT (sign-off) | **62.5 ps** at `spare_4_sdfhx1_1` (clock report, SS), 58.2 ps at TT (sign-off) |
-| common part over capture insertion | 1.1: average >= 0.50 | 0.507 | 0.572 over 23 region pairs | 0.543 over 23 region pairs |
-| clock-network power | 1.1: <= 5.55 mW | 7.94 mW | **6.32 mW** | **6.28 mW** |
-| hold buffers | 1.1: <= 3,854 | 7,708 | **4,903** | **5,192** |
-| clock buffers and inverters | | 2,096 | 1,412 | 1,492 |
-| data slew | <= 320 ps | none over | **22 pins over at FF**, worst 339.1 ps | none over, worst 318.6 ps at SS |
-| throughput, latency | 28 cycles a vector at M = 4, <= 36 cycles | 28, 26 | 28, 26 | 28, 26 |
-| placed cells | about 48,000 | 73,516 | 70,120 | 70,333 |
-| SLVT share, spares | <= 28%, >= 2% within 30 um | 22.2%, 2.17% | 23.3%, 2.22% (worst 28.4 um) | 22.5%, 2.22% (worst 27.8 um) |
-| outline | die at most 48,800 um2 | 322.704 x 151.2 um | same | same |
-| routing, DRC, LVS | M2 to M7, clean | pass, 653,255 um | pass, 639,599 um | pass, 636,664 um |
-| static IR drop | <= 3% | 1.54% | 1.55% | 1.54% |
-| power on the workload | measured | 146.2 mW | 144.5 mW | 144.4 mW |
-| scan | 16 chains shift | pass | pass | pass |
-| mutants, coverage | 85% and 70%, 90% lines and branches | 90%, 80%; 99.9%, 99.8% | same | 90%, 80%; 99.9%, 99.8% |
+Build r14 laid out the RTL with the four-state mend, from an empty build
+folder at 355e6fd. Its base's sign-off gave **SIGNOFF FAIL** (20 checks
+passed). A slew move of the last fixes put the buffer
+`u_line_buffer/place6217` onto a branch that it drives itself, and the loop
+failed `structure`, `equiv`, `rtl`, `constrained`, `gatesim`, `power` and
+`ir`. `clocks` failed on port skew: the tile-cache bank gate's own branch
+lands 63.6 ps after the registers, three of its registers on port paths
+are up to 92.7 ps from the mean against 47.15, and the clock report misses
+six rows on it. Setup is +15.7 ps at SS with no VT swap for setup, hold
++7.7 ps at FF, clock pin slew 44.3 ps at TT (51.2 ps at SS), 70,649 cells
+and 631,643 um of wire. The last fixes now leave out a moved buffer's own
+branches (09542de), and the port skew and the six clock rows stand in the
+pending list.
+
+| target | required | 1.0 | 1.1 (r11) | r13 (dd202c2) | r14 (355e6fd) |
+| --- | --- | --- | --- | --- | --- |
+| sign-off | SIGNOFF PASS of both steppings | base and B stepping pass | base fails: clock pin slew 71.0 ps at TT on two spare flops, 22 pins over 320 ps at FF in `u_fm_in`, cell area against 1.0's figures file; B stepping not signed off (one M2 marker left) | base and B stepping pass | **base fails**: a loop closed by a last fix (`structure`, `equiv`, `rtl`, `constrained`, `gatesim`, `power`, `ir`) and port skew (`clocks`); B stepping not built |
+| setup at SS | >= 0; 1.1: >= +15 ps with no VT swap in the last fixes | +3.9 ps after four SLVT swaps | **+6.3 ps**, no swap for setup (two SLVT swaps for slew) | **+10.6 ps**, no swap for setup (two SLVT swaps for slew) | +15.7 ps, no swap for setup (two SLVT swaps for slew) |
+| hold | >= 0 at every corner | +11.0 ps at FF | +7.3 ps at FF | +11.3 ps at FF | +7.7 ps at FF |
+| `clk` insertion mean | 1.1: <= 450 ps (1.0: 500) | 535.9 ps | 405.7 ps | 408.8 ps | 406.8 ps |
+| sinks from their clock's mean | within 47 ps | -51.2 / +67.8 ps | -15.6 / +14.0 ps | **-62.7** / +28.3 ps | **-55.1 / +99.8 ps** |
+| gated branches against ungated registers | within 12 ps | 15 of 42 beyond, worst +33.2 ps | **1 beyond**, `u_rotator/u_data_gate/u_icg_tap9` -17.4 ps | **2 beyond**, `u_rotator/u_data_gate/u_icg_tap10` -62.2 ps | **4 beyond**, `u_warp/u_cache/u_bank_gate/u_icg` +63.6 ps |
+| the two clocks' means | within 12 ps | 32.1 ps apart | 2.1 ps apart | 0.1 ps apart | 4.0 ps apart |
+| clock pin slew | <= 60 ps | 120.0 ps at macro `g_macro[5]` (clock report); sign-off's check 35.0 ps | **74.5 ps** at `spare_5_sdfhx1_1` (clock report, SS), 71.0 ps at TT (sign-off) | **62.5 ps** at `spare_4_sdfhx1_1` (clock report, SS), 58.2 ps at TT (sign-off) | 51.2 ps at `u_sched/pace_limit[10]` (clock report, SS), 44.3 ps at TT (sign-off) |
+| common part over capture insertion | 1.1: average >= 0.50 | 0.507 | 0.572 over 23 region pairs | 0.543 over 23 region pairs | not read |
+| clock-network power | 1.1: <= 5.55 mW | 7.94 mW | **6.32 mW** | **6.28 mW** | not measured (the workload failed on the final netlist) |
+| hold buffers | 1.1: <= 3,854 | 7,708 | **4,903** | **5,192** | **5,475** |
+| clock buffers and inverters | | 2,096 | 1,412 | 1,492 | 1,430 |
+| data slew | <= 320 ps | none over | **22 pins over at FF**, worst 339.1 ps | none over, worst 318.6 ps at SS | none over (sign-off) |
+| throughput, latency | 28 cycles a vector at M = 4, <= 36 cycles | 28, 26 | 28, 26 | 28, 26 | 28, 26 |
+| placed cells | about 48,000 | 73,516 | 70,120 | 70,333 | 70,649 |
+| SLVT share, spares | <= 28%, >= 2% within 30 um | 22.2%, 2.17% | 23.3%, 2.22% (worst 28.4 um) | 22.5%, 2.22% (worst 27.8 um) | 21.4%, 2.22% (worst 28.4 um) |
+| outline | die at most 48,800 um2 | 322.704 x 151.2 um | same | same | same |
+| routing, DRC, LVS | M2 to M7, clean | pass, 653,255 um | pass, 639,599 um | pass, 636,664 um | pass, 631,643 um |
+| static IR drop | <= 3% | 1.54% | 1.55% | 1.54% | not measured (as power) |
+| power on the workload | measured | 146.2 mW | 144.5 mW | 144.4 mW | not measured |
+| scan | 16 chains shift | pass | pass | pass | not run (the run was stopped) |
+| mutants, coverage | 85% and 70%, 90% lines and branches | 90%, 80%; 99.9%, 99.8% | same | 90%, 80%; 99.9%, 99.8% | 90%, 80%; 99.9%, 99.8% |
 
 ## What is closed and what is open
 
@@ -77,34 +93,37 @@ Release 1.0 is closed: both steppings signed off, an empty pending list and
 the test command passing on a clean clone (Project notes, Release 1.0).
 
 For release 1.1 these are closed: the clock report holds the Clock trees
-table and fails on a miss, the common-part, census and clock-points
+table and fails on a miss that the pending list does not hold, the common-part, census and clock-points
 scripts, one marker check and one marker-round script for the base and the
 respin, repair rounds of one corner a session, the clock trim on extracted
 wires, and the tile-cache macro offsets (specification, Clock trees). On
 r11 the mean, sink, two-clock and common-part rows are met.
 
-Build r13 (below) runs release 1.1's flow on the mended RTL. On it these
-release 1.1 items are met: SIGNOFF PASS of both steppings, no data pin over
-320 ps at FF, and the figures file renewed from a passing run. Open for
-release 1.1, with r13's figures: the four clock report rows named above
-(the rotator's tap-10 data gate and its sinks, clock pin slew at SS on
-`spare_4`), setup margin (+10.6 ps against +15 ps), clock power (6.28 mW
-against 5.55 mW), hold buffers (5,192 against 3,854), the bank registers by
-their macros, and one `make signoff` of both steppings from one commit in
-an empty build folder.
+Release 1.1's clock-network work is deferred. Its open targets, with
+r13's figures, are the four clock report rows of r13 (the rotator's tap-10
+data gate and its sinks, clock pin slew at SS on `spare_4`), setup margin
+(+10.6 ps against +15 ps), clock power (6.28 mW against 5.55 mW), hold
+buffers (5,192 against 3,854), the bank registers by their macros, and one
+`make signoff` of both steppings from one commit in an empty build folder.
+On r14 setup (+15.7 ps) and clock pin slew are met, and the six clock
+report rows of its late bank gate branch are missed.
 
 Closed for the fixes of 1.0: the first map runs ahead into the delay line
 while the lanes wait for the warp, `STATUS.BUSY` reads 1 on the edge that
-sets DONE after a register reset and a start there is refused, and
-`scan_en` is timed as data in the shift mode. The bench has a test for each
-RTL fault that fails on 1.0's RTL, and the whole bench passes at 28 cycles
-a pixel and 26 cycles of latency. Build r13 lays both steppings out: SIGNOFF
-PASS for the base and for the B stepping at dd202c2, whose marker rounds
-went 9, 4, 0 (record Leaf split by place). `runs/signoff.csv` holds r13's
-figures for both. Open: one `make signoff` of both steppings from an empty
-build folder (r13 kept r12's stages up to the routed database), and the
-release 1.1 targets above, which `make signoff` still fails on through the
-clock report.
+sets DONE after a register reset and a start there is refused, `scan_en`
+is timed as data in the shift mode, and the stream readies stay known in
+four-state simulation from the first level after power-up. The bench has a
+test for each RTL fault that fails on 1.0's RTL, the four-state check runs
+four levels with the streams offered before the start and fails on the RTL
+before 29faf6d, and the whole bench passes at 28 cycles a pixel and 26
+cycles of latency. The clock report's misses are judged against the
+pending list (`scripts/clock_pending.py`).
+
+Open for the fixes of 1.0: SIGNOFF PASS of both steppings on a layout of
+the current RTL. Build r14's base failed its sign-off at 355e6fd (above),
+its last fixes are mended at 09542de, and the B stepping is not yet built
+on it. The pending list holds r14's port skew and six clock report rows
+with their figures.
 
 ## Known weaknesses
 
@@ -112,7 +131,8 @@ clock report.
 - The far step reads clock pin slew on the second round's wires before its route; its leaf split groups far sinks by place since r13 (r12 put one buffer 127 um from `bank_word[1][77]`, 96.4 ps at TT). The last fixes list clock pin slew and fix none: on r13 both `spare_4` flops are at 62.4 ps at SS and 58.2 ps at TT, 1.8 ps under sign-off's limit.
 - Data slew on r13 is 318.6 ps at SS at its worst (`u_warp/u_cache/hold10481/Y`), 1.4 ps under the limit.
 - Setup closes with +10.6 ps at SS on r13 (+6.3 on r11). The worst paths are the fill path from the west column to tile-cache macros 6 and 7, which already carry a 30 ps offset.
-- Hold repair works to 15 ps at the tree stage and in the repair rounds. On r12 and r13 the tree stage inserted 4,189 hold buffers (r11: 2,177) for about the same number of endpoints (the worst, -70.7 ps, at a scan input), and the count is 5,192; the cause is not examined.
+- On r14 the tile-cache bank gate's own branch lands 63.6 ps after the registers at SS. The second round's fine trim read it at 367.3 ps and added two SLVT pads aiming at 401.9 ps, just after the leaf split had moved 133 of its sinks under 21 new buffers whose nets had no wires yet; that the trim timed those nets without wires is the likely cause and is not confirmed (record Stream readies known from the first level).
+- Hold repair works to 15 ps at the tree stage and in the repair rounds. On r12 and r13 the tree stage inserted 4,189 hold buffers and on r14 4,826 (r11: 2,177) for about the same number of endpoints (the worst, -70.7 ps, at a scan input), and the count is 5,192; the cause is not examined.
 - The trees are balanced before routing on estimates that take each clock wire as a minimum-width track, which misjudge the top tree by 17 to 48 ps at the taps; only the repair rounds' trim on extracted wires brings the branches together.
 - The leaf steps of the first repair round look for release 1.0's leaf names and find none on the new trees.
 - Each repair round routes the whole block again (about 25 to 45 minutes and 29 GB), because the router does not keep M2 and M3 corner spacing against held wires.
