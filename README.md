@@ -16,7 +16,7 @@ partition in ASAP7 with 18 SRAM macros, clocked at 943 ps.
 | release | commit | state |
 | --- | --- | --- |
 | 1.0 | d896327 | released: one `make signoff` from an empty build folder gave **SIGNOFF PASS** for the base (29 checks) and the B stepping (30 checks); its RTL has two faults and `scan_en` was untimed, mended on main (record RTL fixes and scan-enable timing) |
-| fixes of 1.0 | none yet | not released: the RTL now also keeps the stream readies known in four-state simulation (29faf6d). Build r14 laid it out with one `make signoff` at 355e6fd from an empty build folder; the base gave **SIGNOFF FAIL** (20 checks passed) on a loop that a last fix closed and on port skew, and the B stepping was not built on it. The last fixes are mended at 09542de and the base was being built again from them when these figures were written. Build r13, the RTL before the four-state mend, gave at dd202c2 **SIGNOFF PASS** for both steppings |
+| fixes of 1.0 | none yet | not released: the RTL now also keeps the stream readies known in four-state simulation (29faf6d). Build r14 laid it out with one `make signoff` at 355e6fd from an empty build folder; the base gave **SIGNOFF FAIL** (20 checks passed) on a loop that a last fix closed and on port skew. With the last fixes mended (09542de) the base was built again from them on the same folder and gave **SIGNOFF OPEN** (27 passed, `clocks` open on the listed port skew) with the pending list of 86c05cb; the B stepping was built on it, and its sign-off was stopped unfinished. Build r13, the RTL before the four-state mend, gave at dd202c2 **SIGNOFF PASS** for both steppings |
 | 1.1 | none yet | not released: build r11, one `make signoff` at db2b45b from an empty build folder, gave **SIGNOFF FAIL** for the base (26 checks passed; `clocks`, `electrical`, `record` failed); its B stepping left one marker after eight rounds and was stopped before sign-off |
 
 Release 1.1 rebuilds the base's clock network (specification, Clock trees):
@@ -119,11 +119,15 @@ before 29faf6d, and the whole bench passes at 28 cycles a pixel and 26
 cycles of latency. The clock report's misses are judged against the
 pending list (`scripts/clock_pending.py`).
 
-Open for the fixes of 1.0: SIGNOFF PASS of both steppings on a layout of
-the current RTL. Build r14's base failed its sign-off at 355e6fd (above),
-its last fixes are mended at 09542de, and the B stepping is not yet built
-on it. The pending list holds r14's port skew and six clock report rows
-with their figures.
+Open for the fixes of 1.0: sign-off of both steppings on a layout of the
+current RTL. Build r14's base failed its sign-off at 355e6fd (above). Built
+again from its mended last fixes (09542de), the base gave SIGNOFF OPEN: 27
+checks passed and `clocks` is open on the listed port skew, setup +15.7 ps
+at SS, hold +7.7 ps at FF, 144.3 mW (6.21 mW in the clock network), 70,650
+cells and 631,691 um of wire. Its own checks pass, with the six clock
+report rows held by the pending list. The B stepping was built on that base
+and its sign-off was stopped before its verdict. Neither is a run of one
+commit from an empty folder.
 
 ## Known weaknesses
 
