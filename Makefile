@@ -199,13 +199,18 @@ export FINAL_FROM
 
 eco: $(BUILD)/5_eco3.odb
 
-# Each repair round runs three sessions of one corner each, as sign-off
-# times them, and each reads the database that the one before wrote. The
-# setup session repairs setup at the slow corner, the hold session repairs
-# hold at the fast corner under a guard from the slow setup slacks, and the
-# check session times setup again, resizes where hold repair cost it, and
-# routes.
-ECO_SESSIONS = setup hold check
+# Each repair round runs five sessions of one corner each, as sign-off
+# times them, and each reads the database that the one before wrote, with
+# the nets that the sessions before it changed timed on models of their
+# global routes (flow/eco_models.tcl). The edit session moves clock sinks
+# and leaves and repeats far nets, the split session gives far sinks leaves
+# of their own, the setup session trims the clock and repairs setup at the
+# slow corner, the hold session repairs hold at the fast corner under a
+# guard from the slow setup slacks, and the check session times setup
+# again, resizes where hold repair cost it, and routes. No trim or split
+# reads a net that its own session changed (flow/eco.tcl).
+ECO_SESSIONS = edit split setup hold check
+ECO_REPORTS = $(foreach session,$(ECO_SESSIONS),$(session)_changes.txt $(session)_models.txt) setup_slacks.txt
 
 # leaves: leaf buffers far from their parent or sinks far from their leaf;
 # drivers: buffers far from the loads of a net over the slew limit; clock:
@@ -216,10 +221,10 @@ ECO_STEPS ?= leaves drivers clock split setup hold
 settings_5_eco.odb = ECO_STEPS=$(ECO_STEPS) ECO_HOLD_MARGIN=15 ECO_ROUTE=full
 $(HASH)/5_eco.odb.sha: flow/eco.tcl flow/eco_models.tcl flow/eco_steps.tcl flow/clock_lib.tcl flow/clock_trim.tcl flow/clock_fine.tcl flow/clock_offsets.tcl flow/detail_route.tcl $(SETUP) $(HASH)/5_route.odb.built
 $(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(HASH)/5_eco.odb.sha
-	rm -f $(BUILD)/logs/5_3_eco.log $(BUILD)/5_eco_setup.odb $(BUILD)/5_eco_hold.odb $(BUILD)/5_eco_grt.odb \
-	  $(addprefix $(BUILD)/reports/5_eco_,setup_changes.txt setup_slacks.txt hold_changes.txt hold_models.txt check_models.txt)
+	rm -f $(BUILD)/logs/5_3_eco.log $(addprefix $(BUILD)/5_eco_,edit.odb split.odb setup.odb hold.odb grt.odb) \
+	  $(addprefix $(BUILD)/reports/5_eco_,$(ECO_REPORTS))
 	for session in $(ECO_SESSIONS); do \
-	  test $$session = setup || ECO_SESSION=$$session ECO_STAGE=5_eco $(OPENROAD) flow/eco_models.tcl 2>&1 \
+	  test $$session = edit || ECO_SESSION=$$session ECO_STAGE=5_eco $(OPENROAD) flow/eco_models.tcl 2>&1 \
 	    | tee -a $(BUILD)/logs/5_3_eco.log || exit 1; \
 	  ECO_SESSION=$$session ECO_FROM=5_route ECO_STAGE=5_eco ECO_STEPS="$(ECO_STEPS)" ECO_HOLD_MARGIN=15 ECO_ROUTE=full \
 	    $(OPENROAD_ECO) flow/eco.tcl 2>&1 | tee -a $(BUILD)/logs/5_3_eco.log || exit 1; \
@@ -238,10 +243,10 @@ ECO2_STEPS ?= far clock setup hold
 settings_5_eco2.odb = ECO_STEPS=$(ECO2_STEPS) ECO_HOLD_MARGIN=15 ECO_SETUP_MARGIN=10 ECO_ROUTE=full
 $(HASH)/5_eco2.odb.sha: flow/eco.tcl flow/eco_models.tcl flow/eco_steps.tcl flow/clock_lib.tcl flow/clock_trim.tcl flow/clock_fine.tcl flow/clock_offsets.tcl flow/detail_route.tcl $(SETUP) $(HASH)/5_eco.odb.built
 $(BUILD)/5_eco2.odb: $(BUILD)/5_eco.odb $(HASH)/5_eco2.odb.sha
-	rm -f $(BUILD)/logs/5_5_eco2.log $(BUILD)/5_eco2_setup.odb $(BUILD)/5_eco2_hold.odb $(BUILD)/5_eco2_grt.odb \
-	  $(addprefix $(BUILD)/reports/5_eco2_,setup_changes.txt setup_slacks.txt hold_changes.txt hold_models.txt check_models.txt)
+	rm -f $(BUILD)/logs/5_5_eco2.log $(addprefix $(BUILD)/5_eco2_,edit.odb split.odb setup.odb hold.odb grt.odb) \
+	  $(addprefix $(BUILD)/reports/5_eco2_,$(ECO_REPORTS))
 	for session in $(ECO_SESSIONS); do \
-	  test $$session = setup || ECO_SESSION=$$session ECO_STAGE=5_eco2 $(OPENROAD) flow/eco_models.tcl 2>&1 \
+	  test $$session = edit || ECO_SESSION=$$session ECO_STAGE=5_eco2 $(OPENROAD) flow/eco_models.tcl 2>&1 \
 	    | tee -a $(BUILD)/logs/5_5_eco2.log || exit 1; \
 	  ECO_SESSION=$$session ECO_FROM=5_eco ECO_STAGE=5_eco2 ECO_STEPS="$(ECO2_STEPS)" ECO_HOLD_MARGIN=15 ECO_SETUP_MARGIN=10 \
 	    ECO_ROUTE=full $(OPENROAD_ECO) flow/eco.tcl 2>&1 | tee -a $(BUILD)/logs/5_5_eco2.log || exit 1; \

@@ -158,7 +158,7 @@ wires).
      - \-
    * - clock report
      - holds every row of the Clock trees table and fails on a miss that
-       has no ``clock_report:`` row in the sign-off pending list; on
+       has no ``clock_report_`` row in the sign-off pending list; on
        release 1.0's database it misses 9
      - Clock network of release 1.0, measured
    * - common part, clock census, clock points

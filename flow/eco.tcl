@@ -1,10 +1,19 @@
 # Repair on the routed database with extracted parasitics, one corner a
-# session (ECO_SESSION). The kit's fast SIMPLE RVT library gives XOR, XNOR
+# session (ECO_SESSION). The edit session moves clock sinks and leaves and
+# repeats far nets, the split session gives far sinks leaves of their own,
+# and the setup session trims the clock and repairs setup. Each times the
+# nets that the sessions before it changed on models of their global routes,
+# and a step reads no timing on a net that an earlier step of its own
+# session changed (flow/eco_steps.tcl), so that no trim or split reads a net
+# without a wire. On build r14 the trim of the second round ran in the
+# session that had just split 133 sinks of the tile-cache bank gate's branch
+# off their leaves: it read the branch at 367.3 ps and padded it for 401.9,
+# and the branch came out 63.6 ps after the registers at sign-off. The kit's fast SIMPLE RVT library gives XOR, XNOR
 # and half-adder cells non-unate arcs where the slow one has unate pairs
 # (STA-1111), and a session with both corners takes the slow library's arcs
 # for both.
 set session $::env(ECO_SESSION)
-set corners [list [dict get {setup slow hold fast check slow} $session]]
+set corners [list [dict get {edit slow split slow setup slow hold fast check slow} $session]]
 source [file join [file dirname [info script]] setup.tcl]
 
 # ECO_FROM names the database read, ECO_STAGE the one written
@@ -30,7 +39,7 @@ if {[info exists ::env(ECO_HOLD_MARGIN)]} {
 }
 
 # each session reads the database that the one before wrote
-set earlier [dict get {setup {} hold setup check {setup hold}} $session]
+set earlier [dict get {edit {} split edit setup {edit split} hold {edit split setup} check {edit split setup hold}} $session]
 set ::clock_tree_built 1
 if {$earlier eq {}} {
   read_db $build_dir/$eco_from.odb
@@ -50,6 +59,10 @@ foreach name $earlier {
   }
   set stream [open $file]
   foreach line [split [string trim [read $stream]] \n] {
+    # a session that changed nothing leaves an empty list
+    if {$line eq ""} {
+      continue
+    }
     if {[llength $line] != 2 || [lindex $line 0] ni {cell net removed}} {
       utl::error FLW 185 "unparsed line of $file: $line"
     }
@@ -96,6 +109,9 @@ if {$earlier ne {}} {
   close $stream
   set pins {}
   foreach line $lines {
+    if {$line eq ""} {
+      continue
+    }
     lassign $line kind net_name
     if {$kind ni {pi elmore} || [llength $line] != [dict get {pi 7 elmore 6} $kind]} {
       utl::error FLW 185 "unparsed line of $file: $line"
@@ -175,7 +191,7 @@ if {$session eq "hold"} {
   report_worst_slack -max
   report_tns
 }
-if {$session eq "setup"} {
+if {$session eq "edit"} {
   report_check_types -max_slew -max_capacitance -violators
   set slew_report $build_dir/reports/${eco_stage}_slew_before.rpt
   sta::redirect_file_begin $slew_report
@@ -269,7 +285,7 @@ proc endpoint_worst_slack {pin min_max} {
   return $worst
 }
 
-if {$session eq "setup"} {
+if {$session eq "edit"} {
   # Tree buffers moved to the middle of their loads' box. The tree builder placed
   # some in the channels between the tile-cache macros, away from loads in the
   # column west of them, and their nets ran twice the span round the macros:
@@ -325,7 +341,6 @@ if {$session eq "setup"} {
   if {"leaves" in $steps} {
     eco_rehome_late_sinks 45 30
     eco_reparent_leaves 60 20
-    eco_split_leaves 60 15
   }
   if {"drivers" in $steps} {
     eco_repeat_far_nets $slew_report 10
@@ -337,12 +352,31 @@ if {$session eq "setup"} {
   if {"far" in $steps} {
     eco_drop_dummy_loads 55
     eco_rehome_far_sinks 55 25 25 15
+  }
+}
+
+# far sinks of a leaf get a leaf of their own, read on the edit session's
+# wires: in the leaves step any sink of a clock leaf, in the far step the
+# register clock pins of any tree buffer
+if {$session eq "split"} {
+  source $flow_dir/clock_lib.tcl
+  source $flow_dir/eco_steps.tcl
+  if {"leaves" in $steps} {
+    eco_split_leaves 60 15
+  }
+  if {"far" in $steps} {
     eco_split_leaves 55 25 clkbuf_* 1
   }
+}
+
+if {$session eq "setup"} {
+  source $flow_dir/clock_lib.tcl
+  source $flow_dir/eco_steps.tcl
   # Taps, gates and macro clock pins trimmed on the extracted wires, after
-  # the leaves moved: the top tree's wide nets are slower on them than any
-  # estimate saw, by 9 to 48 ps at the taps' inputs and differently in each
-  # quadrant (record Clock network, build m4).
+  # the leaves moved and split in the sessions before, whose nets it reads
+  # on their global routes: the top tree's wide nets are slower on the
+  # extracted wires than any estimate saw, by 9 to 48 ps at the taps' inputs
+  # and differently in each quadrant (record Clock network, build m4).
   if {"clock" in $steps} {
     source $flow_dir/clock_fine.tcl
     trim_round_fine

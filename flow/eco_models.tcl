@@ -5,14 +5,14 @@
 # before, and an estimate made before it left the estimator with changes it
 # had not seen, so that the hold repair stopped (EST-0104).
 set session $::env(ECO_SESSION)
-set corners [list [dict get {hold fast check slow} $session]]
+set corners [list [dict get {split slow setup slow hold fast check slow} $session]]
 source [file join [file dirname [info script]] setup.tcl]
 
 set eco_stage 5_eco
 if {[info exists ::env(ECO_STAGE)]} {
   set eco_stage $::env(ECO_STAGE)
 }
-set earlier [dict get {hold setup check {setup hold}} $session]
+set earlier [dict get {split edit setup {edit split} hold {edit split setup} check {edit split setup hold}} $session]
 set ::clock_tree_built 1
 read_db $build_dir/${eco_stage}_[lindex $earlier end].odb
 set block [ord::get_db_block]
@@ -26,6 +26,10 @@ foreach name $earlier {
   }
   set stream [open $file]
   foreach line [split [string trim [read $stream]] \n] {
+    # a session that changed nothing leaves an empty list
+    if {$line eq ""} {
+      continue
+    }
     if {[llength $line] != 2 || [lindex $line 0] ni {cell net removed}} {
       utl::error FLW 185 "unparsed line of $file: $line"
     }

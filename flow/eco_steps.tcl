@@ -27,6 +27,24 @@ proc eco_min_arrival {pin} {
   return $best
 }
 
+# A net that an earlier step of the session changed has no wire, and the
+# extracted parasitics it had no longer fit its pins, so that timing read on
+# it or below it comes out early. A step reads no timing on such a net: the
+# net waits for a later session, which times it on its global route.
+# flow/eco.tcl keeps the pins that each net had at the session's start in
+# nets_before.
+proc eco_changed {db_net} {
+  global nets_before
+  if {![info exists nets_before]} {
+    utl::error FLW 325 "no pins of the nets at the session's start"
+  }
+  if {$db_net eq "NULL"} {
+    return 1
+  }
+  set name [$db_net getName]
+  return [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $db_net]}]
+}
+
 proc eco_driver {net} {
   return [get_pins -quiet -of_objects $net -filter "direction==output"]
 }
@@ -111,8 +129,13 @@ proc eco_split_hold_chains {hold_margin setup_threshold} {
 proc eco_reparent_leaves {slew_limit min_gain_um} {
   set block [ord::get_db_block]
   set moved 0
+  set skipped 0
   foreach cell [get_cells -quiet clkbuf_leaf_*] {
     set input [get_pins -of_objects $cell -filter "direction==input"]
+    if {[eco_changed [[sta::sta_to_db_pin $input] getNet]]} {
+      incr skipped
+      continue
+    }
     set slew [get_property $input slew_max]
     if {![eco_number $slew] || $slew <= $slew_limit} {
       continue
@@ -179,7 +202,7 @@ proc eco_reparent_leaves {slew_limit min_gain_um} {
       [get_full_name $cell] $parent [eco_um $parent_distance] [get_full_name $best] [eco_um $best_distance] $slew]
     incr moved
   }
-  utl::info FLW 254 "$moved leaf buffers moved to a nearer parent or fed through a repeater"
+  utl::info FLW 254 "$moved leaf buffers moved to a nearer parent or fed through a repeater, $skipped on nets changed in this session not read"
 }
 
 # Sinks far from their leaf buffer: spare flops at a cluster's edge got up to
@@ -201,6 +224,10 @@ proc eco_split_leaves {slew_limit min_distance_um {pattern clkbuf_leaf_*} {regis
   set block [ord::get_db_block]
   set span [expr {round($min_distance_um * [$block getDbUnitsPerMicron])}]
   set added 0
+  set skipped 0
+  # every leaf's far sinks are read before the first buffer goes in, since
+  # a new buffer changes the net above the leaves beside it
+  set plans {}
   foreach cell [get_cells -quiet $pattern] {
     set output [get_pins -of_objects $cell -filter "direction==output"]
     set net [get_nets -quiet -of_objects $output]
@@ -208,6 +235,10 @@ proc eco_split_leaves {slew_limit min_distance_um {pattern clkbuf_leaf_*} {regis
       continue
     }
     set leaf [sta::sta_to_db_inst $cell]
+    if {[eco_changed [sta::sta_to_db_net $net]] || [eco_changed [[$leaf findITerm A] getNet]]} {
+      incr skipped
+      continue
+    }
     lassign [eco_centre $leaf] x y
     # groups: {x_low y_low x_high y_high {iterm ...}}
     set groups {}
@@ -242,6 +273,12 @@ proc eco_split_leaves {slew_limit min_distance_um {pattern clkbuf_leaf_*} {regis
         lappend groups [list $sx $sy $sx $sy [list $iterm]]
       }
     }
+    if {[llength $groups] > 0} {
+      lappend plans [list $cell $leaf $groups]
+    }
+  }
+  foreach plan $plans {
+    lassign $plan cell leaf groups
     set master [$leaf getMaster]
     set input_net [[$leaf findITerm A] getNet]
     set index 0
@@ -272,7 +309,7 @@ proc eco_split_leaves {slew_limit min_distance_um {pattern clkbuf_leaf_*} {regis
       incr added
     }
   }
-  utl::info FLW 256 "$added leaf buffers added"
+  utl::info FLW 256 "$added leaf buffers added, $skipped leaves on nets changed in this session not read"
 }
 
 # Nets over the slew limit whose driver stands far from its loads: on the
@@ -476,6 +513,10 @@ proc eco_drop_dummy_loads {slew_ps} {
     if {$input eq {}} {
       continue
     }
+    if {[eco_changed $input]} {
+      utl::info FLW 326 "dummy load [$inst getName] on [$input getName], changed in this session, not read"
+      continue
+    }
     set worst 0.0
     foreach iterm [$input getITerms] {
       if {[$iterm getInst] eq $inst || ![$iterm isInputSignal]} {
@@ -505,6 +546,7 @@ proc eco_drop_dummy_loads {slew_ps} {
 # window_ps of its own driver's, four at most to each.
 proc eco_rehome_far_sinks {slew_ps far_um near_um window_ps} {
   set leaves {}
+  set skipped 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} {
       continue
@@ -516,6 +558,10 @@ proc eco_rehome_far_sinks {slew_ps far_um near_um window_ps} {
     set output [get_pins -of_objects $cell -filter "direction==output"]
     set net [get_nets -quiet -of_objects $output]
     if {$net eq ""} {
+      continue
+    }
+    if {[eco_changed [sta::sta_to_db_net $net]] || [eco_changed [[[sta::sta_to_db_inst $cell] findITerm A] getNet]]} {
+      incr skipped
       continue
     }
     # a leaf drives registers only: a macro's stage buffer is no leaf
@@ -544,6 +590,10 @@ proc eco_rehome_far_sinks {slew_ps far_um near_um window_ps} {
   foreach record $leaves {
     lassign $record cell arrival x y branch
     set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+    if {[eco_changed [sta::sta_to_db_net $net]]} {
+      incr skipped
+      continue
+    }
     foreach sink [get_pins -quiet -of_objects $net -filter "direction==input"] {
       if {![get_property $sink is_register_clock]} {
         continue
@@ -584,5 +634,5 @@ proc eco_rehome_far_sinks {slew_ps far_um near_um window_ps} {
       incr moved
     }
   }
-  utl::info FLW 274 "$moved far sinks moved to a nearer leaf, $left left where they were"
+  utl::info FLW 274 "$moved far sinks moved to a nearer leaf, $left left where they were, $skipped leaves on nets changed in this session not read"
 }

@@ -4,7 +4,7 @@
 Usage: scripts/clock_pending.py REPORT [PENDING], where REPORT is a clock
 report written by scripts/clock_report.tcl and PENDING is the sign-off
 pending list (default signoff/pending). A missed target passes only with a
-row keyed clock_report:NAME, NAME being the target's words joined by
+row keyed clock_report_NAME, NAME being the target's words joined by
 underscores, and a row whose target is met fails, as sign-off treats its
 own rows.
 """
@@ -15,7 +15,7 @@ from pathlib import Path
 PROJECT = Path(__file__).resolve().parent.parent
 TARGET = re.compile(r"target (.+?)\s+(-?\d+\.\d)\s+(within|<=)\s+(\d+\.\d)\s+(PASS|MISS)(?:\s+(.*))?$")
 SUMMARY = re.compile(r"summary targets missed (\d+), problems (\d+)$")
-PREFIX = "clock_report:"
+PREFIX = "clock_report_"
 
 
 def fail(message):

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# the clock report's pending rows: one passing list and four bad inputs
+# the clock report's pending rows: one passing list and six bad inputs
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cases=$root/tests/cases/clock_pending
@@ -23,5 +23,6 @@ expect fail report.txt pending_short
 expect fail report.txt pending_met
 expect fail report_no_summary pending_listed
 expect fail report_unparsed pending_listed
+expect fail report.txt pending_colon
 expect fail report.txt missing_pending
 exit $status
