@@ -38,8 +38,9 @@ proc eco_changed {db_net} {
   if {![info exists nets_before]} {
     utl::error FLW 325 "no pins of the nets at the session's start"
   }
+  # an unconnected pin (a spare buffer's output) has no wire to misread
   if {$db_net eq "NULL"} {
-    return 1
+    return 0
   }
   set name [$db_net getName]
   return [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $db_net]}]
