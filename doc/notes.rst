@@ -479,6 +479,9 @@ table names a committed test.
        library setup time alone and one that also set the hold check
        (FLW-0189, each in a changed copy of the script), a database without
        global-route guides (FLW-0167)
+   * - ``flow/eco_steps.tcl`` (nets changed in the session)
+     - ``eco_changed`` called without the pins of the session's start, in a
+       session that sourced the steps alone (FLW-0325)
    * - ``flow/eco_models.tcl``
      - a missing or unparsed list of changes (FLW-0184, FLW-0185), a changed
        net that still has a wire (FLW-0186)

@@ -9,14 +9,14 @@ partition in ASAP7 with 18 SRAM macros, clocked at 943 ps.
 
 ![routed layout](doc/layout_routed.png)
 
-*Routed layout of build r13's base, the mended RTL of 1.0 at dd202c2 (record Leaf split by place), units coloured and supply grid left out, drawn by `flow/routed_picture.tcl`.*
+*Routed layout of build r15's base at @COMMIT@ (record Port skew of the bank gate branch), units coloured and supply grid left out, drawn by `flow/routed_picture.tcl`.*
 
 ## Releases
 
 | release | commit | state |
 | --- | --- | --- |
 | 1.0 | d896327 | released: one `make signoff` from an empty build folder gave **SIGNOFF PASS** for the base (29 checks) and the B stepping (30 checks); its RTL has two faults and `scan_en` was untimed, mended on main (record RTL fixes and scan-enable timing) |
-| fixes of 1.0 | none yet | not released: the RTL now also keeps the stream readies known in four-state simulation (29faf6d). Build r14 laid it out with one `make signoff` at 355e6fd from an empty build folder; the base gave **SIGNOFF FAIL** (20 checks passed) on a loop that a last fix closed and on port skew. With the last fixes mended (09542de) the base was built again from them on the same folder and gave **SIGNOFF OPEN** (27 passed, `clocks` open on the listed port skew) with the pending list of 86c05cb; the B stepping was built on it, and its sign-off was stopped unfinished. Build r13, the RTL before the four-state mend, gave at dd202c2 **SIGNOFF PASS** for both steppings |
+| fixes of 1.0 | none yet | not released: the RTL also keeps the stream readies known in four-state simulation (29faf6d), and the repair rounds trim and split no net that their own session changed (41d5f3a). Build r15, one `make signoff` at @COMMIT@ from an empty build folder, gave @VERDICT@ |
 | 1.1 | none yet | not released: build r11, one `make signoff` at db2b45b from an empty build folder, gave **SIGNOFF FAIL** for the base (26 checks passed; `clocks`, `electrical`, `record` failed); its B stepping left one marker after eight rounds and was stopped before sign-off |
 
 Release 1.1 rebuilds the base's clock network (specification, Clock trees):
@@ -27,40 +27,22 @@ scheduled offsets for tile-cache macros 6 and 7.
 ## Results
 
 Figures of 1.0 come from its release run (record Respin marker rounds under
-routing blockages), and those of 1.1 from build r11, one `make signoff` at
+routing blockages), those of 1.1 from build r11, one `make signoff` at
 db2b45b from an empty build folder (record Release 1.1 candidate), those of
 r13 from its sign-off at dd202c2 (record Leaf split by place), and those of
-r14 from the base's sign-off of one `make signoff` at 355e6fd from an empty
-build folder (record Stream readies known from the first level).
-Sign-off's figures are its own; the clock rows come from
-`scripts/clock_report.tcl` on the final SPEF at SS, late-derated.
+r15 from one `make signoff` at @COMMIT@ from an empty build folder (record
+Port skew of the bank gate branch). Sign-off's figures are its own; the
+clock rows come from `scripts/clock_report.tcl` on the final SPEF at SS,
+late-derated.
 
-Build r13 laid out the mended RTL of 1.0 with the same flow, whose last
-fixes draw slew at FF too and whose second repair round splits far clock
-sinks in groups by place (records RTL fixes and scan-enable timing, and
-Leaf split by place). Its base's sign-off at dd202c2 gave **SIGNOFF PASS**
-(28 checks): setup +10.6 ps at SS, hold +11.3 ps at FF, worst data slew
-318.6 ps at SS, worst clock pin slew 58.2 ps at TT (`spare_4_sdfhx1_1`),
-144.4 mW, 70,333 cells, 636,664 um of wire, and `scan_en` timed in the
-shift mode with every slack check passed. Its clock report misses four of
-release 1.1's rows: the earliest sink and the correlation region's sink
-(both `u_rotator/lane_data[77]`, -62.7 ps), the rotator's tap-10 data gate
-(-62.2 ps) and clock pin slew at SS (62.5 ps at `spare_4_sdfhx1_1`), with
-1,492 clock cells and 5,192 hold buffers.
-
-Build r14 laid out the RTL with the four-state mend, from an empty build
-folder at 355e6fd. Its base's sign-off gave **SIGNOFF FAIL** (20 checks
-passed). A slew move of the last fixes put the buffer
-`u_line_buffer/place6217` onto a branch that it drives itself, and the loop
-failed `structure`, `equiv`, `rtl`, `constrained`, `gatesim`, `power` and
-`ir`. `clocks` failed on port skew: the tile-cache bank gate's own branch
-lands 63.6 ps after the registers, three of its registers on port paths
-are up to 92.7 ps from the mean against 47.15, and the clock report misses
-six rows on it. Setup is +15.7 ps at SS with no VT swap for setup, hold
-+7.7 ps at FF, clock pin slew 44.3 ps at TT (51.2 ps at SS), 70,649 cells
-and 631,643 um of wire. The last fixes now leave out a moved buffer's own
-branches (09542de), and the port skew and the six clock rows stand in the
-pending list.
+Build r13 laid out the mended RTL of 1.0 before the four-state mend and
+gave **SIGNOFF PASS** for both steppings at dd202c2. Build r15 lays out the
+RTL with the four-state mend. Its repair rounds time the nets that an
+earlier session changed on their global routes and trim no net that their
+own session changed; the second round's trim read the tile-cache bank
+gate's branch as the latest of its 123 groups and set the taps to 449.0 ps
+(build r14, with the trim in the session that had split the branch, read it
+at 367.3 ps and left it 63.6 ps late). @R15_PARAGRAPH@
 
 | target | required | 1.0 | 1.1 (r11) | r13 (dd202c2) | r14 (355e6fd) |
 | --- | --- | --- | --- | --- | --- |
