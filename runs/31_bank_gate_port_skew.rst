@@ -126,8 +126,13 @@ clock pin slew 44.5 ps at TT, clock insertion mean 444.0 ps at SS, 1,683
 clock buffers and inverters, 79 gates, 5,602 hold buffers, common part over
 capture insertion 0.485.
 
-The B stepping was built on this base in the same run; its sign-off had no
-verdict when this record was written.
+The B stepping was built on this base in the same run. Its sign-off gave
+**SIGNOFF FAIL** with 27 checks passed, on the same two checks: port skew
+at ``bank_word[3][6]``, 59.1 ps at SS, and data slew at
+``clkbuf_4_15_0..._split_2/A``, 338.3 ps at SS. Its own checks pass: the
+gates (clamp flag 17, rounding 4, limit 30), placement and clocks unchanged
+against the base, the rounding and flag checks, the cones, and the layer
+XOR (no base layer differs). ``runs/signoff.csv`` keeps r13's figures.
 
 Next
 ----

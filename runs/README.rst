@@ -80,6 +80,7 @@ record                     commit   stage      WNS (ps)  TNS (ps)  hold (ps)  ov
 30_four_state, r14 s/o     355e6fd  sign-off   +15.7     \-        +7.7       \-        FAIL     70,649        9,099
 31_bank_gate, r15 final    41d5f3a  final      +3.5      0         +1.3       \-        0        \-            \-
 31_bank_gate, r15 s/o      41d5f3a  sign-off   +3.5      \-        +1.3       \-        FAIL     71,030        9,126
+31_bank_gate, r15 B        41d5f3a  sign-off   \-        \-        \-         \-        FAIL     \-            \-
 =========================  =======  =========  ========  ========  =========  ========  =======  ============  ==========
 
 Rows 27 are build r11, one ``make signoff`` at db2b45b from an empty
@@ -178,5 +179,6 @@ loop closed by a last fix and on port skew (its DRC column the verdict).
 Rows 31 are build r15 (record Port skew of the bank gate branch), one
 ``make signoff`` started at 41d5f3a in an empty build folder: the final
 database timed by the final stage, its DRC the marker count after the last
-fixes' rounds, and the base's sign-off run, which gave SIGNOFF FAIL on port
-skew and data slew of the bank clock (its DRC column the verdict).
+fixes' rounds, and the base's and the B stepping's sign-off runs, which
+both gave SIGNOFF FAIL on port skew and data slew of the bank clock (their
+DRC column the verdict).

@@ -16,7 +16,7 @@ partition in ASAP7 with 18 SRAM macros, clocked at 943 ps.
 | release | commit | state |
 | --- | --- | --- |
 | 1.0 | d896327 | released: one `make signoff` from an empty build folder gave **SIGNOFF PASS** for the base (29 checks) and the B stepping (30 checks); its RTL has two faults and `scan_en` was untimed, mended on main (record RTL fixes and scan-enable timing) |
-| fixes of 1.0 | none yet | not released: the RTL also keeps the stream readies known in four-state simulation (29faf6d), and the repair rounds trim and split no net that their own session changed (41d5f3a). Build r15, one `make signoff` started at 41d5f3a in an empty build folder and judged with the pending list of 78b7581, gave **SIGNOFF FAIL** for the base (26 checks passed; `clocks` on port skew and `electrical` on data slew, both on the tile-cache bank clock); the B stepping, built on that base, had no verdict when this was written. The layout is not signed off. Build r13, the RTL before the four-state mend, gave at dd202c2 **SIGNOFF PASS** for both steppings |
+| fixes of 1.0 | none yet | not released: the RTL also keeps the stream readies known in four-state simulation (29faf6d), and the repair rounds trim and split no net that their own session changed (41d5f3a). Build r15, one `make signoff` started at 41d5f3a in an empty build folder and judged with the pending list of 78b7581, gave **SIGNOFF FAIL** for the base (26 checks passed; `clocks` on port skew and `electrical` on data slew, both on the tile-cache bank clock); and **SIGNOFF FAIL** for the B stepping built on it (27 checks passed; the same two misses). The layout is not signed off. Build r13, the RTL before the four-state mend, gave at dd202c2 **SIGNOFF PASS** for both steppings |
 | 1.1 | none yet | not released: build r11, one `make signoff` at db2b45b from an empty build folder, gave **SIGNOFF FAIL** for the base (26 checks passed; `clocks`, `electrical`, `record` failed); its B stepping left one marker after eight rounds and was stopped before sign-off |
 
 Release 1.1 rebuilds the base's clock network (specification, Clock trees):
@@ -56,7 +56,7 @@ misses held by the pending list.
 
 | target | required | 1.0 | 1.1 (r11) | r13 (dd202c2) | r15 (41d5f3a) |
 | --- | --- | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS of both steppings | base and B stepping pass | base fails: clock pin slew 71.0 ps at TT on two spare flops, 22 pins over 320 ps at FF in `u_fm_in`, cell area against 1.0's figures file; B stepping not signed off (one M2 marker left) | base and B stepping pass | **base fails**: port skew (`clocks`, 59.1 ps at SS) and data slew (`electrical`, 338.4 ps) on the bank clock; B stepping: no verdict yet |
+| sign-off | SIGNOFF PASS of both steppings | base and B stepping pass | base fails: clock pin slew 71.0 ps at TT on two spare flops, 22 pins over 320 ps at FF in `u_fm_in`, cell area against 1.0's figures file; B stepping not signed off (one M2 marker left) | base and B stepping pass | **base fails**: port skew (`clocks`, 59.1 ps at SS) and data slew (`electrical`, 338.4 ps) on the bank clock; B stepping fails on the same two |
 | setup at SS | >= 0; 1.1: >= +15 ps with no VT swap in the last fixes | +3.9 ps after four SLVT swaps | **+6.3 ps**, no swap for setup (two SLVT swaps for slew) | **+10.6 ps**, no swap for setup (two SLVT swaps for slew) | +3.5 ps, no swap for setup |
 | hold | >= 0 at every corner | +11.0 ps at FF | +7.3 ps at FF | +11.3 ps at FF | +1.3 ps at FF |
 | `clk` insertion mean | 1.1: <= 450 ps (1.0: 500) | 535.9 ps | 405.7 ps | 408.8 ps | 444.0 ps |
@@ -119,7 +119,8 @@ clock's level-2 net, which carries eight far-sink leaves of the second
 round's split; both misses stand in the pending list with their figures
 and cause. The mend is in the split (a driver near each far-sink leaf),
 and it needs a new layout (record Port skew of the bank gate branch).
-The B stepping was built on the base in the same run.
+The B stepping, built on that base in the same run, fails the same two
+checks with the same figures (27 passed), and its own checks pass.
 
 ## Known weaknesses
 
